@@ -95,6 +95,7 @@ module cir_lane
 
   cir_clock_gate u_root_gate (
     .clk(clk_core),
+    .rst_n(rst_core_n),
     .enable(root_enable),
     .test_enable(test_enable),
     .gated_clk(clk_lane)
@@ -219,14 +220,17 @@ module cir_lane
   // The spine keeps every macro to one access per cycle: no bank is read
   // while it writes, and the detector never reads the macro that accumulates.
   always_ff @(posedge clk_core) begin
-    assert ((macro_read & macro_write) == '0);
-    assert ((accumulate_read & detector_read) == '0);
-    assert (!(bist_enable && (macro_read != '0 || macro_write != '0)));
+    if (rst_core_n) begin
+      assert ((macro_read & macro_write) == '0);
+      assert ((accumulate_read & detector_read) == '0);
+      assert (!(bist_enable && (macro_read != '0 || macro_write != '0)));
+    end
   end
 
   // buffer A, even taps
   cir_clock_gate u_sram_a_even_gate (
     .clk(clk_lane),
+    .rst_n(1'b1),
     .enable(macro_clock_enable[0]),
     .test_enable(test_enable),
     .gated_clk(clk_macro[0])
@@ -253,6 +257,7 @@ module cir_lane
   // buffer A, odd taps
   cir_clock_gate u_sram_a_odd_gate (
     .clk(clk_lane),
+    .rst_n(1'b1),
     .enable(macro_clock_enable[1]),
     .test_enable(test_enable),
     .gated_clk(clk_macro[1])
@@ -279,6 +284,7 @@ module cir_lane
   // buffer B, even taps
   cir_clock_gate u_sram_b_even_gate (
     .clk(clk_lane),
+    .rst_n(1'b1),
     .enable(macro_clock_enable[2]),
     .test_enable(test_enable),
     .gated_clk(clk_macro[2])
@@ -305,6 +311,7 @@ module cir_lane
   // buffer B, odd taps
   cir_clock_gate u_sram_b_odd_gate (
     .clk(clk_lane),
+    .rst_n(1'b1),
     .enable(macro_clock_enable[3]),
     .test_enable(test_enable),
     .gated_clk(clk_macro[3])

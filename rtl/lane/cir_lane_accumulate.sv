@@ -71,6 +71,7 @@ module cir_lane_accumulate
 
   cir_clock_gate u_accumulate_gate (
     .clk(clk_lane),
+    .rst_n(rst_core_n),
     .enable(busy),
     .test_enable(test_enable),
     .gated_clk(clk_accumulate)

@@ -68,6 +68,7 @@ module cir_lane_bist
 
   cir_clock_gate u_compare_gate (
     .clk(clk_lane),
+    .rst_n(rst_core_n),
     .enable(compare_enable),
     .test_enable(test_enable),
     .gated_clk(clk_compare)

@@ -35,6 +35,7 @@ module cir_lane_code
   // ring segment
   cir_clock_gate u_shift_gate (
     .clk(clk_ring),
+    .rst_n(rst_ring_n),
     .enable(ring_shift),
     .test_enable(test_enable),
     .gated_clk(clk_shift)
@@ -82,6 +83,7 @@ module cir_lane_code
   // pending code
   cir_clock_gate u_pending_gate (
     .clk(clk_lane),
+    .rst_n(rst_core_n),
     .enable(load),
     .test_enable(test_enable),
     .gated_clk(clk_pending)
@@ -98,6 +100,7 @@ module cir_lane_code
   // active code
   cir_clock_gate u_active_gate (
     .clk(clk_lane),
+    .rst_n(rst_core_n),
     .enable(commit),
     .test_enable(test_enable),
     .gated_clk(clk_active)

@@ -47,6 +47,7 @@ module cir_lane_correlator
 
   cir_clock_gate u_tree_gate (
     .clk(clk_lane),
+    .rst_n(rst_core_n),
     .enable(tree_enable),
     .test_enable(test_enable),
     .gated_clk(clk_tree)

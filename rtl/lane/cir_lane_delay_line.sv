@@ -38,6 +38,7 @@ module cir_lane_delay_line
   // older stages
   cir_clock_gate u_shift_gate (
     .clk(clk_lane),
+    .rst_n(1'b1),
     .enable(newest_valid),
     .test_enable(test_enable),
     .gated_clk(clk_shift)

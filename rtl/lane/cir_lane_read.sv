@@ -52,6 +52,7 @@ module cir_lane_read
 
   cir_clock_gate u_read_gate (
     .clk(clk_lane),
+    .rst_n(rst_core_n),
     .enable(busy),
     .test_enable(test_enable),
     .gated_clk(clk_read)

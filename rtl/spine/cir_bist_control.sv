@@ -67,6 +67,7 @@ module cir_bist_control
 
   cir_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(enable),
     .test_enable(test_enable),
     .gated_clk(bist_clk)

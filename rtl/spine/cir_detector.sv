@@ -159,6 +159,7 @@ module cir_detector
 
   cir_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(enable),
     .test_enable(test_enable),
     .gated_clk(detector_clk)

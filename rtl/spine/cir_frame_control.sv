@@ -486,6 +486,7 @@ module cir_frame_control
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     cir_clock_gate u_start_gate (
       .clk(clk),
+      .rst_n(1'b1),
       .enable(start && start_buffer == 1'(b)),
       .test_enable(test_enable),
       .gated_clk(start_clk[b])
@@ -513,6 +514,7 @@ module cir_frame_control
 
     cir_clock_gate u_end_gate (
       .clk(clk),
+      .rst_n(1'b1),
       .enable(ending && frame_buffer == 1'(b)),
       .test_enable(test_enable),
       .gated_clk(end_clk[b])
@@ -548,6 +550,7 @@ module cir_frame_control
   // group register at the lane crossing
   cir_clock_gate u_sample_gate (
     .clk(clk),
+    .rst_n(1'b1),
     .enable(frame_pop),
     .test_enable(test_enable),
     .gated_clk(sample_clk)

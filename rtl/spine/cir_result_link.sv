@@ -42,6 +42,7 @@ module cir_result_link
 
   cir_clock_gate u_gate (
     .clk(clk),
+    .rst_n(1'b1),
     .enable(record_load),
     .test_enable(test_enable),
     .gated_clk(record_clk)
@@ -63,7 +64,7 @@ module cir_result_link
   end
 
   always_ff @(posedge clk) begin
-    if (record_load) begin
+    if (rst_n && record_load) begin
       assert (!res_valid);
     end
   end

@@ -97,6 +97,7 @@ module cir_ring_spine
 
   cir_clock_gate u_pending_gate (
     .clk(clk_core),
+    .rst_n(core_rst_n),
     .enable(update_rise),
     .test_enable(test_enable),
     .gated_clk(pending_clk)
@@ -112,6 +113,7 @@ module cir_ring_spine
 
   cir_clock_gate u_active_gate (
     .clk(clk_core),
+    .rst_n(core_rst_n),
     .enable(commit),
     .test_enable(test_enable),
     .gated_clk(active_clk)
@@ -148,6 +150,7 @@ module cir_ring_spine
   // status counters
   cir_clock_gate u_count_gate (
     .clk(clk_core),
+    .rst_n(core_rst_n),
     .enable(fifo_overrun || frame_started || frame_refused || frame_abandoned),
     .test_enable(test_enable),
     .gated_clk(count_clk)
@@ -192,6 +195,7 @@ module cir_ring_spine
 
   cir_clock_gate u_snapshot_gate (
     .clk(clk_core),
+    .rst_n(core_rst_n),
     .enable(copy_delay[1]),
     .test_enable(test_enable),
     .gated_clk(snapshot_clk)
@@ -235,6 +239,7 @@ module cir_ring_spine
 
   cir_clock_gate u_ring_gate (
     .clk(clk_ring),
+    .rst_n(ring_rst_n),
     .enable(ring_shift || status_load),
     .test_enable(test_enable),
     .gated_clk(ring_clk)

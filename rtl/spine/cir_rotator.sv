@@ -65,6 +65,7 @@ module cir_rotator
 
   cir_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(enable),
     .test_enable(test_enable),
     .gated_clk(rotator_clk)
@@ -101,6 +102,7 @@ module cir_rotator
   // rotator input, edge 1
   cir_clock_gate u_input_gate (
     .clk(clk),
+    .rst_n(1'b1),
     .enable(stage_load_input[STAGES-1]),
     .test_enable(test_enable),
     .gated_clk(input_clk)
@@ -144,7 +146,7 @@ module cir_rotator
   end
 
   always_ff @(posedge clk) begin
-    if (stage_load_input[STAGES-1]) begin
+    if (rst_n && stage_load_input[STAGES-1]) begin
       assert (lane_corr_valid == '1);
     end
   end

@@ -83,6 +83,7 @@ module cir_sample_fifo
 
     cir_clock_gate u_gate (
       .clk(clk_sample),
+      .rst_n(1'b1),
       .enable(entry_write[k]),
       .test_enable(test_enable),
       .gated_clk(entry_clk[k])
@@ -125,6 +126,7 @@ module cir_sample_fifo
   // group count
   cir_clock_gate u_count_gate (
     .clk(clk_core),
+    .rst_n(read_rst_n),
     .enable(pop),
     .test_enable(test_enable),
     .gated_clk(count_clk)
@@ -157,7 +159,7 @@ module cir_sample_fifo
   assign overrun = overrun_seen != overrun_last;
 
   always_ff @(posedge clk_core) begin
-    if (pop) begin
+    if (read_rst_n && pop) begin
       assert (read_ready);
     end
   end
