@@ -32,3 +32,4 @@ clean:
 
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
