@@ -159,10 +159,14 @@ sample time. Times from then on are invalid until the next sample or core reset.
 Placement and supply
 --------------------
 
-The block is placed in R0, with the RF front end to the west, the packet-sync and ranging units
-to the east near mid-height where the result link leaves, and the ring host and test controller
-to the south. The block uses all layers from Metal1 to TopMetal2, so no chip signal crosses it.
-Pin positions and layers are in *Masthead-CIR specification*, Floorplan.
+The block measures 2,000 x 2,401 um (4.80 mm²). It is placed in R0, with the RF front end to
+the west, the packet-sync and ranging units to the east near mid-height where the result link
+leaves, and the ring host and test controller to the south. The block uses all layers from Metal1
+to TopMetal2, so no chip signal crosses it. Pin positions and layers are in *Masthead-CIR
+specification*, Floorplan.
+
+All 40 scan chains start and end at the south edge. The spine's chains 32 to 39 hold at most 497
+flops and each lane's at most 323, so the tester flushes the block in 497 shift cycles.
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and three on the south,
 each over one of the block's north-south trunks (the west margin, the spine and the east

@@ -199,6 +199,12 @@ The first register of the delay line runs on the ungated clock, because it must 
 ``smp_valid`` before any gate can open for it. The synchronizers, reset synchronizers and gate
 enables are also ungated. At least 90% of all flops must sit behind a gate.
 
+A gate with reset flops behind it is also open while that reset is low, so those flops are
+clocked through the reset and leave it in their reset state from any start state. Silicon
+clears them by the reset level alone, but a derived reset that starts low never falls, and a
+simulation from a random start would keep them at their start values. Gates that feed only
+macros or flops without reset stay closed, so a reset costs no macro access.
+
 The insertion limits hold at the slow corner with the 5% late derate (R9). A limit of L ns
 derated therefore allows L / 1.05 ns nominal, which is 4.86 ns from the block pin and 2.57 ns
 inside a lane.
@@ -366,9 +372,16 @@ over the macro length. We plan the strip at 40 um to leave room for the pin esca
 10 + 64.36 + 40 + 64.36 + 10 + 64.36 + 40 + 64.36 + 10 = 367 um high. The correlator fills the
 remaining 793 um, with its delay line in the order of the tree.
 
-**Spine.** The top's own cells are estimated at 11,000 at the lane's average of 20.6 um², so
-227,000 um². At the same 54% they need 420,000 um², which over the block height is 175 um. The
-spine runs the full height.
+**Spine.** The spine runs the full height and holds all of the top's own cells. The first
+estimate of 11,000 cells at the lane's average of 20.6 um² gave 227,000 um², which at 54% over
+the block height needed 175 um. Placed without scan, the spine's 19,451 cells took 295,000 um²
+and filled its 170 um of rows to 72%. Scan replaces each of its 3,166 flops
+(``sg13g2_dfrbpq_1``, 49.0 um²) with ``sg13g2_sdfrbpq_1`` (63.5 um²), which adds 46,000 um², so
+the same rows would be 84% full. We aim at about 60% at placement, because the clock tree, hold
+repair and routing still need room in the spine. The rows span the block height less one row at
+each end, 2,393 um, so 341,000 um² at 60% need 237 um of rows. We take a 240 um spine, whose rows
+are 235.68 um wide between the lanes' 2 um halos, for a planned 60.5%. The first placement with
+scan filled them to 61% (346,000 um² in 20,205 cells).
 
 **Channels and margins.** The two lanes on each side of the spine are separated by a plain
 channel of 60 um, the maximum. The west channel carries the samples, ``clk_sample`` and
@@ -377,10 +390,12 @@ the result link. The west and east margins are 30 um. Each carries a TopMetal1 t
 (Power grid) and the pin escapes. The north and south margins are 10 um and keep the lanes clear
 of the block edge.
 
-**Block outline.** The width is 30 + 850.08 + 175 + 850.08 + 30 = 1,935.16 um and the height
-10 + 1,160.46 + 60 + 1,160.46 + 10 = 2,400.92 um. The outline is rounded up to 1,936 x 2,401 um
-(4.65 mm²) and the spare fraction of a micron goes to the spine and the north margin. The
-outline is reviewed against the routed cell area at RTL freeze.
+**Block outline.** The lane's abstract measures 850 x 1,160 um. The width is
+30 + 850 + 240 + 850 + 30 = 2,000 um and the height 10 + 1,160 + 60 + 1,160 + 10 = 2,400 um.
+Each lane's pins must lie on Metal3 tracks, which moves the lanes up by 0.18 um, so the outline is
+rounded up to 2,000 x 2,401 um (4.80 mm²). Any fraction of a micron goes to the spine in the
+width and to the north margin in the height. The outline is reviewed against the routed cell
+area at RTL freeze.
 
 **Pins.** The top routes signals on Metal1 to Metal5, and a lane owns those layers over its own
 area, so each pin must reach the spine through a channel mouth or a margin. Pin pitches are
@@ -458,10 +473,19 @@ repair and ECO flops. There are 8 chains per lane and 8 for the spine, 40 in all
 south edge (*Masthead-CIR interface*, Top-level ports). A lane can therefore hold 8 x 540 =
 4,320 flops. Chains stay inside one clock domain and one level, and no chain ends on the first
 stage of a synchronizer. After the first synthesis each lane has chains 0 to 6 on ``clk_core``
-(313 to 319 flops each) and chain 7 on ``clk_ring`` (the 254-bit ring segment). The spine has
-chains 32 to 36 on ``clk_core``, 37 and 38 on ``clk_sample`` and 39 on ``clk_ring``.
-Chains are stitched by the flow after synthesis, and a scan shift simulation runs through all
-chains on the final netlists.
+(313 to 319 flops each) and chain 7 on ``clk_ring`` (the 254-bit ring segment).
+
+The spine's 3,166 flops are 2,484 on ``clk_core``, 569 on ``clk_sample`` and 113 on
+``clk_ring``. At 540 a chain, the core flops need five chains and the sample flops two, which
+leaves one for the ring. The spine therefore has chains 32 to 36 on ``clk_core`` (496 or 497
+flops), 37 and 38 on ``clk_sample`` (285 and 284) and 39 on ``clk_ring`` (113). The lanes'
+chains are complete inside the lanes and pass through the top from port to port.
+
+The flow replaces the flops with scan flops before the power grid and stitches the chains by
+location after global placement, from ``scan_in`` to ``scan_out`` at the south edge. A
+synchronizer's first stage is always followed on its chain by its own second stage, so no chain
+ends on it. This holds for the reset synchronizers as well. A scan shift simulation runs through
+all chains on the final netlists.
 
 Power
 -----

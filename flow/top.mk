@@ -11,7 +11,7 @@ TOP_SCRIPTS = $(FLOW_ROOT)/masthead_cir
 LANE_VIEWS = $(LANE_BUILD)/views
 LANE_ABSTRACT = $(LANE_VIEWS)/cir_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEWS)/cir_lane_$(corner).lib)
 
-.PHONY: lane-abstract top-synth top-floorplan top-pdn top-place
+.PHONY: lane-abstract top-synth top-floorplan top-scan top-pdn top-place
 
 # lane abstract
 # One openroad session for each corner, each with only its own Liberty loaded.
@@ -37,13 +37,17 @@ $(TOP_BUILD)/synth/1_synth.v: $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/comm
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC) $(LANE_ABSTRACT)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/floorplan.tcl,2_floorplan)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_SCRIPTS)/scan.tcl
+	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/scan.tcl,3_scan)
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb $(TOP_SCRIPTS)/pdn.tcl
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/pdn.tcl,4_pdn)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SDC)
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl $(TOP_SDC)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/place.tcl,5_place)
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-scan: $(TOP_BUILD)/scan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
 

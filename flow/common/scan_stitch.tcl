@@ -1,11 +1,13 @@
 # Scan chains stitched by location, one clock domain each
 
 # Chain k takes the flops of clock [lindex $chain_clocks k] and runs from
-# scan_in[k] to scan_out[k]. A domain's flops are ordered in a serpentine
-# over bands of rows and cut into equal chains. A synchronizer's first stage
+# scan_in[first+k] to scan_out[first+k], so a level whose partitions hold the
+# lower scan ports numbers its own chains from first. A domain's flops are
+# ordered in a serpentine over bands of rows and cut into equal chains. A
+# synchronizer's first stage, a flop whose name matches one of first_stages,
 # is always followed by its own second stage, so it feeds nothing else and
 # never ends a chain.
-proc stitch_scan_chains {chain_clocks max_length} {
+proc stitch_scan_chains {chain_clocks max_length {first 0} {first_stages {*sync*stage1*}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {10 * $dbu}]
@@ -31,7 +33,9 @@ proc stitch_scan_chains {chain_clocks max_length} {
   # second stage of each synchronizer
   set follower [dict create]
   foreach name [dict keys $domain] {
-    if {![string match "*sync*stage1*" $name]} continue
+    set matched 0
+    foreach pattern $first_stages { if {[string match $pattern $name]} { set matched 1 } }
+    if {!$matched} continue
     set stage [$block findInst $name]
     set loads [lmap term [[[$stage findITerm Q] getNet] getITerms] {
       if {[$term isOutputSignal]} continue
@@ -68,7 +72,7 @@ proc stitch_scan_chains {chain_clocks max_length} {
     foreach k $chains {
       set end [expr {min($start + $length, [llength $order])}]
       if {[lindex $order $end-1] in [dict keys $follower]} { incr end }
-      connect_chain $k [lrange $order $start $end-1]
+      connect_chain [expr {$first + $k}] [lrange $order $start $end-1]
       set start $end
     }
     if {$start < [llength $order]} { utl::error FLW 34 "$clock flops left over after the last chain" }
@@ -99,14 +103,17 @@ proc connect_chain {k names} {
   }
 
   # The RTL ties scan_out low until stitching; the port moves to the last flop.
+  # A port that an earlier stage has already freed from its tie is connected alone.
   set port [$block findBTerm "scan_out\[$k\]"]
   set tied [$port getNet]
-  $port disconnect
+  if {$tied ne "NULL"} { $port disconnect }
   $port connect $previous
-  set loads [lmap term [$tied getITerms] { if {[$term isOutputSignal]} continue; set term }]
-  if {![llength $loads] && ![llength [$tied getBTerms]]} {
-    foreach term [$tied getITerms] { odb::dbInst_destroy [$term getInst] }
-    odb::dbNet_destroy $tied
+  if {$tied ne "NULL"} {
+    set loads [lmap term [$tied getITerms] { if {[$term isOutputSignal]} continue; set term }]
+    if {![llength $loads] && ![llength [$tied getBTerms]]} {
+      foreach term [$tied getITerms] { odb::dbInst_destroy [$term getInst] }
+      odb::dbNet_destroy $tied
+    }
   }
   utl::info FLW 35 "chain $k: [llength $names] flops"
 }

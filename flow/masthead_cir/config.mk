@@ -40,11 +40,21 @@ export REMOVE_ABC_BUFFERS = 1
 export MARGIN_X = 30
 export MARGIN_Y = 10
 export CHANNEL = 60
-export SPINE_WIDTH = 175
+export SPINE_WIDTH = 240
 export LANE_HALO = 2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENT = 0.3
+
+# scan
+# The spine's chains follow the lanes' 32 at the block's scan ports: 2,484
+# core flops in five chains, 569 sample flops in two and 113 ring flops in one.
+# The reset synchronizers are named *_reset, so their first stages need a
+# pattern of their own.
+export SCAN_FIRST_CHAIN = 32
+export SCAN_MAX_LENGTH = 540
+export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_sample clk_sample clk_ring
+export SCAN_FIRST_STAGES = *sync*stage1* *_reset.stage1*
 
 # power grid
 export TRUNK_SPINE = 40

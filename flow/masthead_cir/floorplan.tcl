@@ -26,7 +26,8 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 # Two lanes a column with the channel between them, the spine between the
 # columns, and margins outside. A lane's pins lie on its Metal3 tracks, so the
 # north lanes start on a track and the mirrored south lanes end on one; the
-# north margin takes what that rounding leaves, up to a whole micron.
+# north margin takes what that rounding leaves, up to a whole micron. The
+# spine likewise takes the width up to a whole micron.
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lane_master [$db findMaster cir_lane]
@@ -44,7 +45,7 @@ set margin_x $::env(MARGIN_X)
 set margin_y $::env(MARGIN_Y)
 set south_y [expr {[on_track [expr {$margin_y + $lane_height}] $track] - $lane_height}]
 set north_y [on_track [expr {$south_y + $lane_height + $::env(CHANNEL)}] $track]
-set width [expr {2 * $margin_x + 2 * $lane_width + $::env(SPINE_WIDTH)}]
+set width [expr {ceil(2 * $margin_x + 2 * $lane_width + $::env(SPINE_WIDTH) - 1e-6)}]
 set height [expr {ceil($north_y + $lane_height + $margin_y)}]
 set east_x [expr {$width - $margin_x - $lane_width}]
 utl::info FLW 50 [format "block %.2f x %.2f um, lane %.2f x %.2f um" $width $height $lane_width $lane_height]
@@ -147,19 +148,6 @@ set unplaced [lmap bterm [$block getBTerms] {
   $bterm getName
 }]
 if {[llength $unplaced]} { utl::error FLW 52 "pins without a place: $unplaced" }
-
-# supply pins of every instance
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-set floating {}
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { lappend floating [$inst getName] }
-  }
-}
-if {[llength $floating]} { utl::error FLW 53 "[llength $floating] instances with a floating supply pin, such as [lrange $floating 0 4]" }
 
 # checks
 check_constrained

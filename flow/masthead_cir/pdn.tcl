@@ -1,8 +1,24 @@
 # Top power grid: TopMetal1 trunks, TopMetal2 stripes onto the lanes, supply taps
 source $::env(PROJECT_ROOT)/flow/common/stage.tcl
-load_stage floorplan
+load_stage scan
 
 set block [ord::get_db_block]
+
+# supply pins of every instance
+# Connected only after the scan stage, since scan_replace crashes on cells
+# whose supply pins are already on a net.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set floating {}
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { lappend floating [$inst getName] }
+  }
+}
+if {[llength $floating]} { utl::error FLW 53 "[llength $floating] instances with a floating supply pin, such as [lrange $floating 0 4]" }
+
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -130,8 +146,9 @@ foreach name {VDD VSS} {
 utl::info FLW 60 "$taps supply taps on TopMetal2"
 
 # checks
+# The scan inputs and the spine's scan outputs stay open until placement
+# stitches the chains, so unconstrained endpoints are checked there.
 read_constraints
-check_constrained
 check_macros {R0 MY MX R180}
 check_supplies 0
 
