@@ -3,10 +3,10 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 8
 
-.PHONY: ci model-test cases lock-check bench-check mutants faults clean
+.PHONY: ci ci-top-early model-test cases lock-check bench-check mutants faults handoff signoff clean
 
 # CI: the specification's checks on every landing
-ci: model-test lock-check bench-check faults mutants place-check early top-early
+ci: model-test lock-check bench-check faults mutants place-check early ci-top-early
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -26,6 +26,37 @@ mutants:
 
 faults:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only faults -j $(NUM_CORES) --out build/signoff/ci-top-faults
+
+# The top placed early on an abstract of the placed lane, which needs no
+# routed lane
+ci-top-early:
+	$(MAKE) top-early LANE_VIEWS=$(abspath build/cir_lane/abstract)
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners,
+# netlist, parasitics and the constraints of every mode
+HANDOFF = build/handoff
+handoff: lane-gds lane-views top-gds top-views
+	mkdir -p $(HANDOFF)/cir_lane $(HANDOFF)/masthead_cir
+	cp build/cir_lane/final/6_final.gds $(HANDOFF)/cir_lane/cir_lane.gds
+	cp build/cir_lane/views/cir_lane.lef build/cir_lane/views/cir_lane_*.lib build/cir_lane/views/cir_lane.v \
+	  build/cir_lane/views/cir_lane.spef $(HANDOFF)/cir_lane/
+	cp flow/sdc/cir_lane_func.sdc flow/sdc/cir_lane_shift.sdc flow/sdc/cir_lane_bist.sdc flow/sdc/cir_lane_interface.sdc $(HANDOFF)/cir_lane/
+	cp build/masthead_cir/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
+	cp build/masthead_cir/views/masthead_cir.lef build/masthead_cir/views/masthead_cir_*.lib \
+	  build/masthead_cir/views/masthead_cir.v build/masthead_cir/views/masthead_cir.spef $(HANDOFF)/masthead_cir/
+	cp flow/sdc/masthead_cir_func.sdc flow/sdc/masthead_cir_shift.sdc flow/sdc/masthead_cir_bist.sdc \
+	  flow/sdc/masthead_cir_interface.sdc $(HANDOFF)/masthead_cir/
+
+# Sign-off: both levels rebuilt to GDS, the whole sign-off run of each level,
+# then the project's own checks. Every part runs to its verdict, and the
+# target fails if any of them failed.
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/cir_lane.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/masthead_cir.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -354,23 +354,27 @@ positions, the pins of all lanes meet at the centre of the block, where the rota
 control and detector sit.
 
 **Lane outline.** Utilization is standard cells and macros over the core area of the routed
-lane without fill, and it is 54%. We estimate 330,000 um² of cells. A macro measures 784.48 x
+lane without fill, and it is 54%. We estimated 330,000 um² of cells. A macro measures 784.48 x
 64.36 um (50,489 um²), so the four take 201,956 um². The lane core is then
-(330,000 + 201,956) / 0.54 = 985,100 um². The macros lie east-west in R0 or MX, so the lane must
-be wider than 784.48 um. We take 850.08 um (1,771 sites), which leaves 32.8 um at each end of a
-macro for its halo and the strip's route to the lane pins. The height is 985,100 / 850.08 =
-1,158.8 um, rounded up to 307 rows, 1,160.46 um.
+(330,000 + 201,956) / 0.54 = 985,100 um². The macros lie east-west in R0 or MX, flush with the
+west edge of the core, so the lane is wider than 784.48 um by a column on its east side, which
+carries every upright wire past the macros and the logic that both pairs share. The first
+placement at 850 um left a column of 55 um, which that logic filled to 85% near the pins, and
+the clock tree then found no room there (run record *Lane clock tree and routing*). We take 880 um,
+which leaves an 85 um column. The height stays at 1,160 um, so the lane core is about
+1,016,000 um², and the placed lane fills it to 55% before the clock tree.
 
 **Inside the lane.** The macro pins all lie on one long edge, so the macros stand in two facing
-pairs near the pin corner. An R0 macro has its pins on its south edge and an MX macro on its
-north edge. In each pair the MX macro is below and the R0 macro above, with the pins facing a
-logic strip between them. The even macros of buffers A and B form the pair nearer the south
-edge and the odd macros the other. A strip holds its pair's read mux, accumulate adder, write
-data and read registers, about 10,000 um² of cells (an estimate), which at 54% needs 24 um
-over the macro length. We plan the strip at 40 um to leave room for the pin escapes. With a
-10 um halo on the three pinless sides of each macro, the SRAM region is
-10 + 64.36 + 40 + 64.36 + 10 + 64.36 + 40 + 64.36 + 10 = 367 um high. The correlator fills the
-remaining 793 um, with its delay line in the order of the tree.
+pairs at the south end of the lane, nearest the pin corner. An R0 macro has its pins on its
+south edge and an MX macro on its north edge. In each pair the MX macro is below and the R0
+macro above, with the pins facing a logic strip between them. The even macros of buffers A and
+B form the pair nearer the south edge and the odd macros the other. A strip holds its pair's
+read mux, accumulate adder, write data and BIST compare, about 10,000 um² of cells (an
+estimate), which at 54% needs 24 um over the macro length. The strips are 18 rows (68 um) high,
+because the adders' prefix wires and the pin escapes of 16-row strips used every sideways track
+over the upper data bits once hold and timing repair had added their buffers. With the halos,
+the SRAM region is about 390 um high, and the correlator fills the remaining 770 um, with its
+delay line in the order of the tree.
 
 **Spine.** The spine runs the full height and holds all of the top's own cells. The first
 estimate of 11,000 cells at the lane's average of 20.6 um² gave 227,000 um², which at 54% over
@@ -390,12 +394,12 @@ the result link. The west and east margins are 30 um. Each carries a TopMetal1 t
 (Power grid) and the pin escapes. The north and south margins are 10 um and keep the lanes clear
 of the block edge.
 
-**Block outline.** The lane's abstract measures 850 x 1,160 um. The width is
-30 + 850 + 240 + 850 + 30 = 2,000 um and the height 10 + 1,160 + 60 + 1,160 + 10 = 2,400 um.
-Each lane's pins must lie on Metal3 tracks, which moves the lanes up by 0.18 um, so the outline is
-rounded up to 2,000 x 2,401 um (4.80 mm²). Any fraction of a micron goes to the spine in the
-width and to the north margin in the height. The outline is reviewed against the routed cell
-area at RTL freeze.
+**Block outline.** The lane's abstract measures 880 x 1,160 um. The width is
+30 + 880 + 240 + 880 + 30 = 2,060 um and the height 10 + 1,160 + 60 + 1,160 + 10 = 2,400 um.
+Each lane's pins must lie on Metal3 tracks, which moves the lanes up by a fraction of a micron,
+so the outline is rounded up to 2,060 x 2,401 um (4.95 mm²). Any fraction of a micron goes to
+the spine in the width and to the north margin in the height. The outline is reviewed against
+the routed cell area at RTL freeze.
 
 **Pins.** The top routes signals on Metal1 to Metal5, and a lane owns those layers over its own
 area, so each pin must reach the spine through a channel mouth or a margin. Pin pitches are

@@ -20,7 +20,7 @@ FLOW_COMMON = $(FLOW_ROOT)/common/stage.tcl
 # $(call stage,ORFS command,script,log name)
 stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place place-check early
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-grt lane-route lane-gds place-check early
 
 # lane synthesis
 # ORFS runs up to its netlist. Its own 1_synth step reads a copy of the SDC
@@ -35,7 +35,7 @@ $(LANE_BUILD)/synth/1_synth.v: $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/com
 	cp $(LANE_NETLIST) $@
 
 # lane stages
-$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/synth/1_synth.v $(FLOW_ROOT)/cir_lane/floorplan.tcl $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/synth/1_synth.v $(FLOW_ROOT)/cir_lane/floorplan.tcl $(FLOW_ROOT)/cir_lane/layout.mk $(FLOW_COMMON) $(LANE_SDC)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/floorplan.tcl,2_floorplan)
 
 $(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(FLOW_ROOT)/cir_lane/scan.tcl
@@ -47,10 +47,29 @@ $(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/scan.odb $(FLOW_ROOT)/cir_lane/pdn.tcl
 $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/pdn.odb $(FLOW_ROOT)/cir_lane/place.tcl $(FLOW_ROOT)/cir_lane/stack.tcl $(FLOW_ROOT)/common/scan_stitch.tcl $(LANE_SDC)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/place.tcl,5_place)
 
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/placed.odb $(FLOW_ROOT)/cir_lane/finish.mk $(FLOW_ROOT)/cir_lane/cts.tcl $(FLOW_ROOT)/cir_lane/macro_clock.tcl $(LANE_SDC)
+	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/cts.tcl,6_cts)
+
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb $(FLOW_ROOT)/common/route.tcl
+	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/route.tcl,7_grt)
+
+$(LANE_BUILD)/final/6_final.odb: $(LANE_BUILD)/grt.odb $(FLOW_ROOT)/common/droute.tcl
+	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route)
+
+# GDS
+# ORFS merges the kit's cell and SRAM layouts into the routed DEF.
+$(LANE_BUILD)/final/6_final.gds: $(LANE_BUILD)/final/6_final.odb
+	$(LANE_ORFS) do-gds
+	cp $(LANE_BUILD)/orfs/results/ihp-sg13g2/cir_lane/base/6_final.gds $@
+
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-scan: $(LANE_BUILD)/scan.odb
 lane-pdn: $(LANE_BUILD)/pdn.odb
 lane-place: $(LANE_BUILD)/placed.odb
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-grt: $(LANE_BUILD)/grt.odb
+lane-route: $(LANE_BUILD)/final/6_final.odb
+lane-gds: $(LANE_BUILD)/final/6_final.gds
 
 # CI: the lane through placement, its floorplan and scan targets, and the
 # early sign-off of its constraints on the placed lane

@@ -8,20 +8,28 @@ TOP_NETLIST = $(TOP_BUILD)/orfs/results/ihp-sg13g2/masthead_cir/base/1_2_yosys.v
 TOP_SDC = $(wildcard $(FLOW_ROOT)/sdc/masthead_cir_*.sdc)
 TOP_SCRIPTS = $(FLOW_ROOT)/masthead_cir
 
-LANE_VIEWS = $(LANE_BUILD)/views
+# The top is built on the routed lane's views. CI places it early on an
+# abstract of the placed lane instead (LANE_VIEWS=$(LANE_BUILD)/abstract).
+LANE_VIEWS ?= $(LANE_BUILD)/views
 LANE_ABSTRACT = $(LANE_VIEWS)/cir_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEWS)/cir_lane_$(corner).lib)
+LANE_HANDOFF = $(LANE_BUILD)/views/cir_lane.v $(LANE_BUILD)/views/cir_lane.spef
 
-.PHONY: lane-abstract top-synth top-floorplan top-scan top-pdn top-place
+.PHONY: lane-abstract lane-views top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-gds
 
-# lane abstract
+# lane views
 # One openroad session for each corner, each with only its own Liberty loaded.
-# The LEF comes with the slow view.
-lane-abstract: $(LANE_ABSTRACT)
+# The LEF, netlist and parasitics come with the slow view.
+lane-abstract: $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(LANE_BUILD)/abstract/$(view))
+lane-views: $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(LANE_BUILD)/views/$(view))
 
-$(LANE_VIEWS)/cir_lane_%.lib: $(LANE_BUILD)/placed.odb $(TOP_SCRIPTS)/lane_abstract.tcl $(TOP_SCRIPTS)/lane_abstract.sdc
-	$(call stage,$(LANE_ORFS),$(TOP_SCRIPTS)/lane_abstract.tcl,lane_abstract_$*) VIEW_CORNER=$*
+$(LANE_BUILD)/abstract/cir_lane_%.lib: $(LANE_BUILD)/placed.odb $(TOP_SCRIPTS)/lane_abstract.tcl $(FLOW_ROOT)/sdc/cir_lane_views.sdc
+	$(call stage,$(LANE_ORFS),$(TOP_SCRIPTS)/lane_abstract.tcl,lane_abstract_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
 
-$(LANE_VIEWS)/cir_lane.lef: $(LANE_VIEWS)/cir_lane_slow.lib
+$(LANE_BUILD)/views/cir_lane_%.lib: $(LANE_BUILD)/final/6_final.odb $(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/cir_lane_views.sdc
+	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/views.tcl,views_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
+
+$(LANE_BUILD)/abstract/cir_lane.lef: $(LANE_BUILD)/abstract/cir_lane_slow.lib
+$(LANE_BUILD)/views/cir_lane.lef $(LANE_HANDOFF): $(LANE_BUILD)/views/cir_lane_slow.lib
 
 # top synthesis
 # ORFS runs up to its netlist, with cir_lane as a black box.
@@ -46,11 +54,39 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb $(TOP_SCRIPTS)/pdn.tcl
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl $(TOP_SDC)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/place.tcl,5_place)
 
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_SCRIPTS)/finish.mk $(TOP_SCRIPTS)/cts.tcl $(TOP_SDC)
+	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/cts.tcl,6_cts)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(FLOW_ROOT)/common/route.tcl $(TOP_SCRIPTS)/lane_pins.tcl
+	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/route.tcl,7_grt)
+
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/grt.odb $(FLOW_ROOT)/common/droute.tcl
+	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route)
+
+# GDS
+# ORFS merges the kit's cells and the routed lane's layout into the DEF.
+$(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(LANE_BUILD)/final/6_final.gds
+	$(TOP_ORFS) do-gds
+	cp $(TOP_BUILD)/orfs/results/ihp-sg13g2/masthead_cir/base/6_final.gds $@
+
+# top views, one corner a session like the lane's
+TOP_VIEWS = $(TOP_BUILD)/views
+$(TOP_VIEWS)/masthead_cir_%.lib: $(TOP_BUILD)/final/6_final.odb $(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/masthead_cir_views.sdc
+	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/views.tcl,views_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
+
+$(TOP_VIEWS)/masthead_cir.lef $(TOP_VIEWS)/masthead_cir.v $(TOP_VIEWS)/masthead_cir.spef: $(TOP_VIEWS)/masthead_cir_slow.lib
+
+top-views: $(foreach view,masthead_cir.lef masthead_cir_slow.lib masthead_cir_typ.lib masthead_cir_fast.lib,$(TOP_VIEWS)/$(view))
+
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/final/6_final.odb
+top-gds: $(TOP_BUILD)/final/6_final.gds
 
 # CI: the top placed on its floorplan, and the early sign-off of its constraints
 top-early: $(TOP_BUILD)/placed.odb
-	$(SIGNOFF) run signoff/masthead_cir.toml --early $(TOP_BUILD)/placed.odb --out build/signoff/masthead_cir.early
+	$(SIGNOFF) run signoff/masthead_cir.toml --early $(TOP_BUILD)/placed.odb -D lane_views=$(patsubst $(PROJECT)/%,%,$(LANE_VIEWS)) --out build/signoff/masthead_cir.early

@@ -3,6 +3,11 @@ include = "signoff/masthead_cir.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed lane's views; CI's early run places the top on the placed lane's
+# abstract instead.
+[vars]
+lane_views = "build/cir_lane/views"
+
 [files]
 synth = "build/masthead_cir/synth/1_synth.v"
 odb = "build/masthead_cir/final/6_final.odb"
@@ -25,9 +30,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "cir_lane"
-lef = "build/cir_lane/views/cir_lane.lef"
+lef = "$lane_views/cir_lane.lef"
 gds = "build/cir_lane/final/6_final.gds"
-lib = { slow = "build/cir_lane/views/cir_lane_slow.lib", typical = "build/cir_lane/views/cir_lane_typ.lib", fast = "build/cir_lane/views/cir_lane_fast.lib" }
+lib = { slow = "$lane_views/cir_lane_slow.lib", typical = "$lane_views/cir_lane_typ.lib", fast = "$lane_views/cir_lane_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

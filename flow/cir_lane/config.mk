@@ -38,30 +38,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7518
 export SYNTH_WRAPPED_OPERATORS = 1
 export SYNTH_WRAPPED_ADDERS = KOGGE_STONE
 
-# floorplan
-export REMOVE_ABC_BUFFERS = 1
-export LANE_WIDTH = 850
-export LANE_HEIGHT = 1160
-export STRIP_ROWS = 16
-export MACRO_HALO = 10 4
-export PIN_LAYER = Metal3
-# Cells and macros over the core, as the routed lane is sized
-export UTILIZATION_TARGET = 54
-export UTILIZATION_TOLERANCE = 4
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export ROUTING_ADJUSTMENT = 0.3
-
-# power grid
-export STRAP_WIDTH = 3.0
-export STRAP_PITCH = 50.4
-
-# scan
-export SCAN_MAX_LENGTH = 540
-export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring
-
-# placement
-export PLACE_DENSITY = 0.60
-# The read and compare wires run up to 790 um along the strips.
-export MAX_WIRE_LENGTH = 200
-export SETUP_SLACK_MARGIN = 0.0
+# layout stages
+# Their settings live apart, so that a change to them leaves the synthesized
+# netlist, which depends on this file, as it is.
+include $(dir $(DESIGN_CONFIG))layout.mk

@@ -77,7 +77,9 @@ proc column_buffer {pins zone} {
     north [expr {[$stack yMax] + 20 * [$block getDbUnitsPerMicron]}]]
   set name crossing_[llength [$block getInsts]]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since some simulators refuse an instance
+  # and a net of one name.
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect [[lindex $pins 0] getNet]
   foreach pin $pins {
     $pin disconnect
@@ -93,8 +95,11 @@ proc column_buffer {pins zone} {
 # at that zone's height, and a driver in a strip reaches those buffers and its
 # column loads through one more buffer at its own height. The net then runs
 # sideways in the strips and upright only in the column. Clock nets are left
-# to the tree.
-proc lead_through_column {} {
+# to the tree. Later passes, after repair, only lead nets that still cross
+# from one zone into another. A net driven from the column, or one whose loads
+# lie only in its driver's zone and the column, already crosses no macro, and
+# buffering it again would only add a stage to a path that was led before.
+proc lead_through_column {{first_pass 1}} {
   set block [ord::get_db_block]
   set crossing 0
   foreach net [$block getNets] {
@@ -112,6 +117,10 @@ proc lead_through_column {} {
       }
     }
     if {$driver eq "" || [dict keys $loads] eq [list $driver]} continue
+    if {!$first_pass} {
+      if {$driver eq "column"} continue
+      if {[llength [lmap zone [dict keys $loads] { if {$zone in [list $driver column]} continue; set zone }]] == 0} continue
+    }
     set gathered [expr {[dict exists $loads column] ? [dict get $loads column] : {}}]
     dict for {zone pins} $loads {
       if {$zone eq $driver || $zone eq "column"} continue
@@ -182,4 +191,11 @@ proc settle {} {
   }
   utl::info FLW 42 "$moved repair cells moved off the stack"
   detailed_placement
+}
+
+# Legalization after repair in the later stages: the new nets that cross the
+# stack are led through the column, then every cell settles.
+proc legalize {} {
+  lead_through_column 0
+  settle
 }

@@ -5,6 +5,11 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
+# Legalization after repair. A level with placement zones replaces it.
+proc legalize {} {
+  detailed_placement
+}
+
 proc load_stage {name} {
   read_db $::env(BUILD_DIR)/$name.odb
   apply_settings

@@ -5,7 +5,7 @@ export PLATFORM = ihp-sg13g2
 
 export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export BUILD_DIR = $(PROJECT_ROOT)/build/masthead_cir
-export LANE_VIEWS = $(PROJECT_ROOT)/build/cir_lane/views
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/cir_lane/views
 
 # sources and constraints
 # The lane and its SRAM wrapper stay out, since the lane is a black box here
@@ -64,5 +64,11 @@ export STRIPE_PITCH = 60
 export TAP_LENGTH = 10
 
 # placement
-export PLACE_DENSITY = 0.78
+# The spine's rows are about 61% full. At 0.78 the placer packed the rotator
+# and FIFO to 80% in the south half, and the clock tree's buffers then found
+# no room there.
+export PLACE_DENSITY = 0.66
 export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree and routing
+include $(dir $(DESIGN_CONFIG))finish.mk

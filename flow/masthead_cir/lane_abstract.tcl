@@ -2,7 +2,7 @@
 # A session holds one corner's Liberty alone. With several corners loaded,
 # every view gets the slow corner's clock-to-output, which hides hold at the top.
 set corner $::env(VIEW_CORNER)
-set views $::env(BUILD_DIR)/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 # libraries of this corner
@@ -12,7 +12,7 @@ foreach lib $::env($libraries) { read_liberty $lib }
 # placed lane
 read_db $::env(BUILD_DIR)/placed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(PROJECT_ROOT)/flow/masthead_cir/lane_abstract.sdc
+read_sdc $::env(PROJECT_ROOT)/flow/sdc/cir_lane_views.sdc
 estimate_parasitics -placement
 
 # views

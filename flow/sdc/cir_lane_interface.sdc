@@ -66,8 +66,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # clk_core. The lane gets 3.5 ns from pin to every reset pin, so the release
 # meets recovery at the top with 3.8 ns left for the spine's flop and wiring.
 # In test mode the pins come from outside and are held during shift.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
-set_input_delay {*}$ring_clock 0.0 [get_ports rst_ring_n]
+# Their delay names the clock at its source, without the mean arrival,
+# because a reference pin's latency would count into the pin-to-pin bound.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 set_max_delay 3.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # assertion is asynchronous and release is covered by the bound above
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

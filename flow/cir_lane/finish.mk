@@ -1,0 +1,23 @@
+# Lane partition: settings of the clock tree and routing stages
+
+# clock tree
+# Fanout 8 at most, as IHP's Liberty limits it on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.08
+# The SRAMs are clocked this much before the mean of the lane's registers.
+export EARLY_MACRO_CLOCK = 0.7
+
+# routing
+# The stack's zones and column buffers also serve the later stages.
+export STAGE_PROCS = $(PROJECT_ROOT)/flow/cir_lane/stack.tcl
+# Global-route capacity taken from each layer for the detailed router. With 0.65
+# on Metal2 the east column, the only upright path past the stack, overflowed,
+# and with 0.4 on Metal3 the adders in the strips overflowed sideways.
+export ROUTE_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export ANTENNA_MARGIN = 30
+export ROUTE_SEED = 42
+# fill cells only: the platform's decap breaks Metal1 spacing
+override export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(KIT_SRAM)/gds/$(SRAM).gds

@@ -1,0 +1,35 @@
+# Lane partition: settings of our own layout stages, by stage
+
+# floorplan
+export REMOVE_ABC_BUFFERS = 1
+export LANE_WIDTH = 880
+export LANE_HEIGHT = 1160
+# Rows between the facing macros of a pair. At 16 the adders' prefix wires and
+# the pin escapes used every sideways track over the upper data bits once hold
+# and timing repair had added their buffers.
+export STRIP_ROWS = 18
+export MACRO_HALO = 10 4
+export PIN_LAYER = Metal3
+# Cells and macros over the core, as the routed lane is sized
+export UTILIZATION_TARGET = 54
+export UTILIZATION_TOLERANCE = 4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_ADJUSTMENT = 0.3
+
+# power grid
+export STRAP_WIDTH = 3.0
+export STRAP_PITCH = 50.4
+
+# scan
+export SCAN_MAX_LENGTH = 540
+export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring
+
+# placement
+export PLACE_DENSITY = 0.60
+# The read and compare wires run up to 790 um along the strips.
+export MAX_WIRE_LENGTH = 200
+export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree and routing
+include $(dir $(DESIGN_CONFIG))finish.mk

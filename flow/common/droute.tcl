@@ -1,0 +1,58 @@
+# Fill, detailed route, antenna rounds and the final database
+source $::env(PROJECT_ROOT)/flow/common/stage.tcl
+load_stage grt
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# fill
+# Fill cells only, no decap, since decap breaks Metal1 spacing here. Placed
+# before detailed routing, the router sees their rails.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# detailed route
+file mkdir $::env(BUILD_DIR)/reports
+set route_args [list -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt \
+  -or_seed $::env(ROUTE_SEED) -verbose 1 -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# antenna rounds
+# Each round frees the rows, adds diodes where the routed wires need them,
+# fills again and routes the touched nets.
+set round 0
+while {[check_antennas] && $round < 3} {
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+
+# checks
+if {![design_is_routed]} { utl::error FLW 61 "nets are left unrouted" }
+check_placement -verbose
+check_supplies
+
+# final database, DEF for the GDS merge, netlist
+file mkdir $::env(BUILD_DIR)/final
+write_db $::env(BUILD_DIR)/final/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(BUILD_DIR)/final/6_final.v
+
+# reports
+# Extraction drops the router's patches, so it follows the final writes.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+utl::teeFileBegin $::env(BUILD_DIR)/reports/route.rpt
+report_tns
+report_wns
+report_worst_slack -min
+check_antennas
+report_checks -corner slow -path_delay max -group_path_count 10 -format end
+report_checks -corner slow -path_delay max -group_path_count 2 -fields {fanout cap slew} -digits 3
+report_checks -corner fast -path_delay min -group_path_count 10 -format end
+report_design_area
+utl::teeFileEnd

@@ -1,0 +1,63 @@
+# Global route on the built tree, repair with routed parasitics, antennas
+source $::env(PROJECT_ROOT)/flow/common/stage.tcl
+if {[info exists ::env(STAGE_PROCS)]} { source $::env(STAGE_PROCS) }
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# layer adjustments
+# Metal2 carries most pin access, so it gives up the most capacity. The same
+# adjustments over all layers took the router twice as long.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# diodes that the level needs before routing
+if {[info procs protect_macro_pins] ne ""} { protect_macro_pins }
+
+# global route
+# On overflow the database is still written, for the congestion map, and the
+# stage then fails.
+file mkdir $::env(BUILD_DIR)/reports
+set congestion $::env(BUILD_DIR)/reports/grt_congestion.rpt
+pin_access
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose} message]} {
+  save_stage grt_failed
+  utl::error FLW 60 "global route did not converge: $message"
+}
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/grt_congestion_repair.rpt
+
+# antennas
+# Diodes go in before detailed routing, while the rows still have room. The
+# margin covers the longer wires that detailed routing draws.
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+global_connect
+
+# checks
+estimate_parasitics -global_routing
+check_constrained
+check_supplies
+
+# reports
+utl::teeFileBegin $::env(BUILD_DIR)/reports/grt.rpt
+report_tns
+report_wns
+report_worst_slack -min
+check_antennas
+report_checks -corner slow -path_delay max -group_path_count 10 -format end
+report_checks -corner slow -path_delay max -group_path_count 2 -fields {fanout cap slew} -digits 3
+report_checks -corner fast -path_delay min -group_path_count 10 -format end
+report_design_area
+utl::teeFileEnd
+
+save_stage grt

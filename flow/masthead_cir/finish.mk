@@ -1,0 +1,20 @@
+# Top level: settings of the clock tree and routing stages
+
+# clock tree
+# Fanout 8 at most, as IHP's Liberty limits it on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.08
+
+# routing
+# Antenna diodes beside the lanes' pins, which their abstract gives no
+# antenna figures for
+export STAGE_PROCS = $(PROJECT_ROOT)/flow/masthead_cir/lane_pins.tcl
+export ROUTE_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15
+export MAX_WIRE_LENGTH = 400
+export ANTENNA_MARGIN = 30
+export ROUTE_SEED = 42
+# fill cells only: the platform's decap breaks Metal1 spacing
+override export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/cir_lane/final/6_final.gds
