@@ -55,7 +55,7 @@ signoff: handoff
 	$(SIGNOFF) run signoff/cir_lane.toml -j $(NUM_CORES) || status=1; \
 	$(SIGNOFF) run signoff/masthead_cir.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
 clean:
@@ -64,3 +64,4 @@ clean:
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/signoff_checks.mk

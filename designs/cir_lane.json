@@ -47,7 +47,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=detection",
+      "+test=drift",
+      "+test=backtoback",
+      "+test=ring",
+      "+test=bist",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=wrap_sfd",
+      "+test=edge",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,133 @@
+# Project checks of targets that sign-off does not measure
+
+OWNCHECKS_BUILD = $(PROJECT)/build/ownchecks
+OWNCHECKS_THREADS ?= 3
+OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(OWNCHECKS_THREADS)
+SIGNOFF_RUNS = $(PROJECT)/build/signoff
+KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+.PHONY: signoff-checks insertion-lane insertion-top utilization-lane utilization-top flat-timing \
+  power-ratios ir-split flat-timing-lane-views flat-timing-top-views flat-timing-lane-test flat-timing-top-test \
+  signoff-checks-bad-inputs
+
+signoff-checks: insertion-lane insertion-top utilization-lane utilization-top flat-timing power-ratios ir-split
+
+# Each level's latest database with a built clock tree, or its routed one.
+# The databases are not prerequisites, so a check never starts the flow.
+LANE_TREE_DB ?= $(firstword $(wildcard $(LANE_BUILD)/final/6_final.odb $(LANE_BUILD)/grt.odb) $(LANE_BUILD)/cts.odb)
+TOP_TREE_DB ?= $(firstword $(wildcard $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/grt.odb) $(TOP_BUILD)/cts.odb)
+LANE_ROUTED_DB ?= $(LANE_BUILD)/final/6_final.odb
+TOP_ROUTED_DB ?= $(TOP_BUILD)/final/6_final.odb
+
+# clock insertion, fanout and gating share
+# The top adds each lane's own latest register arrival, from the lane's
+# report, to the arrival at the lane's clock pin. A SPEF may replace the
+# placement estimate: INSERTION_LANE_SPEF, INSERTION_TOP_SPEF.
+INSERTION_LANE_LIBS = $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+INSERTION_TOP_LIBS = $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/cir_lane_slow.lib
+INSERTION_LANE_REPORT = $(OWNCHECKS_BUILD)/insertion/cir_lane.rpt
+INSERTION = $(OPENROAD_RUN) $(PROJECT)/scripts/insertion/insertion.tcl
+
+# a check's run: its log apart, then its report, keeping its exit status
+# $(call show,command,log,report)
+show = $(1) > $(2) 2>&1; status=$$?; cat $(3); exit $$status
+
+insertion-lane:
+	mkdir -p $(OWNCHECKS_BUILD)/insertion
+	$(call show,INSERTION_LEVEL=cir_lane INSERTION_DB=$(LANE_TREE_DB) INSERTION_SDC=$(FLOW_ROOT)/sdc/cir_lane_func.sdc \
+	  INSERTION_LIBS="$(INSERTION_LANE_LIBS)" INSERTION_SPEF=$(INSERTION_LANE_SPEF) INSERTION_REPORT=$(INSERTION_LANE_REPORT) \
+	  $(INSERTION),$(OWNCHECKS_BUILD)/insertion/cir_lane.log,$(INSERTION_LANE_REPORT))
+
+insertion-top: insertion-lane
+	$(call show,INSERTION_LEVEL=masthead_cir INSERTION_DB=$(TOP_TREE_DB) INSERTION_SDC=$(FLOW_ROOT)/sdc/masthead_cir_func.sdc \
+	  INSERTION_LIBS="$(INSERTION_TOP_LIBS)" INSERTION_SPEF=$(INSERTION_TOP_SPEF) INSERTION_LANE_REPORT=$(INSERTION_LANE_REPORT) \
+	  INSERTION_REPORT=$(OWNCHECKS_BUILD)/insertion/masthead_cir.rpt $(INSERTION),$(OWNCHECKS_BUILD)/insertion/masthead_cir.log,$(OWNCHECKS_BUILD)/insertion/masthead_cir.rpt)
+
+# utilization of the routed lane, channels and spine of the routed top
+UTILIZATION = $(OPENROAD_RUN) $(PROJECT)/scripts/utilization/utilization.tcl
+
+utilization-lane:
+	mkdir -p $(OWNCHECKS_BUILD)/utilization
+	$(call show,UTILIZATION_LEVEL=cir_lane UTILIZATION_DB=$(LANE_ROUTED_DB) UTILIZATION_REPORT=$(OWNCHECKS_BUILD)/utilization/cir_lane.rpt \
+	  $(UTILIZATION),$(OWNCHECKS_BUILD)/utilization/cir_lane.log,$(OWNCHECKS_BUILD)/utilization/cir_lane.rpt)
+
+utilization-top:
+	mkdir -p $(OWNCHECKS_BUILD)/utilization
+	$(call show,UTILIZATION_LEVEL=masthead_cir UTILIZATION_DB=$(TOP_ROUTED_DB) UTILIZATION_REPORT=$(OWNCHECKS_BUILD)/utilization/masthead_cir.rpt \
+	  $(UTILIZATION),$(OWNCHECKS_BUILD)/utilization/masthead_cir.log,$(OWNCHECKS_BUILD)/utilization/masthead_cir.rpt)
+
+# flat setup and hold in every mode, from both levels' sign-off runs
+FLAT_TIMING = $(PYTHON) $(PROJECT)/scripts/flat_timing/flat_timing.py --threads $(OWNCHECKS_THREADS)
+
+flat-timing:
+	$(FLAT_TIMING) --top-run $(SIGNOFF_RUNS)/masthead_cir --block-run $(SIGNOFF_RUNS)/cir_lane \
+	  --out $(OWNCHECKS_BUILD)/flat_timing/masthead_cir
+
+# The same script while no sign-off run exists, on netlists and estimated
+# parasitics written from the databases with a tree: the lane alone, and
+# the top with its four lanes.
+LANE_TEST_VIEWS = $(OWNCHECKS_BUILD)/flat_timing/views/cir_lane
+TOP_TEST_VIEWS = $(OWNCHECKS_BUILD)/flat_timing/views/masthead_cir
+WRITE_TEST_VIEWS = $(OPENROAD_RUN) $(PROJECT)/scripts/flat_timing/write_test_views.tcl
+
+flat-timing-lane-views:
+	mkdir -p $(LANE_TEST_VIEWS)
+	VIEWS_DB=$(LANE_TREE_DB) VIEWS_LIBS="$(INSERTION_LANE_LIBS)" VIEWS_OUT=$(LANE_TEST_VIEWS) $(WRITE_TEST_VIEWS) \
+	  > $(LANE_TEST_VIEWS)/views.log 2>&1
+
+flat-timing-top-views:
+	mkdir -p $(TOP_TEST_VIEWS)
+	VIEWS_DB=$(TOP_TREE_DB) VIEWS_LIBS="$(INSERTION_TOP_LIBS)" VIEWS_OUT=$(TOP_TEST_VIEWS) $(WRITE_TEST_VIEWS) \
+	  > $(TOP_TEST_VIEWS)/views.log 2>&1
+
+flat-timing-lane-test: flat-timing-lane-views
+	$(FLAT_TIMING) --top cir_lane --top-run $(LANE_TEST_VIEWS) --instances --sdc 'flow/sdc/cir_lane_{mode}.sdc' \
+	  --out $(OWNCHECKS_BUILD)/flat_timing/cir_lane_test
+
+flat-timing-top-test: flat-timing-lane-views flat-timing-top-views
+	$(FLAT_TIMING) --top-run $(TOP_TEST_VIEWS) --block-run $(LANE_TEST_VIEWS) --out $(OWNCHECKS_BUILD)/flat_timing/masthead_cir_test
+
+# power shares of the three workloads, and the drop of both levels per rail
+# Full load is each level's whole sign-off run. Idle and detection are
+# runs of the power check alone, one for each workload:
+#   signoff run signoff/NAME.toml --only power -D workload=test=idle --out build/signoff/NAME-power-idle
+power-ratios:
+	$(PYTHON) $(PROJECT)/scripts/power_ratios/power_ratios.py --runs $(SIGNOFF_RUNS) --report $(OWNCHECKS_BUILD)/power_ratios.rpt
+
+ir-split:
+	$(PYTHON) $(PROJECT)/scripts/ir_split/ir_split.py --top $(SIGNOFF_RUNS)/masthead_cir/report.json \
+	  --lane $(SIGNOFF_RUNS)/cir_lane/report.json --report $(OWNCHECKS_BUILD)/ir_split.rpt
+
+# Every check must fail on a bad input, and say why in its verdict line.
+# Insertion: the placed lane, whose clock nets have no tree and up to 1,008
+# loads, and the lane with a late derate of 1.25 in place of 1.05.
+# Utilization: the lane's floorplan, whose cells are not placed. Flat
+# timing: the lane with a late derate of 1.5, and a top folder with no
+# files. Power and drop: hand-made reports in tests/cases/signoff_reports,
+# with idle at 16.8% of full load and a VSS drop that sums to 2.05% at 1.25
+# times full load.
+BAD = $(OWNCHECKS_BUILD)/bad
+late_sdc = printf 'source $(FLOW_ROOT)/sdc/cir_lane_func.sdc\nset_timing_derate -late $(1) -cell_delay\nset_timing_derate -late $(1) -net_delay\n' > $(2)
+
+# $(call expect,command,log,report,verdict)
+expect = $(1) > $(2) 2>&1; status=$$?; cat $(3); test $$status -ne 0 && grep -q '^$(4)' $(3)
+
+signoff-checks-bad-inputs: flat-timing-lane-views
+	mkdir -p $(BAD)
+	$(call expect,INSERTION_LEVEL=cir_lane INSERTION_DB=$(LANE_BUILD)/placed.odb INSERTION_SDC=$(FLOW_ROOT)/sdc/cir_lane_func.sdc \
+	  INSERTION_LIBS="$(INSERTION_LANE_LIBS)" INSERTION_REPORT=$(BAD)/insertion_no_tree.rpt $(INSERTION),$(BAD)/insertion_no_tree.log,$(BAD)/insertion_no_tree.rpt,INSERTION FAIL)
+	$(call late_sdc,1.25,$(BAD)/cir_lane_func_late.sdc)
+	$(call expect,INSERTION_LEVEL=cir_lane INSERTION_DB=$(LANE_TREE_DB) INSERTION_SDC=$(BAD)/cir_lane_func_late.sdc \
+	  INSERTION_LIBS="$(INSERTION_LANE_LIBS)" INSERTION_REPORT=$(BAD)/insertion_late.rpt $(INSERTION),$(BAD)/insertion_late.log,$(BAD)/insertion_late.rpt,INSERTION FAIL)
+	$(call expect,UTILIZATION_LEVEL=cir_lane UTILIZATION_DB=$(LANE_BUILD)/floorplan.odb UTILIZATION_REPORT=$(BAD)/utilization_floorplan.rpt \
+	  $(UTILIZATION),$(BAD)/utilization_floorplan.log,$(BAD)/utilization_floorplan.rpt,UTILIZATION ERROR)
+	$(call late_sdc,1.5,$(BAD)/cir_lane_func_slow.sdc)
+	$(call expect,$(FLAT_TIMING) --top cir_lane --top-run $(LANE_TEST_VIEWS) --instances --sdc $(BAD)/cir_lane_func_slow.sdc \
+	  --modes func --out $(BAD)/flat_timing_slow,$(BAD)/flat_timing_slow.log,$(BAD)/flat_timing_slow/summary.rpt,FLAT TIMING FAIL)
+	$(call expect,$(FLAT_TIMING) --top-run $(BAD)/no_run --block-run $(BAD)/no_run --modes func --out $(BAD)/flat_timing_missing,\
+	  $(BAD)/flat_timing_missing.log,$(BAD)/flat_timing_missing/summary.rpt,FLAT TIMING FAIL)
+	$(call expect,$(PYTHON) $(PROJECT)/scripts/power_ratios/power_ratios.py --runs $(PROJECT)/tests/cases/signoff_reports \
+	  --report $(BAD)/power_ratios.rpt,$(BAD)/power_ratios.log,$(BAD)/power_ratios.rpt,POWER RATIOS FAIL)
+	$(call expect,$(PYTHON) $(PROJECT)/scripts/ir_split/ir_split.py --top $(PROJECT)/tests/cases/signoff_reports/masthead_cir/report.json \
+	  --lane $(PROJECT)/tests/cases/signoff_reports/cir_lane/report.json --report $(BAD)/ir_split.rpt,$(BAD)/ir_split.log,$(BAD)/ir_split.rpt,IR SPLIT FAIL)
