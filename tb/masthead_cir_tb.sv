@@ -1086,6 +1086,7 @@ module masthead_cir_tb;
   // BIST is requested by an update while the ring holds an image with bist_start set, and
   // every status read afterwards goes through an image without it.
   localparam int BIST_START_RING_BIT = SPINE_RING_BASE + 52;
+  localparam int REFUSED_IN_MARCH = 20;
 
   function automatic logic [STATUS_FIELD_BITS-1:0] bist_status(input int started, input int lost,
                                                              input bit done, input bit busy);
@@ -1139,8 +1140,9 @@ module masthead_cir_tb;
     settle(20);
     replay_frame(presented_group + 20, 1, 9'h0, "the frame after BIST alone");
 
-    // BIST requested during a frame: it waits for the frame and its detection, and a
-    // sync_detect during the march is refused and counted in the next record
+    // BIST requested during a frame: it waits for the frame and its detection, and every
+    // sync_detect during the march is refused and counted, so the next record's lost field
+    // saturates at 15
     load_bist_image(image_bist);
     settle(20);
     detect_group = presented_group + 20;
@@ -1148,12 +1150,15 @@ module masthead_cir_tb;
     update_at_group(detect_group + 150);
     wait_records(1, 1, "BIST requested during a frame");
     repeat (150) @(negedge clk_core);
-    strobe_request[0] = 1'b1;
-    lost++;
+    for (int k = 0; k < REFUSED_IN_MARCH; k++) begin
+      strobe_request[0] = 1'b1;
+      lost++;
+      repeat (3) @(negedge clk_core);
+    end
     ring_load(image_marked, 2'd0);
     status_read(bist_status(started_since_core_reset, lost, 1'b1, 1'b0), "BIST requested during a frame");
     settle(20);
-    replay_frame(presented_group + 20, 1, 9'h020, "a sync_detect refused during the march");
+    replay_frame(presented_group + 20, 1, 9'h1e0, "sync_detects refused during the march");
 
     // BIST requested during detection, just after the frame's last group
     load_bist_image(image_bist);
@@ -1379,11 +1384,16 @@ module masthead_cir_tb;
         image_marked[RING_BITS-1:STATUS_RING_BASE] = '1;
         status_read(quiet_status(0, 0), "an idle run");
       end
-      "detection", "drift", "backtoback", "edge": play_case(run_name);
+      "detection", "drift", "backtoback": play_case(run_name);
+      "edge": begin
+        play_case("edge");
+        play_case("limits");
+      end
       "ring": begin
         play_case("ring");
         deadline_ns = $realtime + 2.0e6;
         run_update_sweep();
+        play_case("ringsweep");
       end
       "bist": run_bist();
       "backpressure": begin

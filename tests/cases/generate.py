@@ -14,9 +14,9 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 import control  # noqa: E402
 from control import (DETECT, END, HOLD, RING_LOAD, RING_UPDATE, SFD, STEP_ADVANCE,  # noqa: E402
                      STEP_BOTH, STEP_RETARD, UNCHECKED, Event, Timeline)
-from masthead import (ADVANCE, POSITIONS, RETARD, TAPS, Config, Settings, detect,  # noqa: E402
+from masthead import (ADVANCE, LANES, POSITIONS, RETARD, TAPS, Config, Settings, detect,  # noqa: E402
                       decision_group, frame_cir, lane_base, pack_group, record, ring_code,
-                      ring_image, ring_settings, sample_stream, symbol_starts, unpack_record)
+                      ring_image, ring_settings, sample_stream, symbol_starts, unpack_record, wrap)
 
 # codes
 
@@ -260,8 +260,16 @@ def run_drift():
     return run
 
 
+# Paths on every fourth sample over 60 samples, aligned so that for every candidate one of them
+# falls on position 507.
+COMB = Channel([(4.0 * k, 2.0) for k in range(16)])
+COMB_POSITION = 479
+
+
 def run_backtoback():
-    strong = Config(CODE_X, replace(BASE, frame_symbols=8, mag_shift=2))
+    # the noise window is tap 126 (positions 504 to 507), so that noise_mag shows position 507
+    strong = Config(CODE_X, replace(BASE, noise_first=TAPS - 1, noise_log2=0, frame_symbols=8,
+                                    mag_shift=2))
     run = Run("backtoback", 12000, 15, 4.0, [image_of(strong)])
     loud = MULTIPATH.scaled(2.0)
     faint = MULTIPATH.scaled(0.35)
@@ -291,14 +299,18 @@ def run_backtoback():
     run.add(request_time(weak, steps2, 1), SFD)
     transmit(run, strong.code, weak, steps2, faint, position=200, before=1)
 
-    # a detect in symbol 2 abandons the frame and restarts it
+    # A detect in symbol 2 abandons the frame and restarts it in the same buffer, with the
+    # abandoned frame's correlations in flight. That frame has written position 507 twice, and
+    # the restarted one retards at the end of symbol 0, so its first write of 507 (symbol 1)
+    # must store the correlation alone.
     first = last_group_time(weak, steps2) + 1100
     run.add(first, DETECT)
     restart = request_time(first, [0] * 8, 2)
     run.add(restart, DETECT)
-    steps3 = [0] * 3
+    steps3 = [RETARD, 0, 0]
+    run.add(request_time(restart, steps3, 0), STEP_RETARD)
     run.add(request_time(restart, steps3, 2), SFD)
-    transmit(run, strong.code, first, [0] * 2, MULTIPATH, before=2, after=0)
+    transmit(run, strong.code, first, [0] * 2, COMB, position=COMB_POSITION, before=2, after=0)
     transmit(run, strong.code, restart, steps3, MULTIPATH, position=300, before=0)
 
     # res_ready low while three frames finish, so the fourth finds both buffers busy
@@ -500,8 +512,43 @@ def run_edge():
     return run
 
 
+# Settings beyond their ranges: noise_first 127 reads as 0, noise_log2 7 as 6, search_len 511
+# as 507, and in the second image mag_shift 12 as 8.
+LIMITS = Settings(noise_first=127, noise_log2=7, noise_scale=40, peak_scale=100, search_len=511,
+                  frame_symbols=2, mag_shift=0)
+LIMITS_SHIFTED = replace(LIMITS, mag_shift=12)
+# a weak path 100 samples before a strong one and nothing after it, so that the search goes
+# round the CIR from just after the peak and finds the weak path while it still reads
+AHEAD = Channel([(0.0, 9 * np.exp(0.8j)), (100.0, 15 * np.exp(-0.4j))])
+LIMITS_AHEAD = 100
+
+
+def run_limits():
+    configs = [Config(CODE_Z, LIMITS), Config(CODE_Z, LIMITS_SHIFTED)]
+    run = Run("limits", 3000, 21, 4.0, [image_of(c) for c in configs])
+    run.add(100, RING_LOAD, 1)
+    update = 100 + control.LOAD_GROUPS + control.RING_GAP_GROUPS
+    run.add(update, RING_UPDATE, UNCHECKED)
+    two = [0, 0]
+    detect = 200
+    frames = ((AHEAD, 150), (MULTIPATH.scaled(1.5), 300), (MULTIPATH.scaled(1.5), 300))
+    for index, (channel, position) in enumerate(frames):
+        if index == 2:
+            detect = update + 100
+        run.add(detect, DETECT)
+        transmit(run, CODE_Z, detect, two, channel, position=position, before=2)
+        detect = last_group_time(detect, two) + 14 + control.DRAIN_GROUPS + control.MARGIN + 1
+    return run
+
+
+def window_noise(mags, first, log2):
+    """Noise floor of a window of 2^log2 taps from tap `first`, with no limit on log2."""
+    total = sum(mags[4 * ((first + i) % TAPS) + lane] for i in range(1 << log2) for lane in range(LANES))
+    return total >> (log2 + 2)
+
+
 RUNS = (run_workload, run_idle, run_detection, run_drift, run_backtoback, run_ring, run_ringsweep,
-        run_wrap, run_sfd, run_edge)
+        run_wrap, run_sfd, run_edge, run_limits)
 
 
 # output
@@ -600,9 +647,46 @@ def check_intent(run, timeline, expect, detections, raw):
     if run.name == "sfd":
         assert all(r["saturated"] and r["no_sfd"] for r in fields[30:45])
         assert not any(r["saturated"] or r["no_sfd"] for r in fields[:30])
+    if run.name == "limits":
+        # each setting beyond its range must change the record if the design took it as written
+        ahead = detections[:CANDIDATES]
+        behind = detections[CANDIDATES:]
+        assert all(not d.weak and abs(d.peak_position - d.first - LIMITS_AHEAD) <= 2 for d in ahead), (
+            "limits: the search misses the path ahead of the peak")
+        assert all(not d.weak and d.wrapped and d.first > d.peak_position for d in behind), (
+            "limits: the search does not start after the peak")
+        for d in detections:
+            width = LIMITS.search_len
+            unlimited = next(k for k in ((d.peak_position - width + i) % POSITIONS for i in range(width + 1))
+                             if d.mags[k] > d.threshold)
+            assert unlimited != d.first, "limits: search_len 511 does not show"
+        for r, d in zip(fields[:2 * CANDIDATES], detections[:2 * CANDIDATES]):
+            assert r["noise_mag"] == window_noise(d.mags, 0, 6) != window_noise(d.mags, 0, 7), (
+                "limits: noise_log2 7 does not show in noise_mag")
+        for r, d in zip(fields[2 * CANDIDATES:], detections[2 * CANDIDATES:]):
+            assert r["peak_mag"] == d.peak >> 8 and d.peak >= 256, "limits: mag_shift 12 does not show"
     if run.name == "backtoback":
         assert sum(1 for f in records if f.events.lost) == 1
         assert sum(1 for f in records if f.events.abandoned) == 1
+        # A restart that kept the abandoned frame's written flag of position 507 would add that
+        # frame's two symbols into the restarted frame's 507, which must change the record.
+        abandoned = next(f for f in timeline.frames if f.abandoned_at is not None)
+        restarted = next(f for f in records if f.detect == abandoned.abandoned_at)
+        assert restarted.steps[0] == RETARD
+        samples = sample_stream(*raw)
+        config = restarted.configs[0]
+        for lead, g0 in enumerate(restarted.candidates()):
+            acc_i, acc_q = frame_cir(*samples, config.code, g0, restarted.steps)
+            good = detect(acc_i, acc_q, config.settings)
+            for other in range(max(lead - 1, 0), min(lead + 2, CANDIDATES)):
+                stale_i, stale_q = frame_cir(*samples, config.code, abandoned.candidates()[other], [0, 0])
+                kept_i = acc_i.copy()
+                kept_q = acc_q.copy()
+                kept_i[-1] = wrap(kept_i[-1] + stale_i[-1])
+                kept_q[-1] = wrap(kept_q[-1] + stale_q[-1])
+                kept = detect(kept_i, kept_q, config.settings)
+                assert (kept.noise >> 2, kept.peak >> 2) != (good.noise >> 2, good.peak >> 2), (
+                    f"backtoback: a kept 507 flag does not show for candidates {lead} and {other}")
     if run.name in ("ring", "ringsweep"):
         for frame in records:
             if frame.alternative:
