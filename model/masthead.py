@@ -138,7 +138,9 @@ class Settings:
 
     @property
     def symbol_limit(self):
-        return self.frame_symbols or 4096
+        if 0 < self.frame_symbols <= 4096:
+            return self.frame_symbols
+        return 4096
 
 
 @dataclass(frozen=True)

@@ -206,6 +206,15 @@ class Accumulation(unittest.TestCase):
         self.assertEqual(decision_group(509), 254 + 126)
 
 
+class FrameLimit(unittest.TestCase):
+    def test_limit_values(self):
+        self.assertEqual(Settings(frame_symbols=0).symbol_limit, 4096)
+        self.assertEqual(Settings(frame_symbols=1).symbol_limit, 1)
+        self.assertEqual(Settings(frame_symbols=4096).symbol_limit, 4096)
+        self.assertEqual(Settings(frame_symbols=4097).symbol_limit, 4096)
+        self.assertEqual(Settings(frame_symbols=8191).symbol_limit, 4096)
+
+
 class Record(unittest.TestCase):
     def test_fields(self):
         values = {300: 70000 << 2, 299: 10, 301: 10}

@@ -313,7 +313,8 @@ module cir_frame_control
       pending_advance <= 1'b0;
       pending_retard <= 1'b0;
       sfd_seen <= 1'b0;
-      limit <= active_frame_symbols == '0 ? MAX_SYMBOLS : active_frame_symbols;
+      // 0 and any length above the accumulators' 4,096 symbols mean 4,096
+      limit <= active_frame_symbols == '0 || active_frame_symbols > MAX_SYMBOLS ? MAX_SYMBOLS : active_frame_symbols;
     end else if (reset_abandon) begin
       taking <= 1'b0;
     end else if (taking) begin
