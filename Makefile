@@ -3,10 +3,10 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 8
 
-.PHONY: ci ci-top-early model-test cases lock-check bench-check mutants faults handoff signoff clean
+.PHONY: ci ci-top-early model-test cases lock-check bench-check coverage mutants faults handoff signoff clean
 
 # CI: the specification's checks on every landing
-ci: model-test lock-check bench-check faults mutants place-check early ci-top-early
+ci: model-test lock-check bench-check coverage faults mutants place-check early ci-top-early
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -20,6 +20,10 @@ lock-check:
 
 bench-check:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design,bench --out build/signoff/ci-top-bench
+
+# from RTL freeze on, 90% of lines and branches
+coverage:
+	$(SIGNOFF) run signoff/masthead_cir.toml --only coverage --out build/signoff/ci-top-coverage
 
 mutants:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only mutants -j $(NUM_CORES) --out build/signoff/ci-top-mutants

@@ -42,7 +42,7 @@ $(TOP_BUILD)/synth/1_synth.v: $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/comm
 	cp $(TOP_NETLIST) $@
 
 # top stages
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC) $(LANE_ABSTRACT)
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/layout.mk $(FLOW_COMMON) $(TOP_SDC) $(LANE_ABSTRACT)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/floorplan.tcl,2_floorplan)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_SCRIPTS)/scan.tcl

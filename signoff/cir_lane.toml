@@ -2,6 +2,11 @@
 include = "signoff/cir_lane.limits.toml"
 design = "designs/cir_lane.json"
 
+# The power check's run. The idle and detection runs are given with
+# -D workload=test=idle or test=detection, for the project's power ratios.
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/cir_lane/synth/1_synth.v"
 odb = "build/cir_lane/final/6_final.odb"
@@ -26,6 +31,17 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "the spine releases both resets from its own two-flop synchronizers, so at the lane's pins they are already synchronous to their clocks; the bound is the SDC's set_max_delay"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_update"]
+reason = "the host's update strobe on the ring clock enters the segment's own two-flop synchronizer on the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_code.segment"]
+to = ["u_code.pending"]
+reason = "the pending code copies the ring segment through a gate that the synchronized update opens two core cycles after the strobe, while the ring stands still"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -62,3 +78,6 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[power]
+workload = "$workload"

@@ -3,10 +3,12 @@ include = "signoff/masthead_cir.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed lane's views; CI's early run places the top on the placed lane's
-# abstract instead.
+# The routed lane's views (CI's early run places the top on the placed lane's
+# abstract instead), and the power check's run, which -D workload=test=idle
+# or test=detection replaces for the project's power ratios.
 [vars]
 lane_views = "build/cir_lane/views"
+workload = "test=workload"
 
 [files]
 synth = "build/masthead_cir/synth/1_synth.v"
@@ -78,3 +80,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[power]
+workload = "$workload"

@@ -49,6 +49,8 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 legalize
+estimate_parasitics -placement
+clear_rebuffer_chains placement
 check_placement -verbose
 global_connect
 

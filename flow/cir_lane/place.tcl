@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set stack [macro_box u_sram_b_odd]
 
+# port buffers
+# Every port that switches gets its own buffer, which global placement puts
+# beside its pin.
+buffer_ports -inputs -outputs
+
 # strips
 # Placed freely, cells of the adders and compares landed on the far side of
 # their macros, and global routing overflowed over the stack. Each pair's own
@@ -71,6 +76,8 @@ settle
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 settle
+estimate_parasitics -placement
+clear_rebuffer_chains placement
 check_placement -verbose
 global_connect
 

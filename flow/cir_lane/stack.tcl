@@ -10,7 +10,7 @@ proc macro_box {unit} {
 }
 
 # cells between a pair's pins and the nearest registers, both ways, with the
-# clock gate that drives the pair
+# clock gates that drive the pair and their enable logic back to its registers
 proc pair_cells {pair} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -20,7 +20,11 @@ proc pair_cells {pair} {
       if {[[$term getMTerm] getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
       if {[[$term getMTerm] getName] in {A_CLK A_BIST_CLK}} {
         foreach driver [[$term getNet] getITerms] {
-          if {[$driver isOutputSignal]} { dict set found [[$driver getInst] getName] 1 }
+          if {![$driver isOutputSignal]} continue
+          set gate [$driver getInst]
+          dict set found [$gate getName] 1
+          set enable [$gate findITerm GATE]
+          if {$enable ne "NULL"} { lappend queue [list $enable backward] }
         }
         continue
       }

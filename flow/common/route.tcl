@@ -34,6 +34,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_remov
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 global_route -start_incremental
 legalize
+estimate_parasitics -global_routing
+clear_rebuffer_chains global_routing
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/grt_congestion_repair.rpt
 
 # antennas

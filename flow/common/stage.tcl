@@ -26,6 +26,25 @@ proc apply_settings {} {
   set_routing_layers -signal $layers -clock $layers
   set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  apply_corner_rc
+}
+
+# Sign-off extracts with the kit's nominal rules and takes 1.12 and 0.88 times
+# their capacitance at the slow and fast corners, so the estimates of every
+# stage do the same with the platform's figures.
+proc apply_corner_rc {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line [split $text \n] {
+      if {![regexp {^set_(layer|wire)_rc (.*)$} $line -> kind options]} continue
+      if {[regexp {^(.*-capacitance )(\S+)(.*)$} $options -> before value after]} {
+        set options "$before[expr {$value * $scale}]$after"
+      }
+      set_${kind}_rc {*}$options -corner $corner
+    }
+  }
 }
 
 # The timer only warns about a name that matches nothing, so every warning
@@ -94,4 +113,48 @@ proc check_supplies {{placed 1}} {
     set options [expr {$placed ? {} : {-floorplanning}}]
     if {[catch {check_power_grid -net $net {*}$options} message]} { utl::error FLW 6 "$net grid: $message" }
   }
+}
+
+# rebuffer chains
+# The buffers of every run of at least $shortest rebuffer cells, each driving
+# the next alone
+proc rebuffer_chains {shortest} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set fed {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads [lmap term [[[$inst findITerm X] getNet] getITerms] { if {[$term isOutputSignal]} continue; set term }]
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![string match rebuffer* [$load getName]]} continue
+    dict set next [$inst getName] [$load getName]
+    lappend fed [$load getName]
+  }
+  set names {}
+  foreach head [dict keys $next] {
+    if {$head in $fed} continue
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= $shortest} { lappend names {*}$chain }
+  }
+  return $names
+}
+
+# repair_timing strings dozens of single-fanout rebuffer cells in a row on
+# some paths (12 on an accumulate adder, 30 to 40 on result-record paths) and
+# then gives up on them. We remove the chains and repair those paths once
+# more, with the parasitics of the given stage (placement or global_routing).
+proc clear_rebuffer_chains {parasitics} {
+  set chained [rebuffer_chains 4]
+  utl::info FLW 54 "[llength $chained] buffers in rebuffer chains removed"
+  if {[llength $chained]} {
+    # An empty list would make remove_buffers strip every buffer.
+    remove_buffers {*}$chained
+    estimate_parasitics -$parasitics
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    legalize
+  }
+  set chained [rebuffer_chains 4]
+  if {[llength $chained]} { utl::warn FLW 55 "repair left [llength $chained] buffers in rebuffer chains, such as [lrange $chained 0 4]" }
 }

@@ -34,6 +34,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
+estimate_parasitics -placement
+clear_rebuffer_chains placement
 check_placement -verbose
 global_connect
 

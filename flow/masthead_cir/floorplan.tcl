@@ -44,7 +44,8 @@ proc on_track {y track} { return [expr {ceil($y / $track - 1e-6) * $track}] }
 set margin_x $::env(MARGIN_X)
 set margin_y $::env(MARGIN_Y)
 set south_y [expr {[on_track [expr {$margin_y + $lane_height}] $track] - $lane_height}]
-set north_y [on_track [expr {$south_y + $lane_height + $::env(CHANNEL)}] $track]
+# The channel is the specification's maximum, so it rounds down to whole tracks.
+set north_y [expr {$south_y + $lane_height + floor($::env(CHANNEL) / $track + 1e-6) * $track}]
 set width [expr {ceil(2 * $margin_x + 2 * $lane_width + $::env(SPINE_WIDTH) - 1e-6)}]
 set height [expr {ceil($north_y + $lane_height + $margin_y)}]
 set east_x [expr {$width - $margin_x - $lane_width}]

@@ -31,46 +31,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 
 # rebuffer chains
-# The buffers of every run of at least $shortest rebuffer cells, each driving
-# the next alone
-proc rebuffer_chains {shortest} {
-  set block [ord::get_db_block]
-  set next [dict create]
-  set fed {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set loads [lmap term [[[$inst findITerm X] getNet] getITerms] { if {[$term isOutputSignal]} continue; set term }]
-    if {[llength $loads] != 1} continue
-    set load [[lindex $loads 0] getInst]
-    if {![string match rebuffer* [$load getName]]} continue
-    dict set next [$inst getName] [$load getName]
-    lappend fed [$load getName]
-  }
-  set names {}
-  foreach head [dict keys $next] {
-    if {$head in $fed} continue
-    set chain [list $head]
-    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
-    if {[llength $chain] >= $shortest} { lappend names {*}$chain }
-  }
-  return $names
-}
-
-# repair_timing strings 30 to 40 single-fanout rebuffer cells in a row on some
-# result-record paths and then gives up on them near -0.9 ns. We remove the
-# chains and repair those paths once more.
 estimate_parasitics -placement
-set chained [rebuffer_chains 4]
-utl::info FLW 54 "[llength $chained] buffers in rebuffer chains removed"
-if {[llength $chained]} {
-  # An empty list would make remove_buffers strip every buffer.
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  detailed_placement
-}
-set chained [rebuffer_chains 4]
-if {[llength $chained]} { utl::warn FLW 55 "repair left [llength $chained] buffers in rebuffer chains, such as [lrange $chained 0 4]" }
+clear_rebuffer_chains placement
 
 # legality and supplies
 check_placement -verbose

@@ -19,7 +19,8 @@ source [file join [file dirname [info script]] masthead_cir_interface.sdc]
 # test controls
 # scan_en and test_mode are static in each mode and change only between shift
 # and capture, so we bound them like asynchronous inputs.
-set_input_delay {*}$core_clock 0.0 [get_ports {scan_en test_mode}]
+# Named at the clock's source, so the bound runs from the pin itself.
+set_input_delay -clock clk_core 0.0 [get_ports {scan_en test_mode}]
 set_max_delay 7.518 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 # no hold check on the static test controls
 set_false_path -hold -from [get_ports {scan_en test_mode}]

@@ -48,7 +48,9 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out]
 # ring_update goes only to the core-domain synchronizers of the spine and of
 # every lane. Its delay of 0 names the clock it comes from, and the bound
 # below keeps the five copies within one core period of each other.
-set_input_delay {*}$ring_clock 0.0 [get_ports ring_update]
+# Named at the clock's source, so the bound below runs from the pin itself
+# and not from the reference register's arrival.
+set_input_delay -clock clk_ring 0.0 [get_ports ring_update]
 # asynchronous to the core clock, so bounded to one core period instead
 set_max_delay 7.518 -ignore_clock_latency -from [get_ports ring_update]
 # the synchronizers take ring_update at any time
@@ -76,10 +78,12 @@ foreach {clock chains} [list $core_clock $core_chains $sample_clock $sample_chai
 
 # resets
 # Each pin asserts asynchronously and is released through the synchronizers
-# of every domain that it resets. A delay of 0 names the pin's own clock.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+# of every domain that it resets. A delay of 0 names the pin's own clock at
+# its source, without the mean arrival, because a reference pin's latency
+# would count into the pin-to-pin bound.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_sample 0.0 [get_ports rst_sample_n]
-set_input_delay {*}$ring_clock 0.0 [get_ports rst_ring_n]
+set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 set reset_inputs [get_ports {rst_core_n rst_sample_n rst_ring_n}]
 # asynchronous reset pins, bounded to one core period from pin to every
 # synchronizer and, in test mode, to every flop

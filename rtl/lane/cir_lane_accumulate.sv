@@ -108,6 +108,15 @@ module cir_lane_accumulate
 
     assign write_data[p][ACC_WIDTH-1:0] = old_word[ACC_WIDTH-1:0] + ACC_WIDTH'(signed'(write_i));
     assign write_data[p][2*ACC_WIDTH-1:ACC_WIDTH] = old_word[2*ACC_WIDTH-1:ACC_WIDTH] + ACC_WIDTH'(signed'(write_q));
+
+    // A macro is written only while the other buffer's read data is masked,
+    // which makes the macro-to-macro paths across buffers false in the SDC.
+    always_ff @(posedge clk_core) begin
+      if (rst_core_n) begin
+        assert (!(write_select[p] && keep_b));
+        assert (!(write_select[p+2] && keep_a));
+      end
+    end
   end
 
 endmodule
