@@ -159,7 +159,7 @@ sample time. Times from then on are invalid until the next sample or core reset.
 Placement and supply
 --------------------
 
-The block measures 2,060 x 2,401 um (4.95 mm²). It is placed in R0, with the RF front end to
+The block measures 2,180 x 2,400 um (5.23 mm²). It is placed in R0, with the RF front end to
 the west, the packet-sync and ranging units to the east near mid-height where the result link
 leaves, and the ring host and test controller to the south. The block uses all layers from Metal1
 to TopMetal2, so no chip signal crosses it. Pin positions and layers are in *Masthead-CIR

@@ -385,21 +385,26 @@ the same rows would be 84% full. We aim at about 60% at placement, because the c
 repair and routing still need room in the spine. The rows span the block height less one row at
 each end, 2,393 um, so 341,000 um² at 60% need 237 um of rows. We take a 240 um spine, whose rows
 are 235.68 um wide between the lanes' 2 um halos, for a planned 60.5%. The first placement with
-scan filled them to 61% (346,000 um² in 20,205 cells).
+scan filled them to 61% (346,000 um² in 20,205 cells). Routing, not area, then set the width.
+The lanes own Metal1 to Metal5 over their area, so every top-level wire between the lanes' pins,
+the block pins and the spine's units runs in the spine, mostly upright along its 2,400 um. A
+global route of the 240 um spine overflowed 78,000 times, mostly on Metal2 and Metal3, with
+Metal2 88% used. We widen the spine to 360 um, half as many tracks again, which fills its rows
+to about 41%, and the first global route of that spine had no overflow.
 
 **Channels and margins.** The two lanes on each side of the spine are separated by a plain
-channel of 60 um, the maximum. The west channel carries the samples, ``clk_sample`` and
+channel of 59.64 um, just inside the maximum of 60 um. The west channel carries the samples, ``clk_sample`` and
 ``rst_sample_n`` to the spine, and the east channel carries ``clk_core``, the sync strobes and
 the result link. The west and east margins are 30 um. Each carries a TopMetal1 trunk per rail
 (Power grid) and the pin escapes. The north and south margins are 10 um and keep the lanes clear
 of the block edge.
 
 **Block outline.** The lane's abstract measures 880 x 1,160 um. The width is
-30 + 880 + 240 + 880 + 30 = 2,060 um and the height 10 + 1,160 + 60 + 1,160 + 10 = 2,400 um.
-Each lane's pins must lie on Metal3 tracks, which moves the lanes up by a fraction of a micron,
-so the outline is rounded up to 2,060 x 2,401 um (4.95 mm²). Any fraction of a micron goes to
-the spine in the width and to the north margin in the height. The outline is reviewed against
-the routed cell area at RTL freeze.
+30 + 880 + 360 + 880 + 30 = 2,180 um. The channel between the lanes on each side rounds down to
+whole Metal3 tracks, 142 x 0.42 = 59.64 um, because the lanes' pins must lie on those tracks and
+60 um is the maximum. The height is then 10 + 1,160 + 59.64 + 1,160 + 10, rounded up to
+2,400 um, and the outline is 2,180 x 2,400 um (5.23 mm²). Any fraction of a micron goes to the
+north margin. The outline is reviewed against the routed cell area at RTL freeze.
 
 **Pins.** The top routes signals on Metal1 to Metal5, and a lane owns those layers over its own
 area, so each pin must reach the spine through a channel mouth or a margin. Pin pitches are

@@ -152,7 +152,8 @@ proc clear_rebuffer_chains {parasitics} {
     # An empty list would make remove_buffers strip every buffer.
     remove_buffers {*}$chained
     estimate_parasitics -$parasitics
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    # Buffering is what strings the chains, so this repair only sizes and swaps.
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering
     legalize
   }
   set chained [rebuffer_chains 4]

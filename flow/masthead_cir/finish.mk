@@ -11,8 +11,11 @@ export HOLD_SLACK_MARGIN = 0.08
 # Antenna diodes beside the lanes' pins, which their abstract gives no
 # antenna figures for
 export STAGE_PROCS = $(PROJECT_ROOT)/flow/masthead_cir/lane_pins.tcl
-export ROUTE_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# The spine's cells are less dense than a lane's, so more of its Metal2 and
+# Metal3 goes to the global router.
+export ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15
 export MAX_WIRE_LENGTH = 400
+export ROUTE_SECOND_REPAIR = 1
 export ANTENNA_MARGIN = 30
 export ROUTE_SEED = 42
 # fill cells only: the platform's decap breaks Metal1 spacing

@@ -7,7 +7,11 @@ export REMOVE_ABC_BUFFERS = 1
 export MARGIN_X = 30
 export MARGIN_Y = 10
 export CHANNEL = 60
-export SPINE_WIDTH = 240
+# The spine carries every top-level wire between the lanes, the pins and its
+# units, and the lanes own Metal1 to Metal5 over their area. At 240 um the
+# cells fitted at 61%, but a global route overflowed 78,000 times, mostly
+# upright on Metal2 and Metal3, so the spine takes half as many tracks again.
+export SPINE_WIDTH = 360
 export LANE_HALO = 2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -31,12 +35,11 @@ export STRIPE_PITCH = 60
 export TAP_LENGTH = 10
 
 # placement
-# The spine's rows are about 61% full. At 0.78 and still at 0.66 the placer
-# packed the south third, with the FIFO, rotator, frame control and ring
-# segment, to 77% to 83% against 45% to 50% in the north, and legalization
-# after the clock tree and hold repair found no room there. A target just
-# above the fill spreads them evenly.
-export PLACE_DENSITY = 0.63
+# The 360 um spine's rows are about 41% full. A target near the fill spreads
+# the units evenly over the height; at 0.78 and 0.66 in a 240 um spine the
+# placer had packed the south third, with the FIFO, rotator, frame control
+# and ring segment, to 77% to 83% against 45% to 50% in the north.
+export PLACE_DENSITY = 0.50
 export SETUP_SLACK_MARGIN = 0.0
 
 # clock tree and routing
