@@ -36,19 +36,6 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/grt_congestion_repair.rpt
 
-# electrical repair once more
-# At the top, legalizing the repaired spine moved some cells hundreds of
-# microns and left nets far over their capacitance limit (0.65 pF on one
-# o21ai_1 in the rotator), so a level may ask for a second round.
-if {[info exists ::env(ROUTE_SECOND_REPAIR)] && $::env(ROUTE_SECOND_REPAIR)} {
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering
-  legalize
-  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/grt_congestion_repair2.rpt
-}
-
 # Chains of rebuffer cells are only counted here: removing buffers while the
 # global route is incremental left pins without a route segment (GRT-0703).
 set chained [rebuffer_chains 4]

@@ -15,7 +15,6 @@ export STAGE_PROCS = $(PROJECT_ROOT)/flow/masthead_cir/lane_pins.tcl
 # Metal3 goes to the global router.
 export ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15
 export MAX_WIRE_LENGTH = 400
-export ROUTE_SECOND_REPAIR = 1
 export ANTENNA_MARGIN = 30
 export ROUTE_SEED = 42
 # fill cells only: the platform's decap breaks Metal1 spacing
