@@ -518,3 +518,15 @@ with its discarding pops, the group count, the clock tree down to the lane root 
 few ungated lane registers (the first delay-line stage and the synchronizers). In detection each
 lane opens its root gate only for the read path and one macro per cycle. Absolute figures are
 set after the first power run on the routed database.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 1e1a40c. The first pass of both levels through the clock tree and
+routing, and the lane's whole sign-off runs, called for the clock gates that open during their
+domain's reset, the frame length limit above 4,096 symbols and the accumulate unit's assertion
+of the cross-buffer rule. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The block outline is reviewed against the
+routed cell area: the lane's 403,626 um² of cells and 201,957 um² of macros give 54% in an
+outline of about 931 x 1,228 um.
+

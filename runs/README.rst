@@ -1,26 +1,52 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is setup at the slow corner with ideal
-clocks, 5% derates and uncertainty, and hold at the fast corner. Overflow and DRC are blank
+One row for each run that decided something. Timing is setup at the slow corner with 5% derates
+and uncertainty, and hold at the fast corner, with ideal clocks before the clock tree and
+propagated clocks after it. From the commit 1e1a40c on, the flow's estimates take sign-off's
+1.12 and 0.88 times the nominal capacitance at the slow and fast corners; after detailed routing
+the flow reports nominal extraction, and sign-off rows are sign-off's own figures. Overflow and DRC are blank
 where the run stopped before global or detailed routing. Area is the placed standard-cell
 area with the SRAMs (lane) or with the lanes as macros (top).
 
-============  ==========  ==========  ========  ========  ========  ========  ===  ==========  ===========================
-date          level       commit      stage     WNS (ns)  TNS (ns)  hold      ovf  DRC         area (um²)
-============  ==========  ==========  ========  ========  ========  ========  ===  ==========  ===========================
-2026-12-23    cir_lane    (working)   placed    -1.32     -104.74                              535,603 (flat ABC adders)
-2026-12-23    cir_lane    (working)   placed    -0.84     -3.00     -0.02                      526,671 (wrapped adders)
-2026-12-23    cir_lane    b09b3c8     placed    -0.02     -0.05                                546,217, 57% utilization
-2026-12-23    top         b09b3c8     placed    -0.02     -0.02                                4,240,005, 92% with lanes
-============  ==========  ==========  ========  ========  ========  ========  ===  ==========  ===========================
+============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
+date          level       commit      stage           WNS (ns)  TNS (ns)  hold      ovf     DRC    area (um²)
+============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
+2026-12-23    cir_lane    (working)   placed          -1.32     -104.74                            535,603 (flat ABC adders)
+2026-12-23    cir_lane    (working)   placed          -0.84     -3.00     -0.02                    526,671 (wrapped adders)
+2026-12-23    cir_lane    b09b3c8     placed          -0.02     -0.05                              546,217, 57% utilization
+2026-12-23    top         b09b3c8     placed          -0.02     -0.02                              4,240,005, 92% with lanes
+2026-12-23    top         4544aa1     placed          0.00      0.00      +0.05                    spine 346,000, 61% (scan)
+2026-12-23    cir_lane    (working)   clock tree      -3.45     -196.82   +0.05                    850 um lane, no settle
+2026-12-23    cir_lane    (working)   clock tree      -0.42     -3.28     +0.08                    880 um, early SRAMs
+2026-12-23    cir_lane    (working)   global route    \-        \-        \-        548              Metal2 0.65, Metal3 0.5
+2026-12-23    cir_lane    (working)   global route    \-        \-        \-        22               16-row strips
+2026-12-23    cir_lane    10acc89     global route    -0.36     -9.19     +0.08     0                18-row strips
+2026-12-23    cir_lane    10acc89     detailed route  0.00      0.00      -0.03     0       0      cells 400,523, 60.25%
+2026-12-23    cir_lane    10acc89     sign-off        -0.99     \-        +0.031    0       0      24 pass, 5 fail
+2026-12-23    cir_lane    1e1a40c     global route    -0.22     -4.44     +0.07     0                RC corners, enable cones
+2026-12-23    cir_lane    1e1a40c     detailed route  0.00      0.00      -0.04     0       0      cells 403,626, 60.56%
+2026-12-23    cir_lane    1e1a40c     sign-off        -0.70     -3.08     +0.026    0       0      26 pass, 2 fail
+2026-12-24    top         (working)   clock tree      -0.89     -1.48     +0.08                    240 um spine, 535 hold buffers
+2026-12-24    top         (working)   global route    \-        \-        \-        78,153           240 um spine, 5 iterations
+2026-12-24    top         2862447     clock tree      0.00      0.00      +0.08                    360 um spine, 497 hold buffers
+2026-12-24    top         2862447     global route    -6.67     -38.88    \-        0                cells moved 940 um
+2026-12-24    top         2862447     detailed route  \-        \-        \-        0       2      after 15 iterations
+============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
 
 * ``2026-12-23-lane-place.rst``: accumulate adder mapping and the BIST compare
 * ``2026-12-23-top-place.rst``: top placement around the lane abstracts
 * ``2026-12-23-mutants.rst``: the mutation check and the tests it called for
+* ``2026-12-23-top-scan.rst``: the top's scan chains and the 240 um spine
+* ``2026-12-23-lane-route.rst``: the lane's clock tree, global and detailed routing
+* ``2026-12-23-signoff.rst``: the lane's two whole sign-off runs
+* ``2026-12-24-top-route.rst``: the top's clock tree, the 360 um spine and its routing
 
-Pictures: ``cir_lane_placed.png`` and ``masthead_cir_placed.png`` (placed databases of the
-b09b3c8 runs, written by ``flow/common/picture.tcl`` and the top's placement stage, reduced to
-480 pixels wide).
+``signoff.csv`` holds the main figures of each level's recorded sign-off run, as
+``signoff run --record`` wrote them; the tool's ``record`` check compares later runs with it.
+
+Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
+(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (routed lane of 1e1a40c, written
+by ``flow/common/picture.tcl``) and ``masthead_cir_global_route.png`` (the top's 360 um spine at global route, 2862447).

@@ -1,0 +1,88 @@
+Top clock tree and routing
+==========================
+
+The top went from its placed database through the clock tree and global routing on the views of
+the routed lane (commit 1e1a40c), and then on to detailed routing. All timing is at the slow
+corner with propagated clocks, estimated parasitics and sign-off's 1.12 times the nominal
+capacitance.
+
+240 um spine
+------------
+
+The first clock tree stopped in legalization (DPL-0036) after 515 hold buffers, because the
+placer had packed the south third of the spine, with the FIFO, rotator, frame control and ring
+segment, to 77% to 83% of its rows against 45% to 50% in the north. A placement density of
+0.63 instead of 0.78 evened that out to 71% to 74% in the south, and the next tree built::
+
+    tns max -1.48    wns max -0.89     (u_spine.u_detector.tag_mask[1], 15 rebuffer cells in a row)
+    [INFO RSZ-0032] Inserted 535 hold buffers.
+
+A global route of that database, stopped after five congestion iterations, showed that the
+spine cannot carry the top's wires. The lanes own Metal1 to Metal5 over their area, so every
+wire between the lanes' pins, the block pins and the spine's units runs upright in the spine::
+
+    Metal2   114592  100490   87.69%    2 / 12 / 37373
+    Metal3   159625  119217   74.69%    9 /  2 / 25132
+    Total    647905  363891   56.16%   16 / 26 / 78153
+
+The long nets in the overflowing cells are the lanes' scan chains from the south pins to the
+lane pins at mid-height and the spine's own nets between the detector in the north and the
+FIFO and rotator in the south.
+
+360 um spine
+------------
+
+The spine widened to 360 um (block 2,180 x 2,400 um), with a placement density of 0.50 and
+Metal2 and Metal3 adjustments of 0.25. Repair after the tree now only sizes and swaps once the
+chains of rebuffer cells are removed, so it strings no new ones::
+
+    clock tree      tns max 0.00    wns max 0.00    worst slack min 0.08   (497 hold buffers)
+    global route    Total  981348  250662  25.54%   0 / 0 / 0            (7 seconds)
+
+Repair with global-route parasitics then added 1,563 buffers on 897 long nets, and legalizing
+them moved cells up to 940 um. Some nets were left far over their limits, and one o21ai_1 in the
+rotator drives 0.65 pF with a 9.7 ns slew::
+
+    u_spine.u_rotator.lane_acc_q[0]/D   required 10.39   actual 17.06   -6.67 (VIOLATED)
+    scan_out[34] (output)               required  8.09   actual 11.55   -3.45 (VIOLATED)
+    tns max -38.88    wns max -6.67    (74 buffers left in rebuffer chains)
+
+A second round of electrical repair at global route added 650 more buffers, which the
+legalizer again moved up to 742 um, and the incremental global route then stalled in its
+congestion passes for more than 20 minutes, so that round was dropped. Which cells moved that
+far was not established in this session; the likely cause is that repair puts buffers on the
+straight route of long nets over the margins and channels, which have no rows. The first
+round's database went on to detailed routing.
+
+Detailed route
+--------------
+
+The detailed router started from 21,838 violations and came down to 1,270 in four iterations,
+then slowly, in a hot spot of Metal2 spacing faults and shorts on the spine's Metal2 around
+x = 1,090 um and y = 1,300 to 1,500 um, where the four lanes' pins and their 641 antenna diodes
+meet::
+
+    [INFO DRT-0199]   Number of violations = 21838.
+    [INFO DRT-0199]   Number of violations = 1270.
+    [INFO DRT-0199]   Number of violations = 72.
+    [INFO DRT-0199]   Number of violations = 2.     (15th optimization iteration)
+
+This state was landed with the router still on its iterations at 2 violations, so the top has no
+final database, GDS, hand-off views or whole sign-off run yet. Not run at the top, therefore:
+DRC, LVS, static drop, the power ratios and flat timing.
+
+Own checks on the global-routed top
+-----------------------------------
+
+These read the global-routed database with placement parasitics, so the timing figures are
+estimates::
+
+    clk_core   spine 3.793 ns   lanes 3.993 ns (pin 1.219 to 1.336 ns + 2.657 ns inside)   limit 5.1
+    clk_sample 2.221 ns                                                                  limit 2.7
+    Flops behind sg13g2_slgcp_1: 2984 of 3166 (94.3%, target 90%)
+    west channel, u_lane2 to u_lane0: 59.64 um (at most 60)
+    SCAN SHIFT PASS   (all 40 chains, the lanes as their routed netlists, 13,222 scan flops)
+
+The spine's registers reach up to 3.79 ns, against the lanes' latest at 3.99 ns, so they sit
+0.2 ns below the lanes as planned; the earliest spine registers arrive at about 1.5 ns, and
+497 hold buffers cover that spread.
