@@ -36,3 +36,11 @@ top_layer = "Metal5"
 # measured at full-load power, so 0.5 / 1.25
 [limits]
 ir_drop_pct = 0.4
+
+# outline at RTL freeze: 54% utilization of the routed lane, cells 403,626 um2
+# and macros 201,957 um2 over a core of about 1,121,000 um2, about 931 x 1,228 um
+# with its edge rows; held within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 1121000
+max = 1166000

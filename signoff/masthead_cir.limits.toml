@@ -76,3 +76,9 @@ ir_drop_pct = 1.2
 [[goal]]
 figure = "bench_detect_cycles"
 max = 1024
+
+# outline at RTL freeze: four lanes at their 54% outline, the spine, one channel
+# of 60 um and the margins, about 2,283 x 2,537 um
+[[goal]]
+figure = "die_area_um2"
+max = 5900000

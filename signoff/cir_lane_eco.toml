@@ -1,101 +1,0 @@
-# Masthead-CIR lane partition after its routed ECO
-include = "signoff/cir_lane.limits.toml"
-design = "designs/cir_lane.json"
-
-# The power check's run. The idle and detection runs are given with
-# -D workload=test=idle or test=detection, for the project's power ratios.
-[vars]
-workload = "test=workload"
-
-[files]
-synth = "build/cir_lane/synth/1_synth.v"
-odb = "build/cir_lane/eco/6_final.odb"
-gds = "build/cir_lane/eco/6_final.gds"
-
-# The ECO moves the SRAM gates' enable OR gates, removes buffers and resizes
-# and legalizes the cells that it touches, so placement, wires and the full
-# netlist change and are not kept.
-[frozen]
-start = "build/cir_lane/final/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/cir_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/cir_lane_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["flow/sdc/cir_lane_bist.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_ring_n"]
-to = ["u_code.u_ring_reset_sync.stage1"]
-reason = "the ring reset, released on the ring clock by the spine, is also read as a level in the core domain through the segment's own two-flop synchronizer, which holds off updates while the ring is in reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-reason = "the spine releases both resets from its own two-flop synchronizers, so at the lane's pins they are already synchronous to their clocks; the bound is the SDC's set_max_delay"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ring_update"]
-reason = "the host's update strobe on the ring clock enters the segment's own two-flop synchronizer on the core clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_code.segment"]
-to = ["u_code.pending"]
-reason = "the pending code copies the ring segment through a gate that the synchronized update opens two core cycles after the strobe, while the ring stands still"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
-
-# Lane port budgets, derived in the specification (Levels, lane port budgets):
-# every core interface is registered on both sides, and the spine gets 4.0 ns
-# of the 7.292 ns left after uncertainty.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# the block's ring budget on the ring clock
-[[timing.port]]
-name = "ring_in"
-input_ns = [0.0, 14.0]
-
-[[timing.port]]
-name = "ring_shift"
-input_ns = [0.0, 14.0]
-
-[[timing.port]]
-name = "ring_out"
-output_ns = [0.0, 14.0]
-
-# scan shift: the tester's 12 ns at the block pins and up to 4 ns of wire
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-[power]
-workload = "$workload"
-
-# the phase that each power run measures, as the run prints it
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
