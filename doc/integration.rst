@@ -66,8 +66,9 @@ Resets
 
 Each of ``rst_core_n``, ``rst_sample_n`` and ``rst_ring_n`` is asynchronous and active low. A
 reset must be held low for at least 200 ns with all clocks running, and the three may be
-released in any order. Inside, each release takes two edges of each clock that it resets. A
-``sync_detect`` in the first core cycle after the internal release starts a frame. What each
+released in any order. Inside, each release takes two edges of each clock that it resets, and
+the core release takes a third ``clk_core`` edge. A ``sync_detect`` in the first core cycle
+after the internal release starts a frame. What each
 reset alone does to the other domains is given in *Masthead-CIR interface*, Resets.
 
 A core reset clears the configuration but not the ring, so the host restores it with a bare

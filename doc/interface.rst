@@ -489,7 +489,10 @@ Resets
 ------
 
 Each reset pin is asynchronous active low. Its assertion acts at once. Its release is
-synchronized by two flops in each domain that it resets. In test mode the pin drives the
+synchronized by two flops in each domain that it resets. The core reset then passes one more
+release flop in the spine and in each lane, so every core register leaves the reset at the
+third rising edge of ``clk_core`` after the pin rises, and the cycle after that edge is the
+first normal core cycle. In test mode the pin drives the
 flops directly. Each reset must be low for at least 200 ns with all three clocks running,
 which covers five ring cycles and every synchronizer and handshake that it clears.
 
@@ -511,8 +514,15 @@ which covers five ring cycles and every synchronizer and handshake that it clear
        a status load in progress completes with the reset values
    * - ``rst_ring_n``
      - the ring shift registers and the ring side of the status handshake
-     - the core ignores ``ring_update`` while it sees this reset; configuration and frames
-       are kept
+     - the core ignores ``ring_update`` until the ring domain has left this reset;
+       configuration and frames are kept, and an update that the spine has already taken
+       is taken by every segment
+
+The spine alone synchronizes ``ring_update`` and sends each lane a copy strobe, which the
+lane takes two core edges later. While that strobe is on its way, the ring reset reaches the
+lanes' segments up to two core cycles (15.04 ns) after ``rst_ring_n`` falls, so that every
+segment copies the same image. ``ring_out`` can therefore show the lanes' old bit 0 for that
+long after the reset asserts.
 
 No port accepts a transfer while the logic behind it is in reset: ``sync_*`` strobes and
 ``res_ready`` are ignored during a core reset, samples during a sample reset (no group is

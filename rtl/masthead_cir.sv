@@ -59,7 +59,7 @@ module masthead_cir
   logic [LANES-1:0][3:0]       bist_fail;
   logic [LANES:0]              ring_chain;
   logic [LANES-1:0]            lane_ring_shift;
-  logic [LANES-1:0]            lane_ring_update;
+  logic [LANES-1:0]            lane_ring_copy;
   logic [LANES-1:0]            ring_commit;
 
   cir_spine u_spine (
@@ -118,7 +118,7 @@ module masthead_cir
     .lane_bist_clear(bist_clear),
     .lane_bist_fail(bist_fail),
     .lane_ring_shift(lane_ring_shift),
-    .lane_ring_update(lane_ring_update),
+    .lane_ring_copy(lane_ring_copy),
     .lane_ring_commit(ring_commit)
   );
 
@@ -156,7 +156,7 @@ module masthead_cir
     .bist_fail(bist_fail[0]),
     .ring_in(ring_chain[0]),
     .ring_shift(lane_ring_shift[0]),
-    .ring_update(lane_ring_update[0]),
+    .ring_copy(lane_ring_copy[0]),
     .ring_commit(ring_commit[0]),
     .ring_out(ring_chain[1]),
     .scan_en(scan_en),
@@ -198,7 +198,7 @@ module masthead_cir
     .bist_fail(bist_fail[1]),
     .ring_in(ring_chain[1]),
     .ring_shift(lane_ring_shift[1]),
-    .ring_update(lane_ring_update[1]),
+    .ring_copy(lane_ring_copy[1]),
     .ring_commit(ring_commit[1]),
     .ring_out(ring_chain[2]),
     .scan_en(scan_en),
@@ -240,7 +240,7 @@ module masthead_cir
     .bist_fail(bist_fail[2]),
     .ring_in(ring_chain[2]),
     .ring_shift(lane_ring_shift[2]),
-    .ring_update(lane_ring_update[2]),
+    .ring_copy(lane_ring_copy[2]),
     .ring_commit(ring_commit[2]),
     .ring_out(ring_chain[3]),
     .scan_en(scan_en),
@@ -282,7 +282,7 @@ module masthead_cir
     .bist_fail(bist_fail[3]),
     .ring_in(ring_chain[3]),
     .ring_shift(lane_ring_shift[3]),
-    .ring_update(lane_ring_update[3]),
+    .ring_copy(lane_ring_copy[3]),
     .ring_commit(ring_commit[3]),
     .ring_out(ring_chain[4]),
     .scan_en(scan_en),

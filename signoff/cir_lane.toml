@@ -28,26 +28,17 @@ sdc = ["flow/sdc/cir_lane_bist.sdc"]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_ring_n"]
-to = ["u_code.u_ring_reset_sync.stage1"]
-reason = "the ring reset, released on the ring clock by the spine, is also read as a level in the core domain through the segment's own two-flop synchronizer, which holds off updates while the ring is in reset"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "the spine releases both resets from its own two-flop synchronizers, so at the lane's pins they are already synchronous to their clocks; the bound is the SDC's set_max_delay"
 
+# The strobe's synchronizer sits in the spine, outside this level, so the
+# structure can only be checked at the top.
 [[crossing]]
-scheme = "synchroniser"
-from = ["ring_update"]
-reason = "the host's update strobe on the ring clock enters the segment's own two-flop synchronizer on the core clock"
-
-[[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_code.segment"]
 to = ["u_code.pending"]
-reason = "the pending code copies the ring segment through a gate that the synchronized update opens two core cycles after the strobe, while the ring stands still"
+reason = "the pending code copies the ring segment through a gate that the spine's copy strobe opens, two core cycles after the spine has synchronized the update, while the ring stands still"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -60,7 +60,7 @@ reason = "registered Gray pointers and one-bit toggles, each changing at most on
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_fifo.g_entry[*].stored"]
-to = ["u_spine.u_frame.lane_smp_i", "u_spine.u_frame.lane_smp_q"]
+to = ["u_spine.u_fifo.read_i", "u_spine.u_fifo.read_q"]
 reason = "an entry is written on the sample edge that advances the write pointer and is read only after that pointer has passed its synchronizer, and it is not rewritten until the read pointer has crossed back"
 
 # ring shadow loads and status capture
@@ -69,14 +69,6 @@ scheme = "synchroniser"
 from = ["ring_update"]
 to = ["u_spine.u_ring.u_update_sync.stage1"]
 reason = "the host's update level, held for at least one ring cycle, enters the spine segment's two-flop synchronizer on the core clock"
-
-# The lanes' synchronizers sit inside their hardened views, where the lane's own
-# crossings check verifies them.
-[[crossing]]
-scheme = "other"
-from = ["ring_update"]
-to = ["u_lane*.ring_update"]
-reason = "each lane takes the update level into its own two-flop synchronizer on the core clock"
 
 # The copy is gated by the synchronized ring_update, but the SDC bounds that pin
 # as an asynchronous input and not on clk_ring, so the check cannot take its
@@ -93,11 +85,13 @@ from = ["u_spine.u_ring.snapshot"]
 to = ["u_spine.u_ring.segment"]
 reason = "the ring loads the status snapshot only when the synchronized ready toggle changes, and the core takes the snapshot on the same edge that launches the toggle and holds it until the next update"
 
+# The core sees the ring reset through the ring domain's own synchronizer, so
+# that it releases only after the ring segments have left the reset.
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["u_spine.u_ring_reset.stage2"]
-to = ["u_lane*.rst_ring_n"]
-reason = "the lanes' ring reset, released on the ring clock by the spine, enters each lane's two-flop synchronizer on the core clock and resets only ring-clock flops directly"
+to = ["u_spine.u_ring_seen_reset.stage1"]
+reason = "the ring domain's released reset asserts the core-side two-flop reset synchronizer at once and is released through it on the core clock"
 
 # Rounding to four bits adds half a step and drops the two lowest bits, so
 # the lowest bit of each 6-bit sample never reaches the result.

@@ -25,7 +25,7 @@ set ring_clock [at_mean_arrival clk_ring]
 # the lane side about 1.2 ns (pin to port register and setup, or register to
 # pin). We give the spine 4.0 ns and the lane the remaining 3.29 ns. The
 # minimum of 0 covers the spine's registers clocked up to 0.3 ns early.
-set core_inputs [get_ports {smp_* acc_* rd_valid rd_tap* rd_buffer bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_clear ring_commit}]
+set core_inputs [get_ports {smp_* acc_* rd_valid rd_tap* rd_buffer bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_clear ring_copy ring_commit}]
 set core_outputs [get_ports {corr_* rd_data_* bist_fail*}]
 set_input_delay {*}$core_clock -max 4.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
@@ -63,11 +63,10 @@ foreach {from to} {u_sram_a_even u_sram_b_even u_sram_b_even u_sram_a_even u_sra
 }
 
 # ring to core crossing
-# The ring segment is copied into the pending code two core cycles after the
-# synchronized update, while the ring stands still, and ring_update itself
-# enters the lane's own two-flop synchronizer. We bound both to one core period
-# so every bit settles within a destination cycle, and drop hold.
-set_input_delay {*}$ring_clock 0.0 [get_ports ring_update]
+# The ring segment is copied into the pending code on the spine's copy strobe,
+# two core cycles after the spine has synchronized the update, while the ring
+# stands still. We bound the copy to one core period so every bit settles
+# within a destination cycle, and drop hold.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # no hold relation between the asynchronous ring and core clocks
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -39,7 +39,7 @@ module cir_lane
   output logic [3:0]                  bist_fail,
   input  logic                        ring_in,
   input  logic                        ring_shift,
-  input  logic                        ring_update,
+  input  logic                        ring_copy,
   input  logic                        ring_commit,
   output logic                        ring_out,
   input  logic                        scan_en,
@@ -52,6 +52,7 @@ module cir_lane
   localparam int ADDRESS_BITS = TAP_BITS - 1;
 
   logic                             test_enable;
+  logic                             core_rst_n;
   logic                             clk_lane;
   logic                             root_enable;
   logic [TAPS-1:0][1:0]             code;
@@ -89,13 +90,26 @@ module cir_lane
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
 
+  // core reset release
+  // The spine's synchronizer is clocked late in the block's tree, and the
+  // root gate early on this lane's branch. The lane therefore releases its
+  // core reset from a flop of its own beside the root gate, one cycle after
+  // the spine's synchronizer, and the spine releases its own logic in the
+  // same cycle.
+  cir_reset_stage u_core_reset (
+    .clk(clk_core),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_n)
+  );
+
   // root gate
   assign test_enable = scan_en | test_mode;
   assign root_enable = correlator_busy | accumulate_busy | read_busy | bist_busy | code_busy;
 
   cir_clock_gate u_root_gate (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_rst_n),
     .enable(root_enable),
     .test_enable(test_enable),
     .gated_clk(clk_lane)
@@ -106,12 +120,12 @@ module cir_lane
     .clk_core(clk_core),
     .clk_lane(clk_lane),
     .clk_ring(clk_ring),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(core_rst_n),
     .rst_ring_n(rst_ring_n),
     .test_enable(test_enable),
     .ring_in(ring_in),
     .ring_shift(ring_shift),
-    .ring_update(ring_update),
+    .ring_copy(ring_copy),
     .ring_commit(ring_commit),
     .ring_out(ring_out),
     .code(code),
@@ -121,7 +135,7 @@ module cir_lane
   cir_lane_correlator u_correlator (
     .clk_core(clk_core),
     .clk_lane(clk_lane),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(core_rst_n),
     .test_enable(test_enable),
     .smp_valid(smp_valid),
     .smp_i(smp_i),
@@ -136,7 +150,7 @@ module cir_lane
   cir_lane_accumulate u_accumulate (
     .clk_core(clk_core),
     .clk_lane(clk_lane),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(core_rst_n),
     .test_enable(test_enable),
     .acc_valid(acc_valid),
     .acc_tap(acc_tap),
@@ -156,7 +170,7 @@ module cir_lane
   cir_lane_read u_read (
     .clk_core(clk_core),
     .clk_lane(clk_lane),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(core_rst_n),
     .test_enable(test_enable),
     .rd_valid(rd_valid),
     .rd_tap(rd_tap),
@@ -173,7 +187,7 @@ module cir_lane
   cir_lane_bist u_bist (
     .clk_core(clk_core),
     .clk_lane(clk_lane),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(core_rst_n),
     .test_enable(test_enable),
     .bist_en(bist_en),
     .bist_men(bist_men),
@@ -220,7 +234,7 @@ module cir_lane
   // The spine keeps every macro to one access per cycle: no bank is read
   // while it writes, and the detector never reads the macro that accumulates.
   always_ff @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (core_rst_n) begin
       assert ((macro_read & macro_write) == '0);
       assert ((accumulate_read & detector_read) == '0);
       assert (!(bist_enable && (macro_read != '0 || macro_write != '0)));

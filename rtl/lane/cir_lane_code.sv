@@ -1,8 +1,9 @@
 // Ring segment and code registers of one lane.
-// The segment shifts on clk_ring while ring_shift is high. A synchronized
-// ring_update copies it into the pending code, and ring_commit from the spine
-// copies pending into the active code that the trees use. The segment is held
-// still around an update by the ring protocol, so the copy samples stable bits.
+// The segment shifts on clk_ring while ring_shift is high. The spine decides
+// every update alone: its ring_copy strobe copies the segment into the pending
+// code, and its ring_commit copies pending into the active code that the trees
+// use. The segment is held still around an update by the ring protocol, so the
+// copy samples stable bits.
 module cir_lane_code
   import cir_pkg::*;
 (
@@ -14,7 +15,7 @@ module cir_lane_code
   input  logic                     test_enable,
   input  logic                     ring_in,
   input  logic                     ring_shift,
-  input  logic                     ring_update,
+  input  logic                     ring_copy,
   input  logic                     ring_commit,
   output logic                     ring_out,
   output logic [TAPS-1:0][1:0]     code,
@@ -24,9 +25,6 @@ module cir_lane_code
   logic [LANE_RING_BITS-1:0] segment;
   logic [LANE_RING_BITS-1:0] pending;
   logic                      clk_shift;
-  logic                      update_level;
-  logic                      update_previous;
-  logic                      ring_running;
   logic                      load;
   logic                      commit;
   logic                      clk_pending;
@@ -51,33 +49,17 @@ module cir_lane_code
 
   assign ring_out = segment[0];
 
-  // update detect
-  cir_sync u_update_sync (
-    .clk(clk_core),
-    .rst_n(rst_core_n),
-    .d(ring_update),
-    .q(update_level)
-  );
-
-  // An update is ignored while the core sees the ring reset.
-  cir_sync u_ring_reset_sync (
-    .clk(clk_core),
-    .rst_n(rst_core_n),
-    .d(rst_ring_n),
-    .q(ring_running)
-  );
-
+  // copy and commit strobes from the spine
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      update_previous <= 1'b0;
+      load <= 1'b0;
       commit <= 1'b0;
     end else begin
-      update_previous <= update_level;
+      load <= ring_copy;
       commit <= ring_commit;
     end
   end
 
-  assign load = update_level & ~update_previous & ring_running;
   assign busy = load | commit;
 
   // pending code

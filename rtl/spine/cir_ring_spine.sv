@@ -1,8 +1,9 @@
 // Spine ring segment: 53 configuration bits and 55 status bits on clk_ring. An update is
-// synchronized into the core, where it copies the configuration into pending registers,
-// and one commit strobe moves pending to active in the spine and every lane once no frame
-// accumulates. Two cycles after the copy the core takes a status snapshot and toggles a
-// ready bit, and the ring loads the snapshot when the synchronized toggle arrives.
+// synchronized into the core here alone, where it copies the configuration into pending
+// registers and sends one copy strobe to every lane, and one commit strobe moves pending to
+// active in the spine and every lane once no frame accumulates. Two cycles after the copy
+// the core takes a status snapshot and toggles a ready bit, and the ring loads the snapshot
+// when the synchronized toggle arrives.
 module cir_ring_spine
   import cir_pkg::*;
 (
@@ -21,6 +22,8 @@ module cir_ring_spine
   input  logic                   sync_detect,
   input  logic                   detect_seen,
   input  logic                   frame_active,
+  output logic [LANES-1:0]       lane_ring_copy,
+  output logic                   lane_copy_pending,
   output logic [LANES-1:0]       lane_ring_commit,
   output logic [6:0]             active_noise_first,
   output logic [2:0]             active_noise_log2,
@@ -55,6 +58,7 @@ module cir_ring_spine
   logic        update_last;
   logic        update_rise;
   logic [1:0]  copy_delay;
+  logic        copy_echo;
   logic        pending_valid;
   logic        commit;
   logic        ready_toggle;
@@ -139,13 +143,22 @@ module cir_ring_spine
     if (!core_rst_n) begin
       pending_valid <= 1'b0;
       copy_delay <= '0;
+      lane_ring_copy <= '0;
+      copy_echo <= 1'b0;
       lane_ring_commit <= '0;
     end else begin
       pending_valid <= update_rise || (pending_valid && !commit);
       copy_delay <= {copy_delay[0], update_rise};
+      lane_ring_copy <= {LANES{update_rise}};
+      copy_echo <= lane_ring_copy[0];
       lane_ring_commit <= {LANES{commit}};
     end
   end
+
+  // A lane copies its segment two edges after the spine issues the strobe. Until then the
+  // lanes' ring reset is held off, so a ring reset in those cycles cannot hand the lanes a
+  // cleared segment while the spine has copied its own intact one.
+  assign lane_copy_pending = lane_ring_copy[0] || copy_echo;
 
   // status counters
   cir_clock_gate u_count_gate (

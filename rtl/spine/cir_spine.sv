@@ -61,7 +61,7 @@ module cir_spine
   output logic [LANES-1:0]             lane_bist_clear,
   input  logic [LANES-1:0][3:0]        lane_bist_fail,
   output logic [LANES-1:0]             lane_ring_shift,
-  output logic [LANES-1:0]             lane_ring_update,
+  output logic [LANES-1:0]             lane_ring_copy,
   output logic [LANES-1:0]             lane_ring_commit
 );
 
@@ -69,7 +69,9 @@ module cir_spine
 
   // resets
   logic core_rst_n;
+  logic core_release_n;
   logic ring_rst_n_synced;
+  logic lane_copy_pending;
   logic ring_seen_n;
   logic sample_seen_n;
   logic core_seen_sample_n;
@@ -145,6 +147,16 @@ module cir_spine
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
+    .rst_out_n(core_release_n)
+  );
+
+  // Each lane releases its core logic through a stage of its own on its early
+  // clock branch, so the spine's logic waits one stage as well and every level
+  // leaves the reset in the same cycle.
+  cir_reset_stage u_core_release (
+    .clk(clk_core),
+    .rst_in_n(core_release_n),
+    .test_mode(test_mode),
     .rst_out_n(core_rst_n)
   );
 
@@ -155,9 +167,11 @@ module cir_spine
     .rst_out_n(ring_rst_n_synced)
   );
 
+  // The core sees the ring reset released only after the ring domain has left
+  // it, so no update is taken while the ring segments are still cleared.
   cir_reset_sync u_ring_seen_reset (
     .clk(clk_core),
-    .rst_in_n(rst_ring_n),
+    .rst_in_n(ring_rst_n_synced),
     .test_mode(test_mode),
     .rst_out_n(ring_seen_n)
   );
@@ -186,8 +200,11 @@ module cir_spine
   );
 
   assign read_rst_n = core_rst_n && sample_seen_n;
-  assign lane_rst_core_n = core_rst_n;
-  assign lane_rst_ring_n = ring_rst_n_synced;
+  assign lane_rst_core_n = core_release_n;
+  // The lanes' ring reset waits while a copy strobe is on its way to them. The hold is a
+  // core register that rises only while the ring reset is high, so the combined reset falls
+  // once, at the later of the two. In test mode the pin drives it directly.
+  assign lane_rst_ring_n = test_mode ? ring_rst_n_synced : (ring_rst_n_synced || lane_copy_pending);
 
   // sample input and FIFO
   cir_sample_capture u_capture (
@@ -359,6 +376,8 @@ module cir_spine
     .sync_detect(sync_detect),
     .detect_seen(detect_seen),
     .frame_active(frame_active),
+    .lane_ring_copy(lane_ring_copy),
+    .lane_copy_pending(lane_copy_pending),
     .lane_ring_commit(lane_ring_commit),
     .active_noise_first(active_noise_first),
     .active_noise_log2(active_noise_log2),
@@ -380,7 +399,6 @@ module cir_spine
   );
 
   assign lane_ring_shift = {LANES{ring_shift}};
-  assign lane_ring_update = {LANES{ring_update}};
 
   // memory BIST
   cir_bist_control u_bist (
