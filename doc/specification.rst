@@ -17,8 +17,12 @@ Data flow
 ---------
 
 The front end presents a group of four 6-bit I/Q samples on each edge of ``clk_sample``. The
-spine captures the group, requantizes each component to ``SAMPLE_WIDTH`` bits (4, set in
-``cir_pkg``) and writes it into a 16-entry dual-clock FIFO. Everything after the FIFO runs on
+spine captures the group in registers with no logic in front of them, requantizes each
+component to ``SAMPLE_WIDTH`` bits (4, set in ``cir_pkg``) on the next edge and writes it into a
+16-entry dual-clock FIFO. A group is therefore written at the second ``clk_sample`` edge after
+the one that captures it. The read side moves the oldest group into a read register, and it is
+offered to the frame control one core cycle after its write pointer has passed the
+synchronizer. Everything after the FIFO runs on
 ``clk_core``. The core pops at most one group per cycle, so about one cycle in sixteen carries
 no group and a valid bit travels with the data. Between frames the core keeps popping and
 discards the groups, so the FIFO never holds old samples and never overruns while idle (R3).
@@ -42,8 +46,9 @@ Units
 ====================  =====  ==============  ==================================================
 unit                  level  clock           job
 ====================  =====  ==============  ==================================================
-sample capture        spine  ``clk_sample``  registers ``smp_i`` and ``smp_q``, requantizes
-sample FIFO           spine  both            dual-clock, Gray pointers
+sample capture        spine  ``clk_sample``  registers ``smp_i`` and ``smp_q``, requantizes a
+                                             cycle later
+sample FIFO           spine  both            dual-clock, Gray pointers, read register
 frame control         spine  ``clk_core``    frames, steps, decision points, withheld pops
 rotator               spine  ``clk_core``    phase to lane, tap index, buffer, load flag
 delay line and tree   lane   ``clk_core``    ``cir_lane_delay_line``, ``cir_lane_tree``
@@ -73,6 +78,10 @@ edge  register                                     level
 4     SRAM read, address captured                  lane
 5     SRAM write                                   lane
 ====  ===========================================  =====
+
+The rotator decodes the source phase of each output lane into one-hot select flops one stage
+before its output register, alongside the slot's tag, so the steering between the input and
+output registers is an AND-OR driven from flops.
 
 The lane's correlation appears ``CORR_LATENCY`` (6) cycles after its sample input and read data
 ``READ_LATENCY`` (3) cycles after a read request (*Masthead-CIR interface*, Lane partition
@@ -107,7 +116,9 @@ withheld pops use two of them and leave 6.3.
 The FIFO depth follows from its occupancy (R6). With two-flop Gray synchronizers an entry is
 busy for up to 5 sample periods in steady flow, from its write until the returning read pointer
 frees it. The two withheld pops add 2 and a late resolution of either synchronizer adds 1, so
-at most 8 entries are in use. We choose 16 entries, which leaves 8 spare. After a withheld pair
+at most 8 entries are in use. The read register takes the oldest group out of its entry, so
+during withheld pops it holds one group that would otherwise occupy an entry, and the count does
+not grow. We choose 16 entries, which leaves 8 spare. After a withheld pair
 the backlog drains at 1 - 124.8/133 = 0.062 groups per core cycle, in 33 cycles, long before
 the next boundary at least 126 groups later.
 
@@ -135,7 +146,20 @@ record, scaling, wrap rule and load                 3
 total                                               about 290
 ==================================================  ===================
 
-The limit is 1,024 cycles, so the plan keeps about 730 cycles in hand.
+The limit is 1,024 cycles, so the plan keeps about 730 cycles in hand. The noise and peak
+scaling adds low and high 16-bit halves on consecutive cycles, which makes the threshold step
+22 cycles where it was 10. The testbench reports the worst measured value, 227 cycles.
+
+The read buses meet at the centre of the spine, where wires of several hundred microns are
+normal, so every wide compare or multiplexer of the detector ends in a register. In the first
+pass each lane's peak tracker registers only the one-bit result of comparing a magnitude with
+the lane's peak and with the magnitude before it, and the peak takes the delayed magnitude a
+cycle later. The noise sums add their low and high halves on consecutive cycles. The four lane
+peaks then meet in a tree of two rounds, each a compare in one cycle and the select from its
+registered result in the next, in the same four cycles that a sequential search over the lanes
+would take. The frame control loads the noise window, the position 507 flag and the magnitude
+shift of the detected buffer into registers at the detection start, and the detector's clock
+gate is enabled from flops.
 
 Clocks and resets
 -----------------
@@ -166,7 +190,12 @@ with a minimum input delay of zero.
 Each reset is active low with asynchronous assertion. Its release is synchronized by two flops
 (``cir_reset_sync``) in each domain that it resets. The lanes receive ``rst_core_n`` and
 ``rst_ring_n`` from the spine's synchronizers, and those release paths are timed as recovery
-and removal at the top. In test mode the pins drive the flops directly. What each reset alone
+and removal at the top. The core reset then passes one release flop (``cir_reset_stage``) in
+each lane and one in the spine, all clocked by ``clk_core`` and fed by the same synchronizer,
+so every level leaves the reset in the same cycle. The lane's flop sits beside its root clock
+gate on the lane's early, ungated branch. Without it the spine's synchronizer, which is clocked
+late in the block's tree, drove the root gates' enables directly and missed their setup by
+about 1 ns in flat timing, because a root gate is clocked at the start of its lane's branch. In test mode the pins drive the flops directly. What each reset alone
 does is specified in *Masthead-CIR interface*, Resets.
 
 The minimum reset length (*Masthead-CIR interface*, Resets) is set by the slowest handshake that
@@ -360,9 +389,14 @@ lane without fill, and it is 54%. We estimated 330,000 um² of cells. A macro me
 west edge of the core, so the lane is wider than 784.48 um by a column on its east side, which
 carries every upright wire past the macros and the logic that both pairs share. The first
 placement at 850 um left a column of 55 um, which that logic filled to 85% near the pins, and
-the clock tree then found no room there (run record *Lane clock tree and routing*). We take 880 um,
-which leaves an 85 um column. The height stays at 1,160 um, so the lane core is about
-1,016,000 um², and the placed lane fills it to 55% before the clock tree.
+the clock tree then found no room there (run record *Lane clock tree and routing*), so the first
+routed lanes were 880 x 1,160 um. At RTL freeze the routed lane held 403,626 um² of cells, and
+with the macros it filled that core to 60.56%. The outline is therefore set from the routed
+figures: (403,626 + 201,957) / 0.54 = 1,121,450 um² of core. The core keeps ten sites (4.8 um)
+from the west and east die edges and one row (3.78 um) from the north and south edges. We keep
+the aspect of the first lane and take a die of 931.2 x 1,228.5 um, a whole number of sites
+wide, whose core of 921.6 x 1,220.94 um holds exactly 323 rows (1,125,218 um², 53.8% at the
+freeze figures). The column east of the macros is then 137 um wide.
 
 **Inside the lane.** The macro pins all lie on one long edge, so the macros stand in two facing
 pairs at the south end of the lane, nearest the pin corner. An R0 macro has its pins on its

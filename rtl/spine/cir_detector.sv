@@ -1,7 +1,9 @@
 // Detector: reads one tap of every lane per cycle from the finished buffer. The first pass
 // keeps each lane's peak and noise-window sum, which are then combined into the threshold
-// by shift and add. The second pass reads the search window from its earliest position and
-// stops at the first magnitude above the threshold, and a third pass reads the three
+// by shift and add, every wide add split into a low and a high half on consecutive cycles.
+// The lanes' peaks meet in a two-round tree, each round a compare and then a select from
+// its registered result. The second pass reads the search window from its earliest position
+// and stops at the first magnitude above the threshold, and a third pass reads the three
 // positions of the fit, which ends in an 8-bit restoring divide.
 module cir_detector
   import cir_pkg::*;
@@ -55,7 +57,9 @@ module cir_detector
   localparam int DATA_STAGE = READ_LATENCY + 1;
   localparam int MAGNITUDE_STAGE = DATA_STAGE + 3;
   localparam int SUM_BITS = ACC_WIDTH + 6;
+  localparam int SUM_LOW_BITS = SUM_BITS / 2;
   localparam int PRODUCT_BITS = ACC_WIDTH + 8;
+  localparam int HALF_BITS = PRODUCT_BITS / 2;
   localparam int THRESHOLD_BITS = PRODUCT_BITS - 3;
   localparam int CURVE_BITS = ACC_WIDTH + 3;
   localparam int DIVIDE_BITS = ACC_WIDTH + 2;
@@ -68,6 +72,8 @@ module cir_detector
   state_t                                state;
   logic [7:0]                            count;
   logic                                  buffer;
+  logic                                  active;
+  logic                                  finished;
 
   // read tags, stage 0 issued with the request
   logic [MAGNITUDE_STAGE:0]              tag_valid;
@@ -87,9 +93,22 @@ module cir_detector
   logic [LANES-1:0][ACC_WIDTH-1:0]       magnitude;
 
   // peak and noise
+  logic                                  peak_take;
+  logic [LANES-1:0]                      noise_take;
   logic [LANES-1:0][ACC_WIDTH-1:0]       lane_peak;
   logic [LANES-1:0][TAP_BITS-1:0]        lane_peak_tap;
+  logic [LANES-1:0][ACC_WIDTH-1:0]       peak_delayed;
+  logic [TAP_BITS-1:0]                   peak_delayed_tap;
+  logic [LANES-1:0]                      peak_rising;
   logic [LANES-1:0][SUM_BITS-1:0]        lane_noise;
+  logic [LANES-1:0]                      lane_noise_carry;
+  logic [LANES-1:0][ACC_WIDTH-1:0]       lane_noise_addend;
+  logic [LANES-1:0][SUM_LOW_BITS:0]      lane_noise_low_sum;
+  logic [3:0]                            combine_step;
+  logic [1:0]                            pair_pick;
+  logic                                  final_pick;
+  logic [POSITION_BITS-1:0]              pair_low_position;
+  logic [POSITION_BITS-1:0]              pair_high_position;
   logic [ACC_WIDTH-1:0]                  peak;
   logic [POSITION_BITS-1:0]              peak_position;
   logic [ACC_WIDTH-1:0]                  noise;
@@ -99,11 +118,36 @@ module cir_detector
   logic [2:0]                            window_log2;
   logic [7:0]                            noise_difference;
   logic [TAP_BITS-1:0]                   noise_index;
-  logic [1:0]                            combine_lane;
-  logic [ACC_WIDTH-1:0]                  candidate_peak;
-  logic [POSITION_BITS-1:0]              candidate_position;
   logic [7:0]                            noise_multiplier;
   logic [7:0]                            peak_multiplier;
+  logic [PRODUCT_BITS-1:0]               noise_addend;
+  logic [PRODUCT_BITS-1:0]               peak_addend;
+  logic [HALF_BITS-1:0]                  noise_low_left;
+  logic [HALF_BITS-1:0]                  noise_low_right;
+  logic [HALF_BITS-1:0]                  noise_high_left;
+  logic [HALF_BITS-1:0]                  noise_high_right;
+  logic [HALF_BITS-1:0]                  peak_low_left;
+  logic [HALF_BITS-1:0]                  peak_low_right;
+  logic [HALF_BITS-1:0]                  peak_high_left;
+  logic [HALF_BITS-1:0]                  peak_high_right;
+  logic [HALF_BITS:0]                    noise_low_sum;
+  logic [HALF_BITS-1:0]                  noise_high_sum;
+  logic [HALF_BITS:0]                    peak_low_sum;
+  logic [HALF_BITS-1:0]                  peak_high_sum;
+  logic                                  noise_carry;
+  logic                                  peak_carry;
+  logic                                  noise_shifted;
+  logic                                  peak_shifted;
+
+  // scaling steps, one flag each
+  logic                                  step_pairs_low;
+  logic                                  step_pairs_high;
+  logic                                  step_total_low;
+  logic                                  step_total_high;
+  logic                                  step_noise;
+  logic                                  step_product_low;
+  logic                                  step_product_high;
+  logic                                  step_threshold;
 
   // search
   logic [8:0]                            search_width;
@@ -155,7 +199,9 @@ module cir_detector
     end
   endfunction
 
-  assign enable = (state != IDLE && state != DONE) || start || record_load;
+  // The gate enable comes from flops, because the gate is clocked ahead of the detector's
+  // own registers.
+  assign enable = active || start || record_load;
 
   cir_clock_gate u_gate (
     .clk(clk),
@@ -267,44 +313,205 @@ module cir_detector
     end
   end
 
+  // first-pass tags, registered so that no enable is decoded from the tag pipeline
+  always_ff @(posedge detector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_take <= 1'b0;
+      noise_take <= '0;
+    end else begin
+      peak_take <= tag_valid[MAGNITUDE_STAGE-1] && tag_pass[MAGNITUDE_STAGE-1] == PASS_PEAK;
+      for (int q = 0; q < LANES; q++) begin
+        noise_take[q] <= tag_valid[MAGNITUDE_STAGE-1] && tag_pass[MAGNITUDE_STAGE-1] == PASS_PEAK
+                         && tag_mask[MAGNITUDE_STAGE-1][q];
+      end
+    end
+  end
+
+  // noise sums, low half first and the carry into the high half a cycle later
+  always_comb begin
+    for (int q = 0; q < LANES; q++) begin
+      lane_noise_addend[q] = noise_take[q] ? magnitude[q] : '0;
+      lane_noise_low_sum[q] = {1'b0, lane_noise[q][SUM_LOW_BITS-1:0]} + {1'b0, lane_noise_addend[q][SUM_LOW_BITS-1:0]};
+    end
+  end
+
+  // Peak tracker. A magnitude is compared with the lane's peak and with the magnitude
+  // before it, and only the one-bit result is registered. The peak takes the delayed
+  // magnitude a cycle later, so the select of the wide peak register comes from a flop.
   always_ff @(posedge detector_clk) begin
     if (state == IDLE) begin
       lane_peak <= '0;
       lane_peak_tap <= '0;
+      peak_rising <= '0;
       lane_noise <= '0;
+      lane_noise_carry <= '0;
+    end else begin
+      if (peak_take) begin
+        peak_delayed <= magnitude;
+        peak_delayed_tap <= tag_tap[MAGNITUDE_STAGE];
+      end
+      for (int q = 0; q < LANES; q++) begin
+        if (peak_rising[q]) begin
+          peak_rising[q] <= peak_take && magnitude[q] > peak_delayed[q];
+          lane_peak[q] <= peak_delayed[q];
+          lane_peak_tap[q] <= peak_delayed_tap;
+        end else begin
+          peak_rising[q] <= peak_take && magnitude[q] > lane_peak[q];
+        end
+        lane_noise[q][SUM_LOW_BITS-1:0] <= lane_noise_low_sum[q][SUM_LOW_BITS-1:0];
+        lane_noise_carry[q] <= lane_noise_low_sum[q][SUM_LOW_BITS];
+        lane_noise[q][SUM_BITS-1:SUM_LOW_BITS] <= lane_noise[q][SUM_BITS-1:SUM_LOW_BITS]
+                                                  + (SUM_BITS-SUM_LOW_BITS)'(lane_noise_addend[q][ACC_WIDTH-1:SUM_LOW_BITS])
+                                                  + (SUM_BITS-SUM_LOW_BITS)'(lane_noise_carry[q]);
+      end
+
+      // first round of the peak tree, lanes 1 and 3 into lanes 0 and 2
+      if (combine_step[1]) begin
+        if (pair_pick[0]) begin
+          lane_peak[0] <= lane_peak[1];
+          lane_peak_tap[0] <= lane_peak_tap[1];
+        end
+        if (pair_pick[1]) begin
+          lane_peak[2] <= lane_peak[3];
+          lane_peak_tap[2] <= lane_peak_tap[3];
+        end
+      end
+    end
+  end
+
+  // fit magnitudes
+  always_ff @(posedge detector_clk) begin
+    if (state == IDLE) begin
       fit_index <= 2'd0;
-    end else if (tag_valid[MAGNITUDE_STAGE]) begin
-      case (tag_pass[MAGNITUDE_STAGE])
-        PASS_PEAK: begin
-          for (int q = 0; q < LANES; q++) begin
-            if (magnitude[q] > lane_peak[q]) begin
-              lane_peak[q] <= magnitude[q];
-              lane_peak_tap[q] <= tag_tap[MAGNITUDE_STAGE];
-            end
-            if (tag_mask[MAGNITUDE_STAGE][q]) begin
-              lane_noise[q] <= lane_noise[q] + SUM_BITS'(magnitude[q]);
-            end
-          end
-        end
-        PASS_FIT: begin
-          fit_index <= fit_index + 1'b1;
-          case (fit_index)
-            2'd0: fit_before <= fit_magnitude;
-            2'd1: fit_center <= fit_magnitude;
-            default: fit_after <= fit_magnitude;
-          endcase
-        end
-        default: begin
-        end
+    end else if (tag_valid[MAGNITUDE_STAGE] && tag_pass[MAGNITUDE_STAGE] == PASS_FIT) begin
+      fit_index <= fit_index + 1'b1;
+      case (fit_index)
+        2'd0: fit_before <= fit_magnitude;
+        2'd1: fit_center <= fit_magnitude;
+        default: fit_after <= fit_magnitude;
       endcase
     end
   end
 
-  // peak over the lanes, lowest position on a tie
-  assign combine_lane = count[1:0];
-  assign candidate_peak = lane_peak[combine_lane];
-  assign candidate_position = {lane_peak_tap[combine_lane], combine_lane};
+  // Peak over the lanes, lowest position on a tie. Within a pair the taps decide a tie,
+  // because the lower lane sits at the lower position of each tap.
+  assign pair_low_position = {lane_peak_tap[0], 1'b0, pair_pick[0]};
+  assign pair_high_position = {lane_peak_tap[2], 1'b1, pair_pick[1]};
   assign search_start_unwrapped = {1'b0, peak_position} - {1'b0, search_width};
+
+  always_ff @(posedge detector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_step <= '0;
+    end else begin
+      combine_step <= {combine_step[2:0], state == PEAK_DRAIN && !pipeline_busy};
+    end
+  end
+
+  always_ff @(posedge detector_clk) begin
+    if (combine_step[0]) begin
+      pair_pick[0] <= lane_peak[1] > lane_peak[0] || (lane_peak[1] == lane_peak[0] && lane_peak_tap[1] < lane_peak_tap[0]);
+      pair_pick[1] <= lane_peak[3] > lane_peak[2] || (lane_peak[3] == lane_peak[2] && lane_peak_tap[3] < lane_peak_tap[2]);
+    end
+    if (combine_step[2]) begin
+      final_pick <= lane_peak[2] > lane_peak[0] || (lane_peak[2] == lane_peak[0] && pair_high_position < pair_low_position);
+    end
+  end
+
+  // Scaling steps. Each flag is a register of its own, so the wide multiplexers of the
+  // products are selected straight from a flop. The sum of the four lanes takes four
+  // steps, and each of the eight shift-and-add steps of the products takes two.
+  always_ff @(posedge detector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_pairs_low <= 1'b0;
+      step_pairs_high <= 1'b0;
+      step_total_low <= 1'b0;
+      step_total_high <= 1'b0;
+      step_noise <= 1'b0;
+      step_product_low <= 1'b0;
+      step_product_high <= 1'b0;
+      step_threshold <= 1'b0;
+    end else begin
+      step_pairs_low <= combine_step[3];
+      step_pairs_high <= step_pairs_low;
+      step_total_low <= step_pairs_high;
+      step_total_high <= step_total_low;
+      step_noise <= step_total_high;
+      step_product_low <= step_noise || (step_product_high && count != 8'd7);
+      step_product_high <= step_product_low;
+      step_threshold <= step_product_high && count == 8'd7;
+    end
+  end
+
+  // Split adders. A low step adds the low halves and keeps the carry, and the high step
+  // after it adds the high halves with that carry. The lanes are added in pairs into the
+  // two product registers, which then hold the noise sum until the products start.
+  always_comb begin
+    noise_addend = noise_multiplier[7] ? PRODUCT_BITS'(noise) : '0;
+    peak_addend = peak_multiplier[7] ? PRODUCT_BITS'(peak) : '0;
+
+    if (step_pairs_low || step_pairs_high) begin
+      noise_low_left = lane_noise[0][HALF_BITS-1:0];
+      noise_low_right = lane_noise[1][HALF_BITS-1:0];
+      noise_high_left = HALF_BITS'(lane_noise[0][SUM_BITS-1:HALF_BITS]);
+      noise_high_right = HALF_BITS'(lane_noise[1][SUM_BITS-1:HALF_BITS]);
+    end else if (step_total_low || step_total_high) begin
+      noise_low_left = noise_product[HALF_BITS-1:0];
+      noise_low_right = peak_product[HALF_BITS-1:0];
+      noise_high_left = noise_product[PRODUCT_BITS-1:HALF_BITS];
+      noise_high_right = peak_product[PRODUCT_BITS-1:HALF_BITS];
+    end else begin
+      noise_low_left = {noise_product[HALF_BITS-2:0], 1'b0};
+      noise_low_right = noise_addend[HALF_BITS-1:0];
+      noise_high_left = {noise_product[PRODUCT_BITS-2:HALF_BITS], noise_shifted};
+      noise_high_right = noise_addend[PRODUCT_BITS-1:HALF_BITS];
+    end
+
+    if (step_pairs_low || step_pairs_high) begin
+      peak_low_left = lane_noise[2][HALF_BITS-1:0];
+      peak_low_right = lane_noise[3][HALF_BITS-1:0];
+      peak_high_left = HALF_BITS'(lane_noise[2][SUM_BITS-1:HALF_BITS]);
+      peak_high_right = HALF_BITS'(lane_noise[3][SUM_BITS-1:HALF_BITS]);
+    end else begin
+      peak_low_left = {peak_product[HALF_BITS-2:0], 1'b0};
+      peak_low_right = peak_addend[HALF_BITS-1:0];
+      peak_high_left = {peak_product[PRODUCT_BITS-2:HALF_BITS], peak_shifted};
+      peak_high_right = peak_addend[PRODUCT_BITS-1:HALF_BITS];
+    end
+
+    noise_low_sum = {1'b0, noise_low_left} + {1'b0, noise_low_right};
+    noise_high_sum = noise_high_left + noise_high_right + HALF_BITS'(noise_carry);
+    peak_low_sum = {1'b0, peak_low_left} + {1'b0, peak_low_right};
+    peak_high_sum = peak_high_left + peak_high_right + HALF_BITS'(peak_carry);
+  end
+
+  // The high step of a product shifts in the bit that its low step replaced.
+  always_ff @(posedge detector_clk) begin
+    if (step_noise) begin
+      noise_product <= '0;
+    end
+    if (step_pairs_low || step_total_low || step_product_low) begin
+      noise_product[HALF_BITS-1:0] <= noise_low_sum[HALF_BITS-1:0];
+      noise_carry <= noise_low_sum[HALF_BITS];
+      noise_shifted <= noise_product[HALF_BITS-1];
+    end
+    if (step_pairs_high || step_total_high || step_product_high) begin
+      noise_product[PRODUCT_BITS-1:HALF_BITS] <= noise_high_sum;
+    end
+  end
+
+  always_ff @(posedge detector_clk) begin
+    if (step_noise) begin
+      peak_product <= '0;
+    end
+    if (step_pairs_low || step_product_low) begin
+      peak_product[HALF_BITS-1:0] <= peak_low_sum[HALF_BITS-1:0];
+      peak_carry <= peak_low_sum[HALF_BITS];
+      peak_shifted <= peak_product[HALF_BITS-1];
+    end
+    if (step_pairs_high || step_product_high) begin
+      peak_product[PRODUCT_BITS-1:HALF_BITS] <= peak_high_sum;
+    end
+  end
 
   // fit result
   // a positive curvature is below 2^25, and a remainder that outgrows the divisor
@@ -326,13 +533,18 @@ module cir_detector
       state <= IDLE;
       count <= '0;
       buffer <= 1'b0;
+      active <= 1'b0;
+      finished <= 1'b0;
       found <= 1'b0;
       weak_path <= 1'b0;
     end else begin
+      assert (active == (state != IDLE && state != DONE));
+      assert (finished == (state == DONE));
       case (state)
         IDLE: begin
           if (start) begin
             state <= PEAK_READ;
+            active <= 1'b1;
             count <= '0;
             buffer <= start_buffer;
             found <= 1'b0;
@@ -352,15 +564,15 @@ module cir_detector
           end
         end
         COMBINE: begin
-          count <= count + 1'b1;
-          if (combine_lane == 2'(LANES - 1)) begin
+          if (combine_step[3]) begin
             state <= SCALE;
-            count <= '0;
           end
         end
         SCALE: begin
-          count <= count + 1'b1;
-          if (count == 8'd9) begin
+          if (step_product_high) begin
+            count <= count + 1'b1;
+          end
+          if (step_threshold) begin
             state <= SEARCH_READ;
             count <= '0;
           end
@@ -397,10 +609,13 @@ module cir_detector
         end
         FINISH: begin
           state <= DONE;
+          active <= 1'b0;
+          finished <= 1'b1;
         end
         default: begin
           if (record_load) begin
             state <= IDLE;
+            finished <= 1'b0;
           end
         end
       endcase
@@ -419,34 +634,28 @@ module cir_detector
   always_ff @(posedge detector_clk) begin
     case (state)
       COMBINE: begin
-        if (combine_lane == 2'd0 || candidate_peak > peak || (candidate_peak == peak && candidate_position < peak_position)) begin
-          peak <= candidate_peak;
-          peak_position <= candidate_position;
-        end
-        // The product registers hold the noise sum until scaling starts. The lanes are
-        // added in pairs to keep a multiplexer off the adders.
-        if (combine_lane == 2'd0) begin
-          noise_product <= PRODUCT_BITS'(lane_noise[0]) + PRODUCT_BITS'(lane_noise[1]);
-          peak_product <= PRODUCT_BITS'(lane_noise[2]) + PRODUCT_BITS'(lane_noise[3]);
-        end else if (combine_lane == 2'd1) begin
-          noise_product <= noise_product + peak_product;
+        if (combine_step[3]) begin
+          peak <= final_pick ? lane_peak[2] : lane_peak[0];
+          peak_position <= final_pick ? pair_high_position : pair_low_position;
         end
       end
       SCALE: begin
-        if (count == 8'd0) begin
+        if (step_pairs_low) begin
+          search_width <= search_len > 9'(LAST_POSITION) ? 9'(LAST_POSITION) : search_len;
+        end
+        if (step_total_low) begin
+          search_start <= search_start_unwrapped[POSITION_BITS] ? POSITION_BITS'(search_start_unwrapped + POSITIONS) : search_start_unwrapped[POSITION_BITS-1:0];
+        end
+        if (step_noise) begin
           noise <= ACC_WIDTH'(noise_product >> ({1'b0, window_log2} + 4'd2));
-          noise_product <= '0;
-          peak_product <= '0;
           noise_multiplier <= noise_scale;
           peak_multiplier <= peak_scale;
-          search_width <= search_len > 9'(LAST_POSITION) ? 9'(LAST_POSITION) : search_len;
-        end else if (count <= 8'd8) begin
-          noise_product <= (noise_product << 1) + (noise_multiplier[7] ? PRODUCT_BITS'(noise) : '0);
-          peak_product <= (peak_product << 1) + (peak_multiplier[7] ? PRODUCT_BITS'(peak) : '0);
+        end
+        if (step_product_high) begin
           noise_multiplier <= noise_multiplier << 1;
           peak_multiplier <= peak_multiplier << 1;
-          search_start <= search_start_unwrapped[POSITION_BITS] ? POSITION_BITS'(search_start_unwrapped + POSITIONS) : search_start_unwrapped[POSITION_BITS-1:0];
-        end else begin
+        end
+        if (step_threshold) begin
           threshold <= THRESHOLD_BITS'(noise_product >> 3) > THRESHOLD_BITS'(peak_product >> 8) ? THRESHOLD_BITS'(noise_product >> 3) : THRESHOLD_BITS'(peak_product >> 8);
           search_reads <= 8'(({7'd0, search_start[1:0]} + search_width) >> 2) + 1'b1;
           search_tap <= search_start[POSITION_BITS-1:2];
@@ -491,7 +700,7 @@ module cir_detector
     endcase
   end
 
-  assign done = state == DONE;
+  assign done = finished;
 
   // record, less the event fields of the result link
   always_comb begin

@@ -3,7 +3,8 @@
 // correlations. Base is the CIR position of the group's phase-0 window, so a negative
 // position marks a window that reaches back before the frame. A boundary group is issued in
 // two passes two slots apart with two FIFO reads withheld between them, and the unit also
-// keeps the state and the per-frame settings of both buffers.
+// keeps the state and the per-frame settings of both buffers. The settings that the detector
+// uses from its first cycle, and the record's shift, are registered at the detection start.
 module cir_frame_control
   import cir_pkg::*;
 (
@@ -159,6 +160,7 @@ module cir_frame_control
   // per-buffer copies
   logic [BUFFERS-1:0]            start_clk;
   logic [BUFFERS-1:0]            end_clk;
+  logic                          detect_clk;
   logic [6:0]                    info_noise_first [BUFFERS];
   logic [2:0]                    info_noise_log2 [BUFFERS];
   logic [7:0]                    info_noise_scale [BUFFERS];
@@ -537,16 +539,31 @@ module cir_frame_control
     assign info_no_sfd[b] = no_sfd_copy;
   end
 
-  assign frame_noise_first = info_noise_first[detector_buffer];
-  assign frame_noise_log2 = info_noise_log2[detector_buffer];
+  // The noise window, the position 507 flag and the record's shift reach the detector's
+  // logic over long wires in its first cycle or on the record path, so they leave from
+  // flops loaded at the detection start. They stay until the next start, which comes only
+  // after the record has been loaded. The rest is read many cycles after the start.
+  cir_clock_gate u_detect_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(detect_start),
+    .test_enable(test_enable),
+    .gated_clk(detect_clk)
+  );
+
+  always_ff @(posedge detect_clk) begin
+    frame_noise_first <= info_noise_first[detect_buffer];
+    frame_noise_log2 <= info_noise_log2[detect_buffer];
+    frame_mag_shift <= info_mag_shift[detect_buffer];
+    frame_written_last <= written_last[detect_buffer];
+  end
+
   assign frame_noise_scale = info_noise_scale[detector_buffer];
   assign frame_peak_scale = info_peak_scale[detector_buffer];
   assign frame_search_len = info_search_len[detector_buffer];
-  assign frame_mag_shift = info_mag_shift[detector_buffer];
   assign frame_group_zero = info_group_zero[detector_buffer];
   assign frame_symbols = info_symbols[detector_buffer];
   assign frame_no_sfd = info_no_sfd[detector_buffer];
-  assign frame_written_last = written_last[detector_buffer];
 
   // group register at the lane crossing
   cir_clock_gate u_sample_gate (

@@ -1,7 +1,9 @@
 // Rotator: carries each slot's tag alongside the lanes' correlation latency, registers the
 // four correlations at the spine edge, and steers phase p to lane (p + steer) mod 4 with its
 // tap, buffer and load flag. The input register keeps a boundary group's correlations
-// until its held new-symbol pass has been issued, two slots later.
+// until its held new-symbol pass has been issued, two slots later. The source of each output
+// lane is decoded a stage early into one-hot select flops, so the steering multiplexer is
+// driven from registers.
 module cir_rotator
   import cir_pkg::*;
 (
@@ -43,12 +45,15 @@ module cir_rotator
   logic [STAGES:1][TAP_BITS-1:0]   stage_base_tap;
   logic [STAGES:1]                 stage_kill;
   logic [STAGES:1]                 stage_live;
+  logic [LANES-1:0][LANES-1:0]     source_select;
 
   logic [LANES-1:0][CORR_WIDTH-1:0] input_i;
   logic [LANES-1:0][CORR_WIDTH-1:0] input_q;
 
   logic [LANES-1:0]                 next_valid;
   logic [LANES-1:0][TAP_BITS-1:0]   next_tap;
+  logic [LANES-1:0][CORR_WIDTH-1:0] steered_i;
+  logic [LANES-1:0][CORR_WIDTH-1:0] steered_q;
   logic                             tag_live;
   logic                             enable;
   logic                             rotator_clk;
@@ -97,6 +102,11 @@ module cir_rotator
       stage_steer[s] <= stage_steer[s-1];
       stage_base_tap[s] <= stage_base_tap[s-1];
     end
+    for (int q = 0; q < LANES; q++) begin
+      for (int p = 0; p < LANES; p++) begin
+        source_select[q][p] <= source_phase(2'(q), stage_steer[STAGES-1]) == 2'(p);
+      end
+    end
   end
 
   // rotator input, edge 1
@@ -118,6 +128,12 @@ module cir_rotator
     for (int q = 0; q < LANES; q++) begin
       next_valid[q] = stage_accumulate[STAGES][q] && !stage_kill[STAGES];
       next_tap[q] = stage_base_tap[STAGES] + TAP_BITS'(2'(q) < stage_steer[STAGES]);
+      steered_i[q] = '0;
+      steered_q[q] = '0;
+      for (int p = 0; p < LANES; p++) begin
+        steered_i[q] = steered_i[q] | ({CORR_WIDTH{source_select[q][p]}} & input_i[p]);
+        steered_q[q] = steered_q[q] | ({CORR_WIDTH{source_select[q][p]}} & input_q[p]);
+      end
     end
   end
 
@@ -140,8 +156,8 @@ module cir_rotator
       lane_acc_tap[q] <= next_tap[q];
       lane_acc_buffer[q] <= stage_buffer[STAGES];
       lane_acc_load[q] <= stage_load[STAGES][q];
-      lane_acc_i[q] <= input_i[source_phase(2'(q), stage_steer[STAGES])];
-      lane_acc_q[q] <= input_q[source_phase(2'(q), stage_steer[STAGES])];
+      lane_acc_i[q] <= steered_i[q];
+      lane_acc_q[q] <= steered_q[q];
     end
   end
 

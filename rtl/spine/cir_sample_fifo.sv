@@ -1,5 +1,7 @@
 // Sample FIFO between clk_sample and clk_core: 16 groups, Gray pointers through two-flop
-// synchronizers, each entry written through its own gated clock. A group that finds the
+// synchronizers, each entry written through its own gated clock. The read side moves the
+// oldest entry into a read register as soon as that register is empty or being popped, so
+// the frame control sees registered data and a registered ready. A group that finds the
 // FIFO full is dropped and toggles an overrun flag, which the core side turns into a
 // one-cycle event. The read side also counts the groups taken since the FIFO was cleared.
 module cir_sample_fifo
@@ -46,6 +48,9 @@ module cir_sample_fifo
   logic                    overrun_seen;
   logic                    overrun_last;
   logic [GROUP_BITS-1:0]   read_group;
+  logic                    stored_ready;
+  logic                    read_load;
+  logic                    read_clk;
   logic                    count_clk;
 
   // write side
@@ -108,19 +113,40 @@ module cir_sample_fifo
     );
   end
 
-  assign read_ready = read_gray != write_gray_synced;
+  assign stored_ready = read_gray != write_gray_synced;
+  assign read_load = stored_ready && (!read_ready || pop);
   assign read_group = entry[read_binary[ADDRESS_BITS-1:0]];
-  assign read_i = read_group[GROUP_BITS-1 -: GROUP_BITS/2];
-  assign read_q = read_group[GROUP_BITS/2-1:0];
 
   always_ff @(posedge clk_core or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (pop) begin
-      read_binary <= read_binary + 1'b1;
-      read_gray <= to_gray(read_binary + 1'b1);
+      read_ready <= 1'b0;
+    end else begin
+      if (read_load) begin
+        read_binary <= read_binary + 1'b1;
+        read_gray <= to_gray(read_binary + 1'b1);
+      end
+      if (read_load) begin
+        read_ready <= 1'b1;
+      end else if (pop) begin
+        read_ready <= 1'b0;
+      end
     end
+  end
+
+  // read register
+  cir_clock_gate u_read_gate (
+    .clk(clk_core),
+    .rst_n(1'b1),
+    .enable(read_load),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_i <= read_group[GROUP_BITS-1 -: GROUP_BITS/2];
+    read_q <= read_group[GROUP_BITS/2-1:0];
   end
 
   // group count
