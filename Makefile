@@ -43,11 +43,11 @@ handoff: lane-gds lane-views top-gds top-views
 	mkdir -p $(HANDOFF)/cir_lane $(HANDOFF)/masthead_cir
 	cp build/cir_lane/final/6_final.gds $(HANDOFF)/cir_lane/cir_lane.gds
 	cp build/cir_lane/views/cir_lane.lef build/cir_lane/views/cir_lane_*.lib build/cir_lane/views/cir_lane.v \
-	  build/cir_lane/views/cir_lane.spef $(HANDOFF)/cir_lane/
+	  build/cir_lane/views/cir_lane_*.spef $(HANDOFF)/cir_lane/
 	cp flow/sdc/cir_lane_func.sdc flow/sdc/cir_lane_shift.sdc flow/sdc/cir_lane_bist.sdc flow/sdc/cir_lane_interface.sdc $(HANDOFF)/cir_lane/
 	cp build/masthead_cir/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
 	cp build/masthead_cir/views/masthead_cir.lef build/masthead_cir/views/masthead_cir_*.lib \
-	  build/masthead_cir/views/masthead_cir.v build/masthead_cir/views/masthead_cir.spef $(HANDOFF)/masthead_cir/
+	  build/masthead_cir/views/masthead_cir.v build/masthead_cir/views/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
 	cp flow/sdc/masthead_cir_func.sdc flow/sdc/masthead_cir_shift.sdc flow/sdc/masthead_cir_bist.sdc \
 	  flow/sdc/masthead_cir_interface.sdc $(HANDOFF)/masthead_cir/
 
@@ -62,9 +62,7 @@ SIGNOFF_INPUTS = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv design.json designs/*.js
 LANE_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) build/cir_lane/final/6_final.odb build/cir_lane/final/6_final.gds
 TOP_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) build/masthead_cir/final/6_final.odb build/masthead_cir/final/6_final.gds \
   $(wildcard build/cir_lane/views/cir_lane*)
-LANE_ECO_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) build/cir_lane/final/6_final.odb build/cir_lane/eco/6_final.odb \
-  build/cir_lane/eco/6_final.gds
-SIGNOFF_REPORTS = build/signoff/cir_lane/report.json build/signoff/cir_lane_eco/report.json \
+SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
   build/signoff/masthead_cir/report.json \
   $(foreach level,cir_lane masthead_cir,$(foreach workload,idle detection,build/signoff/$(level)-power-$(workload)/report.json))
 
@@ -74,11 +72,6 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(2); test $$? -l
 
 build/signoff/cir_lane/report.json: $(LANE_SIGNOFF_INPUTS)
 	$(call signoff_run,cir_lane)
-
-# The lane's ECO on its frozen routed database, with its own configuration.
-# The top is built on the frozen lane.
-build/signoff/cir_lane_eco/report.json: $(LANE_ECO_SIGNOFF_INPUTS)
-	$(call signoff_run,cir_lane_eco)
 
 build/signoff/masthead_cir/report.json: $(TOP_SIGNOFF_INPUTS)
 	$(call signoff_run,masthead_cir)

@@ -20,7 +20,7 @@ FLOW_COMMON = $(FLOW_ROOT)/common/stage.tcl
 # $(call stage,ORFS command,script,log name)
 stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-grt lane-route lane-gds lane-eco lane-eco-gds \
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-grt lane-route lane-gds lane-eco \
   place-check early
 
 # lane synthesis
@@ -54,8 +54,12 @@ $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/placed.odb $(FLOW_ROOT)/cir_lane/finish.mk 
 $(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb $(FLOW_ROOT)/common/route.tcl
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/route.tcl,7_grt)
 
-$(LANE_BUILD)/final/6_final.odb: $(LANE_BUILD)/grt.odb $(FLOW_ROOT)/common/droute.tcl
-	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route)
+$(LANE_BUILD)/routed/6_final.odb: $(LANE_BUILD)/grt.odb $(FLOW_ROOT)/common/droute.tcl
+	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route) ROUTE_OUTPUT=routed
+
+# ECO on the routed database: the last timing misses
+$(LANE_BUILD)/final/6_final.odb: $(LANE_BUILD)/routed/6_final.odb $(FLOW_ROOT)/cir_lane/eco.tcl
+	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/eco.tcl,9_eco)
 
 # GDS
 # ORFS merges the kit's cell and SRAM layouts into the routed DEF.
@@ -63,30 +67,15 @@ $(LANE_BUILD)/final/6_final.gds: $(LANE_BUILD)/final/6_final.odb
 	$(LANE_ORFS) do-gds
 	cp $(LANE_BUILD)/orfs/results/ihp-sg13g2/cir_lane/base/6_final.gds $@
 
-# lane ECO
-# The ECO runs on the frozen routed lane in an ORFS work folder of its own, so
-# the lane's results, GDS and views stay as the top was built on them.
-LANE_ECO_WORK = $(LANE_BUILD)/eco/orfs
-LANE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
-  WORK_HOME=$(LANE_ECO_WORK) BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(FLOW_CORES)
-
-$(LANE_BUILD)/eco/6_final.odb: $(LANE_BUILD)/final/6_final.odb $(FLOW_ROOT)/cir_lane/eco.tcl
-	$(call stage,$(LANE_ECO_ORFS),$(FLOW_ROOT)/cir_lane/eco.tcl,9_eco)
-
-$(LANE_BUILD)/eco/6_final.gds: $(LANE_BUILD)/eco/6_final.odb
-	$(LANE_ECO_ORFS) do-gds
-	cp $(LANE_ECO_WORK)/results/ihp-sg13g2/cir_lane/base/6_final.gds $@
-
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-scan: $(LANE_BUILD)/scan.odb
 lane-pdn: $(LANE_BUILD)/pdn.odb
 lane-place: $(LANE_BUILD)/placed.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-grt: $(LANE_BUILD)/grt.odb
-lane-route: $(LANE_BUILD)/final/6_final.odb
+lane-route: $(LANE_BUILD)/routed/6_final.odb
+lane-eco: $(LANE_BUILD)/final/6_final.odb
 lane-gds: $(LANE_BUILD)/final/6_final.gds
-lane-eco: $(LANE_BUILD)/eco/6_final.odb
-lane-eco-gds: $(LANE_BUILD)/eco/6_final.gds
 
 # CI: the lane through placement, its floorplan and scan targets, and the
 # early sign-off of its constraints on the placed lane

@@ -12,7 +12,7 @@ TOP_SCRIPTS = $(FLOW_ROOT)/masthead_cir
 # abstract of the placed lane instead (LANE_VIEWS=$(LANE_BUILD)/abstract).
 LANE_VIEWS ?= $(LANE_BUILD)/views
 LANE_ABSTRACT = $(LANE_VIEWS)/cir_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEWS)/cir_lane_$(corner).lib)
-LANE_HANDOFF = $(LANE_BUILD)/views/cir_lane.v $(LANE_BUILD)/views/cir_lane.spef
+LANE_HANDOFF = $(LANE_BUILD)/views/cir_lane.v
 
 .PHONY: lane-abstract lane-views top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-gds
 
@@ -78,7 +78,7 @@ TOP_VIEWS = $(TOP_BUILD)/views
 $(TOP_VIEWS)/masthead_cir_%.lib: $(TOP_BUILD)/final/6_final.odb $(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/masthead_cir_views.sdc
 	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/views.tcl,views_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
 
-$(TOP_VIEWS)/masthead_cir.lef $(TOP_VIEWS)/masthead_cir.v $(TOP_VIEWS)/masthead_cir.spef: $(TOP_VIEWS)/masthead_cir_slow.lib
+$(TOP_VIEWS)/masthead_cir.lef $(TOP_VIEWS)/masthead_cir.v: $(TOP_VIEWS)/masthead_cir_slow.lib
 
 top-views: $(foreach view,masthead_cir.lef masthead_cir_slow.lib masthead_cir_typ.lib masthead_cir_fast.lib,$(TOP_VIEWS)/$(view))
 

@@ -4,7 +4,11 @@
 # Fanout 8 at most, as IHP's Liberty limits it on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# A clock buffer costs about 0.12 ns at the slow corner, and 250 um of wire
+# after a sg13g2_buf_16 a few ps, so the tree's wires are buffered sparingly.
+# At 100 um the latest register read 2.54 ns on placement estimates, at
+# 250 um 2.11 ns.
+export CTS_BUF_DISTANCE = 250
 export HOLD_SLACK_MARGIN = 0.08
 # The SRAMs are clocked this much before the mean of the lane's registers.
 export EARLY_MACRO_CLOCK = 0.7
@@ -18,6 +22,7 @@ export STAGE_PROCS = $(PROJECT_ROOT)/flow/cir_lane/stack.tcl
 export ROUTE_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export ANTENNA_MARGIN = 30
 export ROUTE_SEED = 42
+
 # fill cells only: the platform's decap breaks Metal1 spacing
 override export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ADDITIONAL_GDS = $(KIT_SRAM)/gds/$(SRAM).gds

@@ -2,17 +2,22 @@
 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
-export LANE_WIDTH = 880
-export LANE_HEIGHT = 1160
+# The outline holds the routed lane at 54%: 403,626 um2 of cells and
+# 201,957 um2 of macros over a core of 921.6 x 1,220.94 um (323 rows).
+export LANE_WIDTH = 931.2
+export LANE_HEIGHT = 1228.5
 # Rows between the facing macros of a pair. At 16 the adders' prefix wires and
 # the pin escapes used every sideways track over the upper data bits once hold
 # and timing repair had added their buffers.
 export STRIP_ROWS = 18
 export MACRO_HALO = 10 4
 export PIN_LAYER = Metal3
-# Cells and macros over the core, as the routed lane is sized
+# Cells and macros over the core, as the routed lane is sized. The placed
+# lane has no tree, hold or late repair cells yet, about 10% of the routed
+# cell area, so the check after placement allows 6 points below the target.
+# The routed lane is held to 54% within 1 by its own check.
 export UTILIZATION_TARGET = 54
-export UTILIZATION_TOLERANCE = 4
+export UTILIZATION_TOLERANCE = 6
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENT = 0.3
@@ -29,7 +34,9 @@ export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core
 export PLACE_DENSITY = 0.60
 # The read and compare wires run up to 790 um along the strips.
 export MAX_WIRE_LENGTH = 200
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's extraction read the accumulate adders 0.2 to 0.3 ns worse than
+# placement estimates, so repair keeps a margin.
+export SETUP_SLACK_MARGIN = 0.25
 
 # clock tree and routing
 include $(dir $(DESIGN_CONFIG))finish.mk

@@ -17,7 +17,9 @@ proc pair_cells {pair} {
   set queue {}
   foreach unit $pair {
     foreach term [[$block findInst $unit.u_macro] getITerms] {
-      if {[[$term getMTerm] getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+      if {[$term getNet] eq "NULL"} continue
+      # The macro's clock pins are typed CLOCK, so they are taken before the
+      # test for signal pins, which would skip them.
       if {[[$term getMTerm] getName] in {A_CLK A_BIST_CLK}} {
         foreach driver [[$term getNet] getITerms] {
           if {![$driver isOutputSignal]} continue
@@ -28,6 +30,7 @@ proc pair_cells {pair} {
         }
         continue
       }
+      if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
       lappend queue [list $term [expr {[$term isOutputSignal] ? "forward" : "backward"}]]
     }
   }

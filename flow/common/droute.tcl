@@ -50,10 +50,10 @@ write_db $::env(BUILD_DIR)/$output/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(BUILD_DIR)/$output/6_final.v
 
-# reports
+# reports with sign-off's corners
 # Extraction drops the router's patches, so it follows the final writes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_corner_spefs $::env(RESULTS_DIR)/route
+read_corner_spefs $::env(RESULTS_DIR)/route
 utl::teeFileBegin $::env(BUILD_DIR)/reports/route.rpt
 report_tns
 report_wns

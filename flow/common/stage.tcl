@@ -44,7 +44,33 @@ proc apply_corner_rc {} {
       }
       set_${kind}_rc {*}$options -corner $corner
     }
+    # The platform gives each via a tenth of the resistance per cut that the
+    # technology LEF holds and extraction uses, so the estimates take the LEF's.
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
+      if {[$layer getName] in {Via1 Via2 Via3 Via4 TopVia1 TopVia2}} {
+        set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] * 1e-3}] -corner $corner
+      }
+    }
   }
+}
+
+# Extracted parasitics at sign-off's corners: the kit's nominal rules, with
+# the capacitance taken 1.12 times at the slow corner and 0.88 times at the
+# fast one. Extraction rewrites the wires that it measures, so it runs after
+# the database is written, or in a session of its own.
+proc write_corner_spefs {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${prefix}_slow.spef
+  adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef ${prefix}_fast.spef
+}
+
+proc read_corner_spefs {prefix} {
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
 }
 
 # The timer only warns about a name that matches nothing, so every warning
@@ -117,17 +143,22 @@ proc check_supplies {{placed 1}} {
 
 # rebuffer chains
 # The buffers of every run of at least $shortest rebuffer cells, each driving
-# the next alone
+# the next alone. Inside a wrapped adder the resizer names its buffers after
+# the adder's instance, so the name is matched after the last slash.
+proc is_rebuffer {inst} {
+  return [regexp {(^|/)rebuffer[0-9]+$} [$inst getName]]
+}
+
 proc rebuffer_chains {shortest} {
   set block [ord::get_db_block]
   set next [dict create]
   set fed {}
   foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
+    if {![is_rebuffer $inst]} continue
     set loads [lmap term [[[$inst findITerm X] getNet] getITerms] { if {[$term isOutputSignal]} continue; set term }]
     if {[llength $loads] != 1} continue
     set load [[lindex $loads 0] getInst]
-    if {![string match rebuffer* [$load getName]]} continue
+    if {![is_rebuffer $load]} continue
     dict set next [$inst getName] [$load getName]
     lappend fed [$load getName]
   }
@@ -141,6 +172,31 @@ proc rebuffer_chains {shortest} {
   return $names
 }
 
+# Each buffer's loads move to the net that feeds it, and the buffer and its
+# net go. remove_buffers cannot serve here: it finds cells by hierarchical
+# name, the wrapped adders' buffers have a slash in theirs, and a list that
+# matches nothing makes it strip every buffer of the design.
+proc remove_chain_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 56 "no rebuffer cell $name" }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]]} continue
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $inst} continue
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
 # repair_timing strings dozens of single-fanout rebuffer cells in a row on
 # some paths (12 on an accumulate adder, 30 to 40 on result-record paths) and
 # then gives up on them. We remove the chains and repair those paths once
@@ -149,8 +205,7 @@ proc clear_rebuffer_chains {parasitics} {
   set chained [rebuffer_chains 4]
   utl::info FLW 54 "[llength $chained] buffers in rebuffer chains removed"
   if {[llength $chained]} {
-    # An empty list would make remove_buffers strip every buffer.
-    remove_buffers {*}$chained
+    remove_chain_buffers $chained
     estimate_parasitics -$parasitics
     # Buffering is what strings the chains, so this repair only sizes and swaps.
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering
