@@ -16,7 +16,66 @@ clock_tree_synthesis -sink_clustering_enable \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# long clock leaves
+# The builder can hang registers far apart on one leaf (one FIFO entry's
+# gated leaf spanned 120 x 933 um, and its clock slew at the typical corner
+# read 195 ps against 150). Each leaf wider than CLOCK_LEAF_SPAN is cut in
+# two halves along its longer side, each behind a buffer like its driver at
+# the half's centre, so that all its registers stay at the same depth.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {![regexp {^sg13g2_buf_} [$master getName]]} continue
+  set sinks [lmap term [$net getITerms] {
+    if {$term eq $driver || [[$term getMTerm] getName] ne "CLK"} continue
+    set term
+  }]
+  if {[llength $sinks] < 4 || [llength $sinks] != [llength [$net getITerms]] - 1} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $span_limit} { lappend leaves $net }
+}
+set split 0
+foreach net $leaves {
+  set driver [$net getFirstOutput]
+  set master [[$driver getInst] getMaster]
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
+  set sinks [lmap term [$net getITerms] { if {$term eq $driver} continue; set term }]
+  set sinks [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] [expr {$axis + 1}]] - [lindex [$b getAvgXY] [expr {$axis + 1}]]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  foreach part [list [lrange $sinks 0 $half-1] [lrange $sinks $half end]] {
+    incr split
+    set buffer [odb::dbInst_create $block $master clock_leaf_$split]
+    set leaf [odb::dbNet_create $block clock_leaf_net_$split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set x 0
+    set y 0
+    foreach term $part {
+      lassign [$term getAvgXY] found term_x term_y
+      set x [expr {$x + $term_x}]
+      set y [expr {$y + $term_y}]
+      $term disconnect
+      $term connect $leaf
+    }
+    $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+utl::info FLW 44 "[llength $leaves] clock leaves wider than $::env(CLOCK_LEAF_SPAN) um split in two"
+global_connect
 detailed_placement
+estimate_parasitics -placement
 
 # constraints on the built tree
 # The port budgets count from the mean arrival at the registers, which exists

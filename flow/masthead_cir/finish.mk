@@ -6,6 +6,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.08
+# Widest spread, width plus height, of the registers on one clock leaf
+export CLOCK_LEAF_SPAN = 250
 
 # routing
 # Antenna diodes beside the lanes' pins, which their abstract gives no

@@ -39,6 +39,13 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set track [[[ord::get_db_tech] findLayer Metal3] getPitch]
 set track [expr {double($track) / $dbu}]
 
+# A mirrored lane's layout is placed at its origin plus its width or height,
+# so both must lie on the manufacturing grid, as the origins do.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+if {[$lane_master getWidth] % $grid || [$lane_master getHeight] % $grid} {
+  utl::error FLW 49 [format "lane %.3f x %.3f um is off the %d nm grid" $lane_width $lane_height $grid]
+}
+
 proc on_track {y track} { return [expr {ceil($y / $track - 1e-6) * $track}] }
 
 set margin_x $::env(MARGIN_X)
@@ -49,7 +56,7 @@ set north_y [expr {$south_y + $lane_height + floor($::env(CHANNEL) / $track + 1e
 set width [expr {ceil(2 * $margin_x + 2 * $lane_width + $::env(SPINE_WIDTH) - 1e-6)}]
 set height [expr {ceil($north_y + $lane_height + $margin_y)}]
 set east_x [expr {$width - $margin_x - $lane_width}]
-utl::info FLW 50 [format "block %.2f x %.2f um, lane %.2f x %.2f um" $width $height $lane_width $lane_height]
+utl::info FLW 50 [format "block %.2f x %.2f um (%.0f um2), lane %.2f x %.2f um" $width $height [expr {$width * $height}] $lane_width $lane_height]
 
 # The core is the whole block less a row at the north and south edges, so the
 # lanes lie inside it. Rows are kept only in the spine (below).

@@ -40,7 +40,16 @@ export TAP_LENGTH = 10
 # placer had packed the south third, with the FIFO, rotator, frame control
 # and ring segment, to 77% to 83% against 45% to 50% in the north.
 export PLACE_DENSITY = 0.50
-export SETUP_SLACK_MARGIN = 0.0
+# The sample capture and FIFO sit in a box at the west channel mouth, about
+# as dense as the rest of the spine.
+export SAMPLE_BOX_WIDTH = 180
+export SAMPLE_BOX_DENSITY = 0.35
+export OUTPUT_BUFFER = sg13g2_buf_4
+# Setup reads about 0.6 ns worse at global route than after the tree, and
+# repair on the routed top crashes, so repair keeps a margin.
+export SETUP_SLACK_MARGIN = 0.2
+# percent
+export ELECTRICAL_MARGIN = 25
 
 # clock tree and routing
 include $(dir $(DESIGN_CONFIG))finish.mk

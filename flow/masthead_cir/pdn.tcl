@@ -78,8 +78,6 @@ pdngen
 # is a TopMetal2 patch on the trunk's end with a via array down to it, and a
 # block pin.
 set top_layer [$tech findLayer TopMetal2]
-set cut_layer [$tech findLayer TopVia2]
-set trunk_layer [$tech findLayer TopMetal1]
 set depth [expr {round($::env(TAP_LENGTH) * $dbu)}]
 
 proc trunks {net} {
@@ -93,27 +91,38 @@ proc trunks {net} {
   return [lsort -integer -stride 2 -index 0 $found]
 }
 
-# via from a trunk to its tap: cut 0.9 um, pitch 1.96 um, enclosure 0.5 um
+# via from a trunk to its tap: cut 0.9 um, pitch 1.96 um, centred on the patch
+# The array is a via of the block, with the parameters of the kit's viagen67
+# rule, because the DEF for the GDS merge carries only the block's vias. A
+# via of the database's technology was named in the DEF but never drawn.
 proc tap_via {name x_size y_size} {
-  set tech [ord::get_db_tech]
-  set via [$tech findVia $name]
+  set block [ord::get_db_block]
+  set via [$block findVia $name]
   if {$via ne "NULL"} { return $via }
-  set via [odb::dbTechVia_create $tech $name]
+  set tech [ord::get_db_tech]
   set cut 900
   set step 1960
   set columns [expr {($x_size - 1000 - $cut) / $step + 1}]
   set rows [expr {($y_size - 1000 - $cut) / $step + 1}]
-  set x0 [expr {-(($columns - 1) * $step + $cut) / 2}]
-  set y0 [expr {-(($rows - 1) * $step + $cut) / 2}]
-  odb::dbBox_create $via [$tech findLayer TopMetal1] [expr {-$x_size / 2}] [expr {-$y_size / 2}] [expr {$x_size / 2}] [expr {$y_size / 2}]
-  odb::dbBox_create $via [$tech findLayer TopMetal2] [expr {-$x_size / 2}] [expr {-$y_size / 2}] [expr {$x_size / 2}] [expr {$y_size / 2}]
-  for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-      set x [expr {$x0 + $i * $step}]
-      set y [expr {$y0 + $j * $step}]
-      odb::dbBox_create $via [$tech findLayer TopVia2] $x $y [expr {$x + $cut}] [expr {$y + $cut}]
-    }
-  }
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$tech findLayer TopMetal1]
+  $params setCutLayer [$tech findLayer TopVia2]
+  $params setTopLayer [$tech findLayer TopMetal2]
+  $params setXCutSize $cut
+  $params setYCutSize $cut
+  $params setXCutSpacing [expr {$step - $cut}]
+  $params setYCutSpacing [expr {$step - $cut}]
+  $params setNumCutCols $columns
+  $params setNumCutRows $rows
+  set x_enclosure [expr {($x_size - ($columns - 1) * $step - $cut) / 2}]
+  set y_enclosure [expr {($y_size - ($rows - 1) * $step - $cut) / 2}]
+  $params setXBottomEnclosure $x_enclosure
+  $params setXTopEnclosure $x_enclosure
+  $params setYBottomEnclosure $y_enclosure
+  $params setYTopEnclosure $y_enclosure
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$tech findViaGenerateRule viagen67]
+  $via setViaParams $params
   return $via
 }
 

@@ -5,21 +5,72 @@ load_stage pdn
 read_constraints
 
 # port buffers
-# Every port that switches gets its own buffer beside the pin, which then
-# drives the long wire through the channel or margin.
-buffer_ports -inputs -outputs
+# Every port that switches gets its own buffer, which the placer puts at the
+# spine's edge, and which then drives the long wire through the channel or
+# margin. An east result pin's wire runs about 1,200 um, 300 to 340 fF as
+# sign-off extracts it, which is more than a buf_1 may drive, so the output
+# buffers are buf_4.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
+
+# sample domain at the west channel mouth
+# The samples and clk_sample enter through the west channel. The capture
+# registers, the requantizer and the FIFO are held in a box at the spine's
+# west edge centred on the channel mouth, so that the sample clock tree stays
+# short and each FIFO entry's gated clock spans a small area (placed freely,
+# the entries spread over 1,350 um and one entry's leaf over 933 um). The
+# initial placement gives their order, they are spread over the box in that
+# order and held there while the rest is placed around them.
+global_placement -skip_nesterov_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sample_cells [lmap inst [$block getInsts] {
+  if {![regexp {^u_spine\.u_(capture|fifo)\.} [$inst getName]]} continue
+  set inst
+}]
+set sample_area 0
+foreach inst $sample_cells {
+  set master [$inst getMaster]
+  set sample_area [expr {$sample_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set lower [$block findInst u_lane2]
+set upper [$block findInst u_lane0]
+set mouth [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+set box_left [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set box_width [expr {round($::env(SAMPLE_BOX_WIDTH) * $dbu)}]
+set box_height [expr {round($sample_area / $::env(SAMPLE_BOX_DENSITY) / $::env(SAMPLE_BOX_WIDTH) * $dbu)}]
+set box_bottom [expr {$mouth - $box_height / 2}]
+utl::info FLW 40 [format "%d sample cells, %.0f um2, in %.0f x %.0f um at the west mouth" \
+  [llength $sample_cells] $sample_area $::env(SAMPLE_BOX_WIDTH) [expr {double($box_height) / $dbu}]]
+set count [llength $sample_cells]
+set by_x [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $sample_cells]
+set by_y [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }}} $sample_cells]
+set new_x [dict create]
+set rank 0
+foreach inst $by_x { dict set new_x $inst [expr {$box_left + ($rank + 0.5) * $box_width / $count}]; incr rank }
+set rank 0
+foreach inst $by_y {
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round([dict get $new_x $inst] - $width / 2)}] [expr {round($box_bottom + ($rank + 0.5) * $box_height / $count)}]
+  $inst setPlacementStatus FIRM
+  incr rank
+}
 
 # global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -keep_resize_below_overflow 0
+foreach inst $sample_cells { $inst setPlacementStatus PLACED }
+detailed_placement
 
 # spine scan chains
 # The lanes' chains are complete inside the lanes and pass the top port to port.
 stitch_scan_chains $::env(SCAN_CHAIN_CLOCKS) $::env(SCAN_MAX_LENGTH) $::env(SCAN_FIRST_CHAIN) $::env(SCAN_FIRST_STAGES)
 
 # repair
+# The platform's wire capacitance is about two thirds of what sign-off's
+# extraction gives, so electrical repair keeps a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # legalization

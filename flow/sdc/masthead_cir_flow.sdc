@@ -14,6 +14,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # scan port budget
 set scan_budget 3.0
 
+# sample budget from the forwarded clock pin
+set sample_from_pin 1
+
 source [file join [file dirname [info script]] masthead_cir_interface.sdc]
 
 # test controls

@@ -29,4 +29,7 @@ if {[llength $bist_select]} {
 # arcs, so they are timed at the result link's budget.
 set scan_budget 3.0
 
+# sample budget from the forwarded clock pin
+set sample_from_pin 1
+
 source [file join [file dirname [info script]] masthead_cir_interface.sdc]

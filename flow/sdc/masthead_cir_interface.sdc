@@ -20,11 +20,17 @@ set sample_clock [at_mean_arrival clk_sample]
 set ring_clock [at_mean_arrival clk_ring]
 
 # samples
-# The front end forwards clk_sample with the data, so this budget counts from
-# the clock pin rather than from the mean arrival.
+# The front end forwards clk_sample with the data, so in func and bist this
+# budget counts from the clock pin rather than from the mean arrival. In shift
+# the tester drives the samples like its other ports, from the mean arrival.
 set sample_inputs [get_ports {smp_i* smp_q*}]
-set_input_delay -clock clk_sample -max 3.6 $sample_inputs
-set_input_delay -clock clk_sample -min 0.0 $sample_inputs
+if {$sample_from_pin} {
+  set sample_reference [list -clock clk_sample]
+} else {
+  set sample_reference $sample_clock
+}
+set_input_delay {*}$sample_reference -max 3.6 $sample_inputs
+set_input_delay {*}$sample_reference -min 0.0 $sample_inputs
 
 # packet sync strobes and drift steps
 set sync_inputs [get_ports sync_*]
@@ -45,9 +51,8 @@ set_output_delay {*}$ring_clock -max 14.0 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out]
 
 # ring update
-# ring_update goes only to the core-domain synchronizers of the spine and of
-# every lane. Its delay of 0 names the clock it comes from, and the bound
-# below keeps the five copies within one core period of each other.
+# ring_update goes only to the spine's core-domain synchronizer, which sends
+# the lanes their copy strobe. Its delay of 0 names the clock it comes from.
 # Named at the clock's source, so the bound below runs from the pin itself
 # and not from the reference register's arrival.
 set_input_delay -clock clk_ring 0.0 [get_ports ring_update]

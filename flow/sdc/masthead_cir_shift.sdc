@@ -18,4 +18,9 @@ set_case_analysis 1 [get_ports test_mode]
 # The tester's budget at the block pins, out of the 40 ns shift period.
 set scan_budget 14.0
 
+# sample budget
+# The tester holds the samples in shift, so their budget counts from the mean
+# arrival, as for every other port of this mode.
+set sample_from_pin 0
+
 source [file join [file dirname [info script]] masthead_cir_interface.sdc]
