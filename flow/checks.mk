@@ -46,3 +46,30 @@ checks-bad-inputs: scan-shift-lane
 	  --out $(CHECKS_BUILD)/bad/scan_shift_enable --report $(CHECKS_BUILD)/bad/scan_shift_enable_low.rpt
 	! $(RESET_X) --drop-reset spine/cir_result_link.sv:res_valid \
 	  --out $(CHECKS_BUILD)/bad/reset_x --report $(CHECKS_BUILD)/bad/reset_x_no_valid_reset.rpt
+
+# Frame length limit above 4,096 (read as 4,096), a frame of 4,097 symbols with
+# no sync_sfd. The run takes about 4.2 ms of simulated time, beyond the bench's
+# budget, so it stands outside sign-off. FRAME_LIMIT_ROOT is the folder that the
+# bench reads tests/cases from.
+FRAME_LIMIT_BUILD ?= $(CHECKS_BUILD)/frame_limit
+FRAME_LIMIT_ROOT ?= $(PROJECT)
+FRAME_LIMIT_THREADS ?= 2
+FRAME_LIMIT_MODELS = /opt/orfs/flow/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PROJECT)/scripts/scan_shift/clock_gate.v
+FRAME_LIMIT_RTL = $(PROJECT)/rtl/cir_pkg.sv $(wildcard $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/lane/*.sv \
+  $(PROJECT)/rtl/spine/*.sv) $(PROJECT)/rtl/masthead_cir.sv
+
+.PHONY: frame-limit
+
+frame-limit:
+	mkdir -p $(FRAME_LIMIT_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module masthead_cir_tb -o bench --Mdir $(FRAME_LIMIT_BUILD)/obj -j $(FRAME_LIMIT_THREADS) \
+	  -I$(PROJECT)/rtl $(FRAME_LIMIT_MODELS) $(FRAME_LIMIT_RTL) $(PROJECT)/tb/masthead_cir_tb.sv \
+	  > $(FRAME_LIMIT_BUILD)/build.log 2>&1
+	cd $(FRAME_LIMIT_ROOT) && $(FRAME_LIMIT_BUILD)/obj/bench +test=frame_limit +period_ns=7.518 \
+	  > $(FRAME_LIMIT_BUILD)/run.log 2>&1 || true
+	grep -v '^- ' $(FRAME_LIMIT_BUILD)/run.log | tail -3
+	! grep -q 'BENCH FAIL\|%Error' $(FRAME_LIMIT_BUILD)/run.log
+	test "$$(grep -v '^- ' $(FRAME_LIMIT_BUILD)/run.log | tail -1)" = "BENCH PASS"

@@ -265,12 +265,16 @@ module masthead_cir_tb;
   end
 
   // sample driver
+  // A case with stim_period set holds one period of stimulus, repeated from its group 0.
+  longint stim_period = 0;
+
   always @(negedge clk_sample) begin
     longint next_group;
     longint index;
     next_group = group_at(rst_sample_n ? edges_since_sample_reset + 1 : 0,
                           rst_core_n ? edges_since_core_reset + 1 : 0);
     index = next_group - case_base;
+    if (stim_period > 0 && index >= 0) index = index % stim_period;
     if (next_group >= 0 && index >= 0 && index < STIM_DEPTH) {smp_q, smp_i} <= stim[index];
     else {smp_q, smp_i} <= '0;
   end
@@ -323,6 +327,12 @@ module masthead_cir_tb;
     $display("FIGURE power_to_ns %0d", to_ns);
   endtask
 
+  // The core logic leaves its reset at the third core edge after rst_core_n rises, so the
+  // fourth edge is the first normal one. The ring segments leave theirs at the second ring
+  // edge after rst_ring_n rises.
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int RING_RELEASE_EDGES = 2;
+
   // result link
   // Everything is judged at the falling edge of clk_core, where the outputs of the last
   // rising edge have settled and res_ready for the next one is chosen.
@@ -336,7 +346,7 @@ module masthead_cir_tb;
   int     frame_index = 0;
   int     records_taken = 0;
   int     last_take_cycle = -1;
-  int     core_reset_cycles = 0;
+  int     core_edges_since_reset = 0;
   int     matched_lead [0:FRAME_DEPTH-1];
   logic [8:0] event_force_set = '0;
   logic [8:0] event_force_clear = '0;
@@ -496,19 +506,20 @@ module masthead_cir_tb;
     return presented_group >= hold_from && presented_group < hold_until;
   endfunction
 
+  always @(posedge clk_core) core_edges_since_reset <= rst_core_n ? core_edges_since_reset + 1 : 0;
+
   always @(negedge clk_core) begin
     bit taken;
     bit ready_next;
     if (!rst_core_n) begin
-      core_reset_cycles = 0;
       reset_applied = 1'b1;
       if (res_valid) fail("res_valid is high during a core reset");
       previous_valid = 1'b0;
     end else begin
-      core_reset_cycles++;
       if (reset_applied) begin
         taken = previous_valid && previous_ready;
-        if (core_reset_cycles == 1 && res_valid) fail("res_valid is high in the first cycle after a core reset");
+        if (core_edges_since_reset <= CORE_RELEASE_EDGES && res_valid)
+          fail($sformatf("res_valid is high %0d core edges after a core reset", core_edges_since_reset));
         if (previous_valid && !taken) begin
           wait_cycles++;
           if (!res_valid) fail("res_valid fell before the record was taken");
@@ -547,6 +558,8 @@ module masthead_cir_tb;
   int    ring_queue_kind [$];
   int    ring_queue_arg [$];
   bit    ring_busy = 1'b0;
+  bit    ring_reset_applied = 1'b0;
+  real   ring_reset_fall_ns = -1.0e9;
   int    ring_quiet = 100;
   int    ring_updates_since_load = 0;
   int    snapshot_to_check = -1;
@@ -573,6 +586,21 @@ module masthead_cir_tb;
     ring_expected = '0;
     ring_updates_since_load = 0;
     snapshot_to_check = -1;
+    ring_reset_applied = 1'b1;
+    ring_reset_fall_ns = $realtime;
+  end
+
+  // ring_out in every ring cycle in which the ring stands still, reset included: bit 0 of
+  // what the ring holds, judged a quarter period after the rising edge. A ring reset reaches
+  // the lanes' segments up to two core cycles late while a copy strobe is on its way.
+  always @(posedge clk_ring) begin
+    bit still;
+    still = !ring_shift;
+    #(RING_PERIOD_NS / 4.0);
+    if (ring_reset_applied && still && ring_out !== ring_expected[0]
+        && $realtime - ring_reset_fall_ns > 2.0 * core_period_ns + 1.0)
+      fail($sformatf("ring_out is %b with the ring standing still, where its bit 0 is %b", ring_out,
+                     ring_expected[0]));
   end
 
   task automatic ring_pulse_update(input int snapshot);
@@ -636,6 +664,47 @@ module masthead_cir_tb;
       end
     end
     ring_expected = image;
+    ring_updates_since_load = 0;
+    snapshot_to_check = -1;
+  endtask
+
+  // Shift image in as ring_load does, with rst_ring_n low from just before the rising edge
+  // of shift reset_shift for low_cycles ring cycles. The bench keeps shifting through the
+  // reset and its release. The shifts are ignored until the first ring edge after the
+  // internal release, so the ring then holds image bits from that shift on and zeros below.
+  task automatic ring_shift_through_reset(input logic [RING_BITS-1:0] image, input int reset_shift,
+                                          input int low_cycles);
+    int release_shift;
+    int first_kept;
+    logic [RING_BITS-1:0] held;
+    logic [RING_BITS-1:0] kept;
+    align_ring();
+    while (ring_quiet < 6) @(negedge clk_ring);
+    held = ring_expected;
+    release_shift = reset_shift + low_cycles;
+    first_kept = release_shift + RING_RELEASE_EDGES;
+    for (int i = 0; i < RING_BITS; i++) begin
+      ring_shifted_out[i] = ring_out;
+      ring_in <= image[i];
+      ring_shift <= 1'b1;
+      if (i == reset_shift || i == release_shift) begin
+        #(RING_PERIOD_NS / 4.0);
+        wait_clear_of_edges();
+        rst_ring_n = (i == release_shift);
+      end
+      @(negedge clk_ring);
+    end
+    ring_shift <= 1'b0;
+    ring_in <= 1'b0;
+    for (int i = 0; i < RING_BITS; i++) begin
+      if (ring_shifted_out[i] !== ((i <= reset_shift) ? held[i] : 1'b0)) begin
+        fail($sformatf("ring_out during a shift through a ring reset: bit %0d is %b", i, ring_shifted_out[i]));
+        break;
+      end
+    end
+    kept = image;
+    for (int i = 0; i < first_kept; i++) kept[i] = 1'b0;
+    ring_expected = kept;
     ring_updates_since_load = 0;
     snapshot_to_check = -1;
   endtask
@@ -892,13 +961,17 @@ module masthead_cir_tb;
     wait_group(presented_group + groups);
   endtask
 
-  // sync_detect in the first core cycle after the internal core reset releases (two core
-  // edges after the pin), with the settings still at reset, then sync_sfd inside symbol 0
+  // sync_detect in the first core cycle after the internal core reset releases, with the
+  // settings still at reset, then sync_sfd inside symbol 0. The strobe is also high at the
+  // two edges before, which the design must ignore: a frame started there would be restarted
+  // by the next strobe and its record would show the abandon.
   task automatic first_cycle_frame(input string what);
     replay_generation++;
     @(posedge clk_core);
-    @(posedge clk_core);
-    strobe_request[0] = 1'b1;
+    repeat (CORE_RELEASE_EDGES) begin
+      strobe_request[0] = 1'b1;
+      @(posedge clk_core);
+    end
     expect_records(1);
     literal_expected = 1'b1;
     literal_record = zero_cir_record(32'd0);
@@ -1000,10 +1073,13 @@ module masthead_cir_tb;
     wait_records(1, 1, "a sample reset after the last group of a frame");
     status_read(quiet_status(started_since_core_reset, abandoned_since_core_reset), "the sample resets");
 
-    // ring reset alone, mid-frame, with an update inside it, then a load from its first cycle
+    // ring reset alone, mid-frame, with an update inside it, then a load from its first cycle.
+    // An update just before the reset waits for the frame's end, and the one inside the reset
+    // must not replace it in any segment, so the next frame keeps the loaded code.
     settle(20);
     replay_frame(presented_group + 20, 1, 9'h0, "");
-    settle(120);
+    settle(60);
+    ring_update_now();
     wait_clear_of_edges();
     rst_ring_n = 1'b0;
     @(negedge clk_ring);
@@ -1021,6 +1097,12 @@ module masthead_cir_tb;
     settle(20);
     replay_frame(presented_group + 20, 1, 9'h0, "a ring reset with an update inside it");
     status_read(quiet_status(started_since_core_reset, abandoned_since_core_reset), "a ring reset alone");
+
+    // ring reset alone in mid-shift, shifting on through its release
+    ring_shift_through_reset(image_marked, 300, 8);
+    ring_load(image_marked, 2'd1);
+    settle(20);
+    replay_frame(presented_group + 20, 1, 9'h0, "a ring reset in mid-shift");
 
     // ring reset stepped over every core cycle of an update and its status handshake; the
     // settings must survive, and the next update must still bring its snapshot
@@ -1080,6 +1162,8 @@ module masthead_cir_tb;
       replay_frame(presented_group + 20, 1, 9'h0, "all three resets together");
       status_read(quiet_status(started_since_core_reset, 0), "all three resets together");
     end
+
+    run_ring_resets(1'b0);
   endtask
 
   // ring_update swept over every core cycle around sync_detect
@@ -1371,6 +1455,122 @@ module masthead_cir_tb;
     status_read(quiet_status(started_since_core_reset, 0), "a core reset after the overrun");
   endtask
 
+  // ring resets against updates
+  // Frames 0 (60 symbols) and 1 (two symbols) of the ringreset case have candidates for ring
+  // images 0 and 1, and frame 2 for image 2 or for the zero image. A record that mixes images
+  // between the spine and the lanes, or holds zeros in some segments, matches no candidate.
+  localparam int RING_RESET_LONG = 0;
+  localparam int RING_RESET_SHORT = 1;
+  localparam int RING_RESET_HELD = 2;
+  localparam int RING_RESET_FIRST_STEP = -1;
+  localparam int RING_RESET_LAST_STEP = 4;
+
+  task automatic run_ring_resets(input bit fresh);
+    logic [STATUS_FIELD_BITS-1:0] expected;
+    longint detect_group;
+    int failures;
+    if (fresh) begin
+      start_case("ringreset");
+      started_since_core_reset = 0;
+      abandoned_since_core_reset = 0;
+    end else begin
+      load_case("ringreset");
+      ring_load(images[0], 2'd1);
+    end
+    replaying = 1'b1;
+    deadline_ns = $realtime + 2.5e6;
+    image_marked = images[2];
+    image_marked[RING_BITS-1:STATUS_RING_BASE] = '1;
+    ring_update_now();
+
+    // A second update while the first waits for a frame's end, with the ring reset stepped
+    // from one core cycle before its rise to four after. The next frame must use one image
+    // in every segment: the first when the reset came before the rise, the second when the
+    // segments had four core cycles to copy it.
+    for (int k = RING_RESET_FIRST_STEP; k <= RING_RESET_LAST_STEP + 1; k++) begin
+      replay_number = (k <= RING_RESET_LAST_STEP) ? RING_RESET_LONG : RING_RESET_SHORT;
+      if (k <= RING_RESET_LAST_STEP) ring_load(images[0], 2'd1);
+      settle(20);
+      detect_group = presented_group + 20;
+      replay_frame(detect_group, 1, 9'h0, "");
+      if (k <= RING_RESET_LAST_STEP) begin
+        wait_group(detect_group + 60);
+        ring_update_now();
+        ring_load(images[1], 2'd1);
+
+        // the first update's snapshot: it still waits
+        expected = quiet_status(started_since_core_reset, abandoned_since_core_reset);
+        expected[ST_UPDATE_PENDING] = 1'b1;
+        expected[ST_FRAME_ACTIVE] = 1'b1;
+        snapshots_checked++;
+        if (ring_status_read !== expected) begin
+          fail($sformatf("status of an update waiting for a frame, ring reset step %0d", k));
+          $display("  got      %s", status_text(ring_status_read));
+          $display("  expected %s", status_text(expected));
+        end
+        update_against_reset(k, 1'b0, 1'b1);
+      end
+      failures = fail_count;
+      wait_records(1, 1, $sformatf("the frame after ring reset step %0d", k - 1));
+      if (k > RING_RESET_FIRST_STEP && fail_count != failures) begin
+        note($sformatf("ring reset %0d core cycles after the second update: no whole image", k - 1));
+      end else if (k > RING_RESET_FIRST_STEP) begin
+        note($sformatf("ring reset %0d core cycles after the second update: image %0d", k - 1, matched_new));
+        if (k - 1 == RING_RESET_FIRST_STEP && matched_new)
+          fail("an update that rose inside a ring reset was taken");
+        if (k - 1 == RING_RESET_LAST_STEP && !matched_new)
+          fail("an update four core cycles before a ring reset was not taken");
+      end
+    end
+    status_read(quiet_status(started_since_core_reset, abandoned_since_core_reset),
+                "the ring reset steps against an update");
+
+    // An update rising in ring cycle j after rst_ring_n rises, the ring holding zeros. The
+    // ring segments leave their reset at the second ring edge after the pin, so from j = 1
+    // the update comes after the release and must be taken; at j = 0 it rises inside the
+    // reset and is ignored or taken, by every segment alike.
+    replay_number = RING_RESET_HELD;
+    for (int j = 0; j <= 3; j++) begin
+      ring_load(images[2], 2'd1);
+      ring_update_now();
+      @(negedge clk_ring);
+      #(RING_PERIOD_NS / 4.0);
+      wait_clear_of_edges();
+      rst_ring_n = 1'b0;
+      #(RESET_NS);
+      @(negedge clk_ring);
+      #(RING_PERIOD_NS / 4.0);
+      wait_clear_of_edges();
+      rst_ring_n = 1'b1;
+      repeat (j + 1) @(negedge clk_ring);
+      ring_update <= 1'b1;
+      @(negedge clk_ring);
+      ring_update <= 1'b0;
+      ring_updates_since_load++;
+      snapshot_to_check = -1;
+      settle(20);
+      failures = fail_count;
+      replay_frame(presented_group + 20, 1, 9'h0, $sformatf("an update in ring cycle %0d after a ring reset", j));
+      if (fail_count != failures) begin
+        note($sformatf("update in ring cycle %0d after a ring reset: no whole image", j));
+      end else begin
+        note($sformatf("update in ring cycle %0d after a ring reset: %s", j, matched_new ? "taken" : "ignored"));
+        if (j >= 1 && !matched_new) fail($sformatf("an update in ring cycle %0d after a ring reset was ignored", j));
+      end
+    end
+    status_read(quiet_status(started_since_core_reset, abandoned_since_core_reset),
+                "updates after a ring reset");
+  endtask
+
+  // frame length limit above 4,096, outside the bench's time budget
+  localparam int FRAME_LIMIT_PERIOD = 127;
+
+  task automatic run_frame_limit();
+    stim_period = FRAME_LIMIT_PERIOD;
+    play_case("framelimit");
+    stim_period = 0;
+  endtask
+
   // protocol assertions
   property record_waits;
     @(posedge clk_core) disable iff (!rst_core_n)
@@ -1479,6 +1679,8 @@ module masthead_cir_tb;
         else note($sformatf("records waited %0d cycles in all", wait_cycles));
       end
       "resets": run_resets();
+      "ring_resets": run_ring_resets(1'b1);
+      "frame_limit": run_frame_limit();
       "overrun": run_overrun();
       "wrap_sfd": begin
         play_case("wrap");

@@ -547,6 +547,162 @@ def window_noise(mags, first, log2):
     return total >> (log2 + 2)
 
 
+# Cases built straight from the model, without the timeline: the bench replays their frames
+# at times of its own, around ring resets, or repeats their stimulus.
+
+ZERO = Config((0,) * TAPS, Settings())
+
+# The two images of the ring reset sweep differ in every lane's code and in the detector
+# settings, so a record that mixes them, or takes zeros in some segments, matches neither set.
+RESET_FIRST = Config(CODE_X, replace(BASE, frame_symbols=60, mag_shift=1))
+RESET_SECOND = Config(CODE_Z, replace(BASE, frame_symbols=60, noise_first=100, noise_log2=3,
+                                      noise_scale=40, peak_scale=100, search_len=40, mag_shift=2))
+# The image held before a ring reset stops its frames at two symbols, and the zero image
+# taken by an update after the reset lets the frame run on to sync_sfd in symbol 3.
+RESET_HELD = Config(CODE_Y, replace(BASE, frame_symbols=2, mag_shift=1))
+
+
+@dataclass
+class DirectFrame:
+    detect: int
+    sfd: object
+    outcomes: list  # (config, steps, no_sfd) for each legal outcome, at most two
+
+
+def write_direct(name, rings, raw_i, raw_q, frames, end):
+    """A case whose candidates come from the model for each frame's outcomes."""
+    samples_i, samples_q = sample_stream(raw_i, raw_q)
+    events = [Event(16, RING_UPDATE, UNCHECKED)]
+    expect = []
+    index = []
+    for frame in frames:
+        events.append(Event(frame.detect, DETECT))
+        if frame.sfd is not None:
+            events.append(Event(frame.sfd, SFD))
+        first = len(expect)
+        for config, steps, no_sfd in frame.outcomes:
+            for g0 in range(frame.detect - control.CANDIDATES_BEFORE,
+                            frame.detect + control.CANDIDATES_AFTER + 1):
+                acc_i, acc_q = frame_cir(samples_i, samples_q, config.code, g0, steps)
+                expect.append(record(detect(acc_i, acc_q, config.settings), g0, len(steps), no_sfd,
+                                     config.settings))
+        flags = 1 if len(frame.outcomes) == 2 else 0
+        index.append((flags << 56) | (frame.detect << 32) | (first << 16) | (len(expect) - 1))
+    index.append((1 << 64) - 1)
+    events.append(Event(end, END))
+
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+    words = [pack_group(i, q) for i, q in zip(raw_i.tolist(), raw_q.tolist())]
+    write_lines(os.path.join(folder, "stim.hex"), words, 12)
+    write_lines(os.path.join(folder, "events.hex"), [e.word() for e in events], 16)
+    write_lines(os.path.join(folder, "rings.hex"), rings, 281)
+    write_lines(os.path.join(folder, "expect.hex"), expect, 32)
+    write_lines(os.path.join(folder, "frames.hex"), index, 16)
+    write_lines(os.path.join(folder, "status.hex"), [0, 0], 14)
+    write_lines(os.path.join(folder, "marks.hex"), [0] * len(frames), 16)
+    return expect
+
+
+def run_ringreset():
+    groups = 12000
+    run = Run("ringreset", groups, 22, 4.5, [])
+    both = [(RESET_FIRST, 96), (RESET_SECOND, 250)]
+    frames = []
+
+    # a long frame that outlasts a ring load, then a short one, each with either image
+    long_steps = [0] * 60
+    detect = 200
+    for config, position in both:
+        transmit(run, config.code, detect, long_steps, MULTIPATH, position=position, before=2)
+    frames.append(DirectFrame(detect, None, [(c, long_steps, True) for c, _ in both]))
+
+    short_steps = [0, 0]
+    detect = last_group_time(detect, long_steps) + 1100
+    for config, position in both:
+        transmit(run, config.code, detect, short_steps, MULTIPATH, position=position, before=2)
+    sfd = request_time(detect, short_steps, 1)
+    frames.append(DirectFrame(detect, sfd, [(c, short_steps, False) for c, _ in both]))
+
+    # the held image ends at its limit before the sync_sfd, the zero image at the sync_sfd
+    four = [0] * 4
+    detect = last_group_time(detect, short_steps) + 1100
+    transmit(run, RESET_HELD.code, detect, four, MULTIPATH, before=2)
+    sfd = request_time(detect, four, 3)
+    frames.append(DirectFrame(detect, sfd, [(RESET_HELD, [0, 0], True), (ZERO, four, False)]))
+
+    raw_i, raw_q = run.air.raw()
+    rings = [image_of(RESET_FIRST), image_of(RESET_SECOND), image_of(RESET_HELD)]
+    expect = write_direct("ringreset", rings, raw_i[:groups], raw_q[:groups], frames, groups)
+
+    # every outcome must give its own record for every candidate
+    fields = [unpack_record(word) for word in expect]
+    for frame in range(len(frames)):
+        first = fields[30 * frame:30 * frame + CANDIDATES]
+        second = fields[30 * frame + CANDIDATES:30 * frame + 2 * CANDIDATES]
+        assert not set(map(str, first)) & set(map(str, second)), f"ringreset: frame {frame} outcomes meet"
+    assert fields[2 * 30 + CANDIDATES]["weak"] and fields[2 * 30 + CANDIDATES]["symbols"] == 4
+    return f"ringreset: {groups} groups, {len(frames)} frames, {len(expect)} candidate lines"
+
+
+# The frame limit case holds one symbol period of stimulus (127 groups), which the bench
+# repeats from group 0 to the end of the case, so the preamble outlasts a frame of 4,097
+# symbols.
+LIMIT_PERIOD = TAPS
+LIMIT_SYMBOLS = 4096
+LIMIT_CONFIG = Config(CODE_X, replace(BASE, frame_symbols=LIMIT_SYMBOLS + 1, mag_shift=8))
+
+
+def run_framelimit():
+    detect = 200
+    end = last_group_time(detect, [0] * LIMIT_SYMBOLS) + 1200
+    # np.roll in Air.preamble wraps the paths round the period, as the repeated stream does
+    air = Air(LIMIT_PERIOD, 23, 4.5)
+    air.preamble(LIMIT_CONFIG.code, [96 - POSITIONS, 96], MULTIPATH)
+    period_i, period_q = air.raw()
+
+    # the stream the bench plays, for the model only
+    repeats = -(-end // LIMIT_PERIOD)
+    samples_i, samples_q = sample_stream(np.tile(period_i, (repeats, 1))[:end],
+                                         np.tile(period_q, (repeats, 1))[:end])
+
+    steps = [0] * LIMIT_SYMBOLS
+    expect = []
+    for g0 in range(detect - control.CANDIDATES_BEFORE, detect + control.CANDIDATES_AFTER + 1):
+        acc_i, acc_q = frame_cir(samples_i, samples_q, LIMIT_CONFIG.code, g0, steps)
+        expect.append(record(detect_cir(acc_i, acc_q), g0, LIMIT_SYMBOLS, True, LIMIT_CONFIG.settings))
+
+    # a frame that ran one symbol more must give another record
+    longer = [0] * (LIMIT_SYMBOLS + 1)
+    assert last_group_time(detect + control.CANDIDATES_AFTER, longer) < end
+    for lead, g0 in enumerate(range(detect - control.CANDIDATES_BEFORE, detect + control.CANDIDATES_AFTER + 1)):
+        acc_i, acc_q = frame_cir(samples_i, samples_q, LIMIT_CONFIG.code, g0, longer)
+        extra = record(detect_cir(acc_i, acc_q), g0, LIMIT_SYMBOLS + 1, True, LIMIT_CONFIG.settings)
+        assert (extra ^ expect[lead]) >> 22, "framelimit: one more symbol leaves the magnitudes alike"
+    fields = [unpack_record(word) for word in expect]
+    assert all(r["no_sfd"] and r["symbols"] == LIMIT_SYMBOLS and not r["saturated"] for r in fields)
+
+    folder = os.path.join(HERE, "framelimit")
+    os.makedirs(folder, exist_ok=True)
+    events = [Event(16, RING_UPDATE, UNCHECKED), Event(detect, DETECT), Event(end, END)]
+    write_lines(os.path.join(folder, "stim.hex"), [pack_group(i, q) for i, q in
+                                                   zip(period_i.tolist(), period_q.tolist())], 12)
+    write_lines(os.path.join(folder, "events.hex"), [e.word() for e in events], 16)
+    write_lines(os.path.join(folder, "rings.hex"), [image_of(LIMIT_CONFIG)], 281)
+    write_lines(os.path.join(folder, "expect.hex"), expect, 32)
+    write_lines(os.path.join(folder, "frames.hex"), [(detect << 32) | (len(expect) - 1), (1 << 64) - 1], 16)
+    write_lines(os.path.join(folder, "status.hex"), [0, 0], 14)
+    write_lines(os.path.join(folder, "marks.hex"), [0], 16)
+    return f"framelimit: {end} groups from a period of {LIMIT_PERIOD}, {len(expect)} candidate lines"
+
+
+def detect_cir(acc_i, acc_q):
+    return detect(acc_i, acc_q, LIMIT_CONFIG.settings)
+
+
+DIRECT_RUNS = (run_ringreset, run_framelimit)
+
+
 RUNS = (run_workload, run_idle, run_detection, run_drift, run_backtoback, run_ring, run_ringsweep,
         run_wrap, run_sfd, run_edge, run_limits)
 
@@ -706,6 +862,10 @@ def main():
         print(f"{run.name}: {run.groups} groups, {len(timeline.frames)} frames started, "
               f"{len(records)} records, {len(expect)} candidate lines, "
               f"{len(timeline.lost_times)} refused, {len(timeline.abandon_times)} abandoned")
+    for maker in DIRECT_RUNS:
+        if names and maker.__name__[4:] not in names:
+            continue
+        print(maker())
 
 
 if __name__ == "__main__":
