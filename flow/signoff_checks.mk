@@ -141,3 +141,45 @@ signoff-checks-bad-inputs: flat-timing-lane-views
 	  --report $(BAD)/power_ratios.rpt,$(BAD)/power_ratios.log,$(BAD)/power_ratios.rpt,POWER RATIOS FAIL)
 	$(call expect,$(PYTHON) $(PROJECT)/scripts/ir_split/ir_split.py --top $(PROJECT)/tests/cases/signoff_reports/masthead_cir/report.json \
 	  --lane $(PROJECT)/tests/cases/signoff_reports/cir_lane/report.json --report $(BAD)/ir_split.rpt,$(BAD)/ir_split.log,$(BAD)/ir_split.rpt,IR SPLIT FAIL)
+
+# drop maps of both levels' sign-off runs, and the power table of the three
+# workloads, into build/ownchecks for the hand-off
+# The outlines come from each run's own copy of its database, so a level
+# that is being rebuilt does not move them. A map names the commit of its
+# run, and the script fails unless every project file that the run read is
+# that commit's, so set these after a new run.
+.PHONY: ir-map power-table ir-map-bad-input power-table-bad-input
+IR_MAP_BUILD = $(OWNCHECKS_BUILD)/ir_map
+IR_MAP_LANE_COMMIT ?= 4ff9389
+IR_MAP_TOP_COMMIT ?= 4284911
+IR_MAP = $(PYTHON) $(PROJECT)/scripts/ir_map/ir_map.py
+IR_MAP_OUTLINES = openroad -python -no_splash -exit $(PROJECT)/scripts/ir_map/outlines.py
+
+# $(call ir_map,level,commit)
+ir_map = rm -f $(IR_MAP_BUILD)/$(1).outlines.json; \
+  $(IR_MAP_OUTLINES) $(SIGNOFF_RUNS)/$(1)/layout/final.odb $(IR_MAP_BUILD)/$(1).outlines.json \
+  > $(IR_MAP_BUILD)/$(1).outlines.log 2>&1 || tail -5 $(IR_MAP_BUILD)/$(1).outlines.log; \
+  $(IR_MAP) --level $(1) --run $(SIGNOFF_RUNS)/$(1) --commit $(2) --outlines $(IR_MAP_BUILD)/$(1).outlines.json --out $(IR_MAP_BUILD)
+
+ir-map:
+	mkdir -p $(IR_MAP_BUILD)
+	status=0; \
+	$(call ir_map,cir_lane,$(IR_MAP_LANE_COMMIT)) || status=1; \
+	$(call ir_map,masthead_cir,$(IR_MAP_TOP_COMMIT)) || status=1; \
+	exit $$status
+
+power-table:
+	$(PYTHON) $(PROJECT)/scripts/power_table/power_table.py --runs $(SIGNOFF_RUNS) --table $(OWNCHECKS_BUILD)/power_table.rst
+
+# Both must fail: a voltage file with a line that does not parse, and the
+# hand-made reports of tests/cases/signoff_reports, which give no internal
+# power.
+ir-map-bad-input:
+	mkdir -p $(BAD)
+	$(call expect,$(IR_MAP) --level cir_lane --run $(PROJECT)/tests/cases/ir_map/bad_line --commit $(IR_MAP_LANE_COMMIT) \
+	  --outlines $(BAD)/no_outlines.json --out $(BAD)/ir_map,$(BAD)/ir_map.log,$(BAD)/ir_map/cir_lane.rpt,IR MAP ERROR)
+
+power-table-bad-input:
+	mkdir -p $(BAD)
+	$(call expect,$(PYTHON) $(PROJECT)/scripts/power_table/power_table.py --runs $(PROJECT)/tests/cases/signoff_reports \
+	  --table $(BAD)/power_table.rst,$(BAD)/power_table.log,$(BAD)/power_table.log,POWER TABLE ERROR)
