@@ -130,3 +130,47 @@ the README until its test or run exists and passes.
      - During the pops the frame is abandoned and restarted in the same buffer; after the
        last pop the old frame drains and a new frame takes the other buffer.
      - ``backtoback``: abandon and restart, and a strobe just after the last group
+
+Reset architecture
+------------------
+
+The core release stage in each level (*Masthead-CIR specification*, Clocks and resets) changed
+the reset architecture, so the changed plan was reviewed again by one reviewer hunting faults
+at resets and mode changes, with the requirements, the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A frame runs with update U1 waiting for its commit, the host sends U2, and
+       ``rst_ring_n`` falls between the core's first and third edge after U2. The spine's
+       synchronizer is cleared and keeps U1, while each lane's own synchronizer still copies
+       its cleared segment, so the frame's commit gives the lanes an all-zero code.
+     - serious
+     - The spine alone synchronizes ``ring_update`` and sends each lane a copy strobe; the
+       core sees the ring reset only after the ring domain has left it; the lanes' ring
+       reset waits while a strobe is on its way, so all five segments copy one image.
+     - ``resets``: case ``ringreset``, the reset stepped over core cycles -1 to 4 after U2,
+       and an update in each of ring cycles 0 to 3 after a ring reset
+   * - D2
+     - The documents still gave a two-edge core release, so a neighbour that follows them
+       sends ``sync_detect`` at the third edge, when the release stage still holds the
+       frame control, and the strobe is lost without a count.
+     - moderate
+     - The interface, specification and integration notes give the third ``clk_core`` edge.
+     - ``resets``: a frame started in the first cycle after the internal release, and none
+       before it
+   * - D3
+     - Leaving test mode with ``scan_en`` high, or with the resets high, leaves the release
+       flops at their shifted values, so one lane can stay in reset a cycle after the spine.
+     - minor
+     - The integration notes order ``test_mode`` around ``scan_en`` and hold every reset low
+       across the fall of ``test_mode`` and 200 ns after it.
+     - not yet tested: the scan shift simulation does not yet end with that sequence
+

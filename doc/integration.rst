@@ -59,7 +59,9 @@ In shift mode the tester drives all clock pins at 25 MHz.
      - 0 to 14 ns
 
 ``scan_en`` and ``test_mode`` must be tied low, or driven low by the test controller, in
-functional use.
+functional use. The tester raises ``test_mode`` before ``scan_en`` and lowers it after, and it
+holds all three resets low across the fall of ``test_mode`` and for at least 200 ns after it,
+because the reset release flops are on the scan chains.
 
 Resets
 ------
