@@ -346,8 +346,10 @@ Update. A host makes ``ring_update`` high for one or more ring cycles with ``rin
 after ``ring_update`` falls, and ``ring_update`` must stay low for at least six ring cycles
 between updates. An update does three things:
 
-#. Each segment (spine and every lane) synchronizes ``ring_update`` into the core domain
-   itself and copies its configuration bits into pending registers within four core cycles.
+#. The spine synchronizes ``ring_update`` into the core domain, copies its configuration
+   bits into pending registers and sends every lane a copy strobe, on which each lane copies
+   its code into pending registers. Every segment has copied within four core cycles, and an
+   update is taken by every segment or by none.
 #. The spine commits pending to active with one strobe that reaches every segment in the
    same core cycle. The commit waits while a frame accumulates (from ``sync_detect`` to the
    last write of its last symbol), and the status shows ``update_pending`` while it waits.
@@ -359,7 +361,10 @@ between updates. An update does three things:
    falling. The ring's clock gates open on ``ring_shift`` or on that load.
 
 A later update replaces a pending one that has not been committed. An update while the core
-sees the ring reset asserted is ignored.
+sees the ring reset asserted is ignored. An update that rises while the ring domain is still
+in its internal reset and stays high past its release may be taken or ignored, but alike by
+every segment, and one that rises after the ring's release (its second ``clk_ring`` edge) is
+taken.
 
 Lane segment (lane q, 254 bits, ring bits 254 (3 - q) + 0 to 254 (3 - q) + 253):
 
@@ -638,10 +643,10 @@ to a register before any macro pin or other logic of weight. Latencies are fixed
      - in, in, out
      - 1
      - the lane's ring segment, on ``clk_ring``
-   * - ``ring_update``
+   * - ``ring_copy``
      - in
      - 1
-     - the raw ring update, synchronized inside the lane
+     - core-domain copy strobe from the spine: ring segment to pending code
    * - ``ring_commit``
      - in
      - 1

@@ -329,7 +329,7 @@ the lane's registers, and the flat timing check at the top covers the real paths
      - input
      - output
    * - ``smp_*``, ``acc_*``, ``rd_valid``, ``rd_tap``, ``rd_buffer``, ``bist_*`` inputs,
-       ``ring_commit``
+       ``ring_copy``, ``ring_commit``
      - ``clk_core``
      - 4.0 ns
      -
@@ -350,14 +350,14 @@ the lane's registers, and the flat timing check at the top covers the real paths
      - 3.5 ns to every reset pin
      -
 
-The ring ports keep the block's own 14 ns ring budget, and ``ring_update`` enters a
-synchronizer with a one-period bound. The 16 ns scan budget is the tester's 12 ns at the block
+The ring ports keep the block's own 14 ns ring budget. The lane has no ring update port: the
+spine synchronizes ``ring_update`` and sends ``ring_copy`` and ``ring_commit``, which take the
+core budget of the other spine inputs. The 16 ns scan budget is the tester's 12 ns at the block
 pins plus up to 4 ns of wire from the south edge. The 3.5 ns reset bound leaves 3.8 ns for the
 spine's synchronizer flop and its wiring to the lane.
 
-``ring_update`` enters a two-flop synchronizer in the lane, and its path to the first stage is
-held to one core period because the update is a level that the host keeps for at least one ring
-cycle. ``scan_en`` and ``test_mode`` are static in all three modes.
+The copy from the ring segment into the pending code crosses from ``clk_ring`` to ``clk_core``
+and is held to one core period, while the ring stands still. ``scan_en`` and ``test_mode`` are static in all three modes.
 
 Floorplan
 ---------
