@@ -322,7 +322,8 @@ loads the register and ``res_data`` is stable while ``res_valid`` is high. A rec
 transferred at a rising edge with ``res_valid`` and ``res_ready`` both high. ``res_valid``
 falls after the transfer unless the next record is loaded at that same edge. ``res_ready`` may
 be high without ``res_valid``, and may fall at any time. Records leave in the order their
-frames ended. ``res_valid`` is low during a core reset and at least one cycle after it.
+frames ended. ``res_valid`` is low during a core reset and at least one cycle after it. The core reset
+does not clear ``res_data``, which carries a record only while ``res_valid`` is high.
 
 ``detect_cycles`` is the number of core cycles from the buffer swap to the edge that raises
 ``res_valid`` for that frame, with the result register empty and the detector idle at the

@@ -200,8 +200,8 @@ does is specified in *Masthead-CIR interface*, Resets.
 
 The minimum reset length (*Masthead-CIR interface*, Resets) is set by the slowest handshake that
 a reset must clear. A status load into the ring takes up to one ring cycle to launch the toggle,
-two to synchronize it and one to load, which is four ring cycles (160 ns). The core and sample
-synchronizers need two of their own cycles (16 ns). We round the ring figure up to five ring
+two to synchronize it and one to load, which is four ring cycles (160 ns). The sample synchronizers
+need two of their own cycles (16 ns), and the core release three (22.6 ns). We round the ring figure up to five ring
 cycles, 200 ns. All clocks must run while a reset is low.
 
 Clock gating and insertion
