@@ -162,14 +162,18 @@ sample time. Times from then on are invalid until the next sample or core reset.
 Placement and supply
 --------------------
 
-The block measures 2,180 x 2,400 um (5.23 mm²). It is placed in R0, with the RF front end to
+The block's floorplan measures 2,283 x 2,537 um (5.79 mm²), from four lanes of 931.2 x
+1,228.5 um, the 360 um spine, channels of 59.64 um and the margins. The views handed over so
+far are of the previous 2,180 x 2,400 um block (see Hand-off state). It is placed in R0, with
+the RF front end to
 the west, the packet-sync and ranging units to the east near mid-height where the result link
 leaves, and the ring host and test controller to the south. The block uses all layers from Metal1
 to TopMetal2, so no chip signal crosses it. Pin positions and layers are in *Masthead-CIR
 specification*, Floorplan.
 
-All 40 scan chains start and end at the south edge. The spine's chains 32 to 39 hold at most 497
-flops and each lane's at most 323, so the tester flushes the block in 497 shift cycles.
+All 40 scan chains start and end at the south edge. On the current RTL the spine's chains 32 to
+39 hold at most 537 flops and each lane's at most 323, so the tester flushes the block in 537
+shift cycles.
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and three on the south,
 each over one of the block's north-south trunks (the west margin, the spine and the east
@@ -189,10 +193,14 @@ Fixed inside the block
 Hand-off state
 --------------
 
-``make handoff`` writes each level's GDS, LEF, Liberty at the slow, typical and fast corners,
-netlist, parasitics and the constraints of every mode into ``build/handoff``. The block is not
-signed off, and its open items are listed in the README. Two of them matter to integration. The
-supply taps' via arrays are missing from the block's GDS as built (the merge drops them), so the
-GDS is not yet usable for chip LVS. The top is built on the frozen lane, while the lane's ECO,
-which clears its SRAM gate-enable paths, is judged by its own sign-off configuration and is not
-yet in the block's GDS or views.
+``make handoff`` writes each level's GDS, LEF, Liberty at the slow, typical and fast corners
+(each in a session of its own), netlist, parasitics at each of the three corners and the
+constraints of every mode into ``build/handoff``. The block is not signed off, and its open
+items are listed in the README.
+
+The lane has been rebuilt at its 54% outline and carries the current RTL, and its views are
+written from its final database. The top has not yet been rebuilt on that lane or on the current
+spine RTL. Its last routed database is of the 880 x 1,160 um lane and of the RTL before the
+core release stage, and that GDS lacks the supply taps' via arrays, which the current power
+grid stage writes as vias of the block. The top's views are therefore not yet usable for chip
+integration.
