@@ -53,7 +53,14 @@ foreach net [$block getNets] {
 # The global route's repair strings up to 14 single-fanout buffers between two
 # cells of an accumulate adder, which are the routed lane's worst paths. They
 # go first, and their nets are routed again below.
-set chained [rebuffer_chains 4]
+# A buffer fed straight by a macro's output stays, since the macro's pin
+# cannot drive the chain's loads itself (64 fF at most).
+set chained {}
+foreach name [rebuffer_chains 4] {
+  set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} continue
+  lappend chained $name
+}
 utl::info FLW 88 "[remove_chain_buffers $chained] buffers in rebuffer chains removed"
 
 # repair
@@ -134,6 +141,18 @@ if {[dict size $nets]} {
     incr round
   }
 }
+
+# fill
+# In this stage the fill placed before the last detailed route went missing
+# (a filler_placement after the global route placed none, and the written lane
+# held no filler), which left NWell and pSD gaps at sign-off. The rows are
+# filled again after routing, as fill cells carry only the rails.
+remove_fillers
+filler_placement $::env(FILL_CELLS)
+set fillers [llength [lmap inst [$block getInsts] { if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue; set inst }]]
+if {$fillers == 0} { utl::error FLW 89 "no fill cells in the rows" }
+utl::info FLW 89 "$fillers fill cells"
+global_connect
 
 # checks
 if {![design_is_routed]} { utl::error FLW 87 "nets are left unrouted" }
