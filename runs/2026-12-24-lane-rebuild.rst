@@ -41,13 +41,13 @@ its unit gate's subtree, two for each level of the tree, about 0.12 ns each, whi
 wire after a ``sg13g2_buf_16`` costs a few picoseconds. Two scratch runs of the clock tree
 stage on the same placement, at 250 and 400 um, gave:
 
-==================  ===============  ====================  ================  =========
-buffer distance     latest register  mean of the registers  SRAM clocks early  WNS (ns)
-==================  ===============  ====================  ================  =========
-100 um              2.538 ns         2.448 ns              0.56 to 0.62 ns   0.00
-250 um              2.107 ns         2.036 ns              0.63 to 0.65 ns   0.00
-400 um              2.107 ns         2.032 ns              0.63 to 0.65 ns   -0.03
-==================  ===============  ====================  ================  =========
+===============  ===============  ==================  ===================  ========
+buffer distance  latest register  registers' mean     SRAM clocks early    WNS (ns)
+===============  ===============  ==================  ===================  ========
+100 um           2.538 ns         2.448 ns            0.56 to 0.62 ns      0.00
+250 um           2.107 ns         2.036 ns            0.63 to 0.65 ns      0.00
+400 um           2.107 ns         2.032 ns            0.63 to 0.65 ns      -0.03
+===============  ===============  ==================  ===================  ========
 
 The figures are the own insertion check on placement estimates with the slow corner's late
 derate. The flow takes 250 um, and the lane's tree stage then read 2.154 ns.
@@ -92,5 +92,54 @@ slews of 0.29 to 0.39 ns. Two fixes follow from it and are not yet made: global-
 without buffering moves, so that no chain is strung after placement, and sizing of the adders'
 last stages, which the resizer cannot do on the routed lane.
 
-The lane's whole sign-off run on this database is recorded in ``runs/signoff.csv`` and in the
-runs table.
+Sign-off
+--------
+
+The first whole run (``signoff run signoff/cir_lane.toml``, working tree of 100f3d7) passed 25
+checks and ended FAIL. Its slack matched the flow's ECO report to the picosecond::
+
+    OPEN  slack  setup/func/slow_1p08V_125C: -0.32439 ns (at least 0), u_sram_a_even.u_macro/A_DOUT[26]
+                 to u_sram_a_even.u_macro/A_DIN[40]; 48 of 5555 endpoints miss, by 6.797 ns in all
+    FAIL  drc    rule/NW.b: 1361 of '5.1.NW.b : Min. NWell space or notch (same net) ...'
+                 rule/pSD.b: 93 of 'Min. pSD space or notch ...'
+    FAIL  electrical  capacitance/func/slow_1p08V_125C: 1 pins over; worst
+                 u_sram_a_odd.u_macro/A_DOUT[15] 69.37 fF (at most 64)
+    FAIL  mutants  all: 24 of 30 caught; pending/control: nothing fails under the pending row
+
+The DRC markers sat at gaps of one and two sites between cells: the final lane held no fill
+cell, while the routed lane before the ECO held 46,037. The ECO's second ``filler_placement``,
+after its global route, had placed none. The ECO now fills the rows after routing and stops if
+no fill cell is placed (0226b83). The capacitance miss is the wiring of one macro output to four
+loads, one of them a repair buffer 168 um away in the column, and was already in the routed lane;
+it stays open. The control-logic mutants now meet their bar (the bench's new port tests), so
+that row went. The record check failed against the frozen lane's figures, as the outline and
+RTL moved them, so the second run is made with ``--record``.
+
+The second whole run (``signoff run signoff/cir_lane.toml --record``, working tree of 25f8024)
+on the refilled lane ended OPEN, with 26 checks passed and three open on their pending rows::
+
+    OPEN  slack       setup -0.32439 ns in func and bist, 48 of 5555 endpoints
+    OPEN  electrical  u_sram_a_odd.u_macro/A_DOUT[15] 69.37 fF (at most 64)
+    OPEN  mutants     all: 24 of 30 caught (bar 26); control met
+    PASS  drc, lvs, antenna, routing, ir, power, clocks, gatesim, equiv, rtl, crossings, goals
+    SIGNOFF OPEN cir_lane (not signed off): 26 passed; open: mutants, slack, electrical
+
+Its figures are in ``runs/signoff.csv``: hold +0.035 ns, power 40.53 mW at full load, cell area
+405,310 um², die 1,143,979 um². The project's own checks on it: insertion 2.310 ns against
+2.7 ns with this run's slow-corner parasitics and the late derate (2.716 ns on the frozen lane),
+the SRAM clocks 0.59 to 0.60 ns before the registers' mean of 2.008 ns, 97.4% of the flops
+behind gates, and utilization 53.97%.
+
+=================  ================  =================
+figure             frozen lane       rebuilt lane
+=================  ================  =================
+outline            880 x 1,160 um    931.2 x 1,228.5 um
+utilization        60.56%            53.97%
+setup (sign-off)   -0.70 ns          -0.324 ns
+hold (sign-off)    +0.026 ns         +0.035 ns
+insertion          2.716 ns          2.310 ns
+power, full load   41.95 mW          40.53 mW
+=================  ================  =================
+
+Not run on the rebuilt lane: the top on its views (its clock-tree stage was stopped, see the
+runs table), flat timing, and the scan shift and reset simulations of the block.

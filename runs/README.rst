@@ -38,6 +38,15 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-24    cir_lane    39120e6     ECO sign-off    -0.15     -1.10     +0.029    0       0      27 pass, OPEN
 2026-12-24    cir_lane    4ff9389     sign-off        -0.70     -3.08     +0.026    0       0      26 pass, OPEN, 41.9 mW
 2026-12-24    top         4284911     sign-off        -0.70     -14.31    +0.034    0       16396  23 pass, FAIL, 422,469 um²
+2026-12-24    cir_lane    (working)   placed          -23.02    -48378                             518,526, every buffer stripped
+2026-12-24    cir_lane    a365a30     placed          0.00      0.00                               554,014, 931.2 x 1,228.5 um
+2026-12-24    cir_lane    a365a30     clock tree      -0.03     -0.08     +0.08                    600,092, buffers every 250 um
+2026-12-24    cir_lane    a365a30     global route    -0.61     -12.64    +0.08     0                607,493, 32 chain buffers
+2026-12-24    cir_lane    a365a30     detailed route  -0.38     -8.21     +0.03     0                607,504, sign-off's corners
+2026-12-24    cir_lane    a365a30     ECO             -0.32     -6.80     +0.03     0       0      607,268, 53.97%
+2026-12-24    cir_lane    100f3d7     sign-off        -0.324    -6.80     +0.035    0       1454   25 pass, FAIL, no fill
+2026-12-24    cir_lane    25f8024     sign-off        -0.324    -6.80     +0.035    0       0      26 pass, OPEN, 40.5 mW
+2026-12-24    top         def4f83     clock tree      -14.68    -7727                              first repair pass, stopped
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -51,11 +60,14 @@ Records:
 * ``2026-12-24-top-route.rst``: the top's clock tree, the 360 um spine, its routing and ECO
 * ``2026-12-24-lane-eco.rst``: the lane's ECO of the SRAM gate enables
 * ``2026-12-24-top-signoff.rst``: the top's first whole sign-off run and the own checks
+* ``2026-12-24-mutants.rst``: the top's mutation draw after the port tests, and its survivors
+* ``2026-12-24-lane-rebuild.rst``: the lane at its 54% outline, its rebuffer chains, tree and ECO
+* ``ir_map.rst``: the static drop maps of both levels
 
 ``signoff.csv`` holds the main figures of each level's recorded sign-off run, as
 ``signoff run --record`` wrote them; the tool's ``record`` check compares later runs with it.
 
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
-(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (routed lane of 1e1a40c, written
+(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the rebuilt lane after its ECO, 0226b83, written
 by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's 360 um spine at global route, 2862447) and
 ``masthead_cir_routed.png`` (the routed top after its ECO, 4284911).
