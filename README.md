@@ -108,9 +108,8 @@ session, with parasitics at sign-off's corners; the flow's routed reports and EC
 same slack as sign-off (-0.324 ns both, lane); the top's floorplan for the new lane (2,283 x
 2,537 um, under the 5.9 mm² goal), its supply taps as vias of the block, and the shift-mode
 reference of the sample ports (sdc 31 of 31 on the earlier top); static drop maps and the power
-table; CI green on a clean clone with an empty HOME (cbbb8ee, 26 minutes on a shared machine;
-later commits change documents, records, the pending list and the lane's ECO script, which CI
-does not run).
+table; CI green on a clean clone with an empty HOME (7c5881f, 21 minutes; later commits change
+documents only).
 
 Open, each with its figure in `signoff/pending` and in `runs/`:
 
