@@ -33,6 +33,15 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 
+# The detector's split adds and fit are ripple carry when ABC maps them with
+# the rest: on the global-routed top of the spine's first rebuild the noise
+# product's 17-bit high half took 5.1 ns of a 7.5 ns cycle and missed by
+# 0.33 ns. Wrapped, each adder is mapped on its own as a Kogge-Stone prefix
+# adder, as in the lane. ORFS then maps the whole design through abc_new with
+# its speed script, so ABC_AREA no longer applies.
+export SYNTH_WRAPPED_OPERATORS = 1
+export SYNTH_WRAPPED_ADDERS = KOGGE_STONE
+
 # layout stages
 # Their settings live apart, so that a change to them leaves the synthesized
 # netlist, which depends on this file, as it is.

@@ -40,9 +40,9 @@ export TAP_LENGTH = 10
 # placer had packed the south third, with the FIFO, rotator, frame control
 # and ring segment, to 77% to 83% against 45% to 50% in the north.
 export PLACE_DENSITY = 0.50
-# The sample capture and FIFO sit in a box at the west channel mouth, about
-# as dense as the rest of the spine.
-export SAMPLE_BOX_WIDTH = 180
+# The sample capture sits in a box at the west channel mouth, about as dense
+# as the rest of the spine.
+export SAMPLE_BOX_WIDTH = 100
 export SAMPLE_BOX_DENSITY = 0.35
 export OUTPUT_BUFFER = sg13g2_buf_4
 # Setup reads about 0.6 ns worse at global route than after the tree, and

@@ -13,19 +13,20 @@ read_constraints
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
 
-# sample domain at the west channel mouth
+# sample capture at the west channel mouth
 # The samples and clk_sample enter through the west channel. The capture
-# registers, the requantizer and the FIFO are held in a box at the spine's
-# west edge centred on the channel mouth, so that the sample clock tree stays
-# short and each FIFO entry's gated clock spans a small area (placed freely,
-# the entries spread over 1,350 um and one entry's leaf over 933 um). The
-# initial placement gives their order, they are spread over the box in that
-# order and held there while the rest is placed around them.
+# registers are held in a box at the spine's west edge centred on the channel
+# mouth, so that their clock branch stays short and the sample ports' hold
+# needs few delay cells. The initial placement gives their order, they are
+# spread over the box in that order and held there while the rest is placed
+# around them. A box that held the FIFO too (1,328 cells in 180 x 778 um)
+# took the centre of the spine from the detector, whose noise product then
+# ran over 1,800 um of the spine and missed setup by 14.4 ns at placement.
 global_placement -skip_nesterov_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sample_cells [lmap inst [$block getInsts] {
-  if {![regexp {^u_spine\.u_(capture|fifo)\.} [$inst getName]]} continue
+  if {![regexp {^u_spine\.u_capture\.} [$inst getName]]} continue
   set inst
 }]
 set sample_area 0
@@ -40,7 +41,7 @@ set box_left [lindex [[lindex [$block getRows] 0] getOrigin] 0]
 set box_width [expr {round($::env(SAMPLE_BOX_WIDTH) * $dbu)}]
 set box_height [expr {round($sample_area / $::env(SAMPLE_BOX_DENSITY) / $::env(SAMPLE_BOX_WIDTH) * $dbu)}]
 set box_bottom [expr {$mouth - $box_height / 2}]
-utl::info FLW 40 [format "%d sample cells, %.0f um2, in %.0f x %.0f um at the west mouth" \
+utl::info FLW 40 [format "%d capture cells, %.0f um2, in %.0f x %.0f um at the west mouth" \
   [llength $sample_cells] $sample_area $::env(SAMPLE_BOX_WIDTH) [expr {double($box_height) / $dbu}]]
 set count [llength $sample_cells]
 set by_x [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $sample_cells]
