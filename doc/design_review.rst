@@ -172,5 +172,8 @@ at resets and mode changes, with the requirements, the plan and the RTL.
      - minor
      - The integration notes order ``test_mode`` around ``scan_en`` and hold every reset low
        across the fall of ``test_mode`` and 200 ns after it.
-     - not yet tested: the scan shift simulation does not yet end with that sequence
+     - scan shift simulation of the lane and of the top (``scan-shift-lane``,
+       ``scan-shift-top``): after the last shift it leaves test mode in that order, and every
+       core release flop must leave its shifted value and every level leave the core reset at
+       the same ``clk_core`` edge, the third after the block's ``rst_core_n`` rises
 

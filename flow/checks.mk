@@ -32,8 +32,10 @@ reset-x:
 
 # Both checks must fail on a bad input. For scan shift, the lane netlist has
 # chain 3 cut at its 100th flop, or the scan enable of chain 5's 200th flop
-# tied low, which the chain's tracing alone does not see. For reset X, the
-# RTL has no reset of res_valid.
+# tied low, which the chain's tracing alone does not see. Test mode is also
+# left in the wrong order, with test_mode falling while scan_en stays high
+# until after the resets rise, or with the resets rising before test_mode
+# falls. For reset X, the RTL has no reset of res_valid.
 BREAK_CHAIN = $(PYTHON) $(PROJECT)/scripts/scan_shift/break_chain.py --top cir_lane \
   --netlist $(CHECKS_BUILD)/scan_shift/cir_lane/netlist.v
 
@@ -44,6 +46,14 @@ checks-bad-inputs: scan-shift-lane
 	$(BREAK_CHAIN) --chain 5 --position 200 --fault enable --out $(CHECKS_BUILD)/bad/enable_low.v
 	! $(SCAN_SHIFT) --top cir_lane --netlist $(CHECKS_BUILD)/bad/enable_low.v --threads $(CHECKS_THREADS) \
 	  --out $(CHECKS_BUILD)/bad/scan_shift_enable --report $(CHECKS_BUILD)/bad/scan_shift_enable_low.rpt
+	! $(SCAN_SHIFT) --top cir_lane --netlist $(CHECKS_BUILD)/scan_shift/cir_lane/netlist.v --threads $(CHECKS_THREADS) \
+	  --exit-order reset,test_mode,release,scan_en \
+	  --out $(CHECKS_BUILD)/bad/scan_shift_enable_last --report $(CHECKS_BUILD)/bad/scan_shift_enable_last.rpt
+	grep -q 'core reset .* FAIL: rises at' $(CHECKS_BUILD)/bad/scan_shift_enable_last.rpt
+	! $(SCAN_SHIFT) --top cir_lane --netlist $(CHECKS_BUILD)/scan_shift/cir_lane/netlist.v --threads $(CHECKS_THREADS) \
+	  --exit-order scan_en,reset,release,test_mode \
+	  --out $(CHECKS_BUILD)/bad/scan_shift_resets_first --report $(CHECKS_BUILD)/bad/scan_shift_resets_first.rpt
+	grep -q 'core reset .* FAIL: rises at' $(CHECKS_BUILD)/bad/scan_shift_resets_first.rpt
 	! $(RESET_X) --drop-reset spine/cir_result_link.sv:res_valid \
 	  --out $(CHECKS_BUILD)/bad/reset_x --report $(CHECKS_BUILD)/bad/reset_x_no_valid_reset.rpt
 

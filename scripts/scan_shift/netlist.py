@@ -1,6 +1,7 @@
 """Structural Verilog netlists as OpenROAD writes them, and scan chains traced through them"""
 
 import re
+from collections import deque
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxzXZ_]+|\d+|\S")
 DIRECTION = re.compile(r"\b(input|output|inout)\b\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]*);")
@@ -162,7 +163,9 @@ class Design:
         self.modules = modules
         self.library = library
         self.loads = {}
+        self.outputs = {}        # module: {instance: [(output pin, net)]}
         self.chains = {}
+        self.inversions = {}     # (module, port): inversion at each traced flop's scan input
 
     def pin_directions(self, master):
         if master in self.modules:
@@ -198,6 +201,52 @@ class Design:
                         loads.setdefault(net, []).append((instance, master, bit))
         self.loads[name] = (loads, drivers)
         return self.loads[name]
+
+    def reset_pins(self, name, net):
+        """Asynchronous reset pins that a net drives through buffers"""
+        module = self.modules[name]
+        loads, drivers = self.connectivity(name)
+        count = 0
+        pending = [module.net(net)]
+        while pending:
+            net = pending.pop()
+            for instance, master, pin in loads.get(net, []):
+                if BUFFERS.match(master) and pin == "A":
+                    pending.append(drivers[(instance, "X")])
+                elif pin == "RESET_B":
+                    count += 1
+        return count
+
+    def reset_net(self, name, flop, depth=4):
+        """The net at most a few gates after a flop's output that drives the most reset pins:
+        (driving instance, its pin, reset pins), or None"""
+        module = self.modules[name]
+        loads, drivers = self.connectivity(name)
+        if name not in self.outputs:
+            self.outputs[name] = {}
+            for (instance, pin), net in drivers.items():
+                self.outputs[name].setdefault(instance, []).append((pin, module.net(net)))
+        best = None
+        pending = deque([((flop, "Q"), module.net(drivers[(flop, "Q")]), 0)])
+        seen = set()
+        while pending:
+            driver, net, level = pending.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            count = self.reset_pins(name, net)
+            if count and (best is None or count > best[2]):
+                best = (*driver, count)
+            for instance, master, pin in loads.get(net, []):
+                if master in self.modules or "CLK" in self.pin_directions(master):
+                    continue
+                # buffers first, so that each net is reached at its fewest gates
+                for output, following in self.outputs[name].get(instance, []):
+                    if BUFFERS.match(master):
+                        pending.appendleft(((instance, output), following, level))
+                    elif level < depth:
+                        pending.append(((instance, output), following, level + 1))
+        return best
 
     def successors(self, name, net, inverted):
         """Chain ends reachable from a net through buffers, inverters and latches"""
@@ -235,6 +284,7 @@ class Design:
         module = self.modules[name]
         loads, drivers = self.connectivity(name)
         flops = []
+        inversions = []
         on_chain = set()
         net, inverted = port, False
         result = None
@@ -256,6 +306,7 @@ class Design:
                     break
                 on_chain.add(where)
                 flops.append(f"{name}/{where}")
+                inversions.append(inverted)
                 if (where, "Q") in drivers:
                     net = drivers[(where, "Q")]
                 else:
@@ -264,12 +315,14 @@ class Design:
                 instance, master, pin = where
                 inner, exit_port, inner_inverted, fault = self.trace(master, pin)
                 flops.extend(f"{name}/{instance}/{flop}" for flop in inner)
+                inversions.extend(inverted ^ flipped for flipped in self.inversions[(master, pin)])
                 if fault:
                     result = (flops, None, inverted, f"inside {instance}: {fault}")
                     break
                 net = drivers[(instance, exit_port)]
                 inverted ^= inner_inverted
         self.chains[key] = result
+        self.inversions[key] = inversions
         return result
 
     def scan_flops(self, name, prefix=""):
