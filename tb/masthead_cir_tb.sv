@@ -1659,6 +1659,9 @@ module masthead_cir_tb;
       "edge": begin
         play_case("edge");
         play_case("limits");
+        stim_period = FRAME_LIMIT_PERIOD;
+        play_case("fullscale");
+        stim_period = 0;
       end
       "ring": begin
         play_case("ring");

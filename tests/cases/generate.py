@@ -38,6 +38,10 @@ CODE_Y = tuple(0 if t % 9 == 4 else chip for t, chip in enumerate(m_sequence((7,
 CODE_Z = m_sequence((7, 3))
 assert len({CODE_X, CODE_Y, CODE_Z}) == 3
 
+# The three sequences share their sign at many chips (chip 64 is -1 in all of them), so the
+# drift run weights every chip opposite to code X and reaches the other arm of each chip.
+CODE_X_INVERTED = tuple(-chip for chip in CODE_X)
+
 BASE = Settings(noise_first=80, noise_log2=4, noise_scale=24, peak_scale=64, search_len=64,
                 frame_symbols=16, mag_shift=1)
 
@@ -215,7 +219,7 @@ def run_detection():
 
 
 def run_drift():
-    config = Config(CODE_X, replace(BASE, mag_shift=2))
+    config = Config(CODE_X_INVERTED, replace(BASE, mag_shift=2))
     run = Run("drift", 9000, 14, 4.5, [image_of(config)])
     frames = []
 
@@ -700,7 +704,51 @@ def detect_cir(acc_i, acc_q):
     return detect(acc_i, acc_q, LIMIT_CONFIG.settings)
 
 
-DIRECT_RUNS = (run_ringreset, run_framelimit)
+# One path that drives every requantizer to its limits (raw 31 and -32, so 7 and -8) on the
+# chips of phase 0, and no noise, so each symbol adds about 1,309 to the peak magnitude. After
+# 1,700 symbols the peak needs bit 21 of the detector's magnitudes, which no other case
+# reaches. The stimulus is one symbol period, repeated by the bench as in the framelimit case.
+FULL_SCALE_SYMBOLS = 1700
+FULL_SCALE_CONFIG = Config(CODE_X, replace(BASE, frame_symbols=FULL_SCALE_SYMBOLS, mag_shift=8))
+FULL_SCALE_PATH = Channel([(0.0, 40 * np.sqrt(2) * np.exp(0.25j * np.pi))])
+
+
+def run_fullscale():
+    start = 200
+    steps = [0] * FULL_SCALE_SYMBOLS
+    end = last_group_time(start, steps) + 1200
+    air = Air(LIMIT_PERIOD, 24, 0.0)
+    air.preamble(FULL_SCALE_CONFIG.code, [96 - POSITIONS, 96], FULL_SCALE_PATH)
+    period_i, period_q = air.raw()
+
+    repeats = -(-end // LIMIT_PERIOD)
+    samples_i, samples_q = sample_stream(np.tile(period_i, (repeats, 1))[:end],
+                                         np.tile(period_q, (repeats, 1))[:end])
+
+    expect = []
+    for g0 in range(start - control.CANDIDATES_BEFORE, start + control.CANDIDATES_AFTER + 1):
+        acc_i, acc_q = frame_cir(samples_i, samples_q, FULL_SCALE_CONFIG.code, g0, steps)
+        found = detect(acc_i, acc_q, FULL_SCALE_CONFIG.settings)
+        assert found.peak >> 21 == 1, f"fullscale: peak {found.peak} does not need bit 21"
+        expect.append(record(found, g0, FULL_SCALE_SYMBOLS, True, FULL_SCALE_CONFIG.settings))
+    fields = [unpack_record(word) for word in expect]
+    assert all(r["no_sfd"] and r["symbols"] == FULL_SCALE_SYMBOLS and not r["saturated"] for r in fields)
+
+    folder = os.path.join(HERE, "fullscale")
+    os.makedirs(folder, exist_ok=True)
+    events = [Event(16, RING_UPDATE, UNCHECKED), Event(start, DETECT), Event(end, END)]
+    write_lines(os.path.join(folder, "stim.hex"), [pack_group(i, q) for i, q in
+                                                   zip(period_i.tolist(), period_q.tolist())], 12)
+    write_lines(os.path.join(folder, "events.hex"), [e.word() for e in events], 16)
+    write_lines(os.path.join(folder, "rings.hex"), [image_of(FULL_SCALE_CONFIG)], 281)
+    write_lines(os.path.join(folder, "expect.hex"), expect, 32)
+    write_lines(os.path.join(folder, "frames.hex"), [(start << 32) | (len(expect) - 1), (1 << 64) - 1], 16)
+    write_lines(os.path.join(folder, "status.hex"), [0, 0], 14)
+    write_lines(os.path.join(folder, "marks.hex"), [0], 16)
+    return f"fullscale: {end} groups from a period of {LIMIT_PERIOD}, {len(expect)} candidate lines"
+
+
+DIRECT_RUNS = (run_ringreset, run_framelimit, run_fullscale)
 
 
 RUNS = (run_workload, run_idle, run_detection, run_drift, run_backtoback, run_ring, run_ringsweep,
