@@ -63,7 +63,10 @@ foreach {match sources x1 y1 x2 y2} $markers {
 # the resizer's callback into the global router (SIGSEGV in
 # GlobalRouter::addDirtyNet), and after a global route of the level the
 # resizer stopped on nets whose wires the router had left alone (RSZ-0074).
-# The setup misses stay listed with their figures.
+# Swapping each cell of the last failing path to its next drive strength by
+# hand made that path 0.16 ns worse: the stronger wire buffers loaded the
+# weak gates that drive them, and one was legalized 24 um away. The setup
+# misses stay listed with their figures.
 
 # touched cells
 set touched [dict create]
@@ -155,14 +158,11 @@ write_db $::env(BUILD_DIR)/final/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(BUILD_DIR)/final/6_final.v
 
-# reports
+# reports with sign-off's corners
 # Extraction alone does not annotate the timer, so its parasitics are
 # written and read back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/reports/eco.spef
-read_spef -corner slow $::env(BUILD_DIR)/reports/eco.spef
-read_spef -corner fast $::env(BUILD_DIR)/reports/eco.spef
+write_corner_spefs $::env(RESULTS_DIR)/final
+read_corner_spefs $::env(RESULTS_DIR)/final
 utl::teeFileBegin $::env(BUILD_DIR)/reports/eco.rpt
 report_tns
 report_wns
