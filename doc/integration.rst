@@ -162,17 +162,15 @@ sample time. Times from then on are invalid until the next sample or core reset.
 Placement and supply
 --------------------
 
-The block's floorplan measures 2,283 x 2,537 um (5.79 mm²), from four lanes of 931.2 x
-1,228.5 um, the 360 um spine, channels of 59.64 um and the margins. The views handed over so
-far are of the previous 2,180 x 2,400 um block (see Hand-off state). It is placed in R0, with
-the RF front end to
+The block measures 2,283 x 2,537 um (5.79 mm²), from four lanes of 931.2 x 1,228.5 um, the
+360 um spine, channels of 59.64 um and the margins. It is placed in R0, with the RF front end to
 the west, the packet-sync and ranging units to the east near mid-height where the result link
 leaves, and the ring host and test controller to the south. The block uses all layers from Metal1
 to TopMetal2, so no chip signal crosses it. Pin positions and layers are in *Masthead-CIR
 specification*, Floorplan.
 
 All 40 scan chains start and end at the south edge. On the current RTL the spine's chains 32 to
-39 hold at most 537 flops and each lane's at most 323, so the tester flushes the block in 537
+39 hold at most 539 flops and each lane's at most 323, so the tester flushes the block in 539
 shift cycles.
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and three on the south,

@@ -518,10 +518,10 @@ south edge (*Masthead-CIR interface*, Top-level ports). A lane can therefore hol
 stage of a synchronizer. After the first synthesis each lane has chains 0 to 6 on ``clk_core``
 (313 to 319 flops each) and chain 7 on ``clk_ring`` (the 254-bit ring segment).
 
-The spine's 3,405 flops are 2,682 on ``clk_core``, 610 on ``clk_sample`` and 113 on
+The spine's 3,414 flops are 2,691 on ``clk_core``, 610 on ``clk_sample`` and 113 on
 ``clk_ring`` (counted by the flow's scan stage on the current RTL). At 540 a chain, the core
 flops need five chains and the sample flops two, which leaves one for the ring. The spine
-therefore has chains 32 to 36 on ``clk_core`` (534 to 537 flops), 37 and 38 on ``clk_sample``
+therefore has chains 32 to 36 on ``clk_core`` (535 to 539 flops), 37 and 38 on ``clk_sample``
 (305 each) and 39 on ``clk_ring`` (113). The registered detector settings were limited to the
 critical ones to keep the core chains under the plan's 540. The lanes'
 chains are complete inside the lanes and pass through the top from port to port.
