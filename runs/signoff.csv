@@ -31,3 +31,19 @@ cir_lane_eco,setup_slack_ns,-0.149852
 cir_lane_eco,synth_cells,16225
 cir_lane_eco,timed_endpoints,19437
 cir_lane_eco,wire_length_um,1.09871e+06
+masthead_cir,bench_detect_cycles,227
+masthead_cir,bench_power_from_ns,47089
+masthead_cir,bench_power_to_ns,119690
+masthead_cir,cell_area_um2,510922
+masthead_cir,core_area_um2,5.77299e+06
+masthead_cir,die_area_um2,5.79197e+06
+masthead_cir,excepted_endpoints,2546
+masthead_cir,exceptions,18
+masthead_cir,hold_slack_ns,0.028945
+masthead_cir,max_delays_ns,7.518
+masthead_cir,period_ns,7.518
+masthead_cir,power_mw,186.464
+masthead_cir,setup_slack_ns,-0.42365
+masthead_cir,synth_cells,16908
+masthead_cir,timed_endpoints,23900
+masthead_cir,wire_length_um,2.08505e+06
