@@ -97,3 +97,43 @@ ECO               -0.42       -0.42       +0.02       0          0      final da
 ================  ==========  ==========  ==========  =========  =====  ==============================
 
 The routed picture is ``masthead_cir_routed.png``.
+
+Whole sign-off run
+------------------
+
+A partial run of the routed top (``--only`` without the function checks, DRC and mutants)
+found two crossings that no entry listed, both from the release stage and copy hold of
+f7b3d57, which the top had not been run with before::
+
+    fail unlisted/func: 10 crossings with no [[crossing]] entry: u_spine.u_ring.copy_delay[1]
+      (clk_core) to u_lane3.rst_ring_n (clk_ring), u_spine.u_ring_reset.stage2 (clk_ring) to
+      u_spine.u_ring_seen_reset.stage2 (clk_core)
+
+The core-side ring reset synchronizer now stands as a reset crossing as a whole, and the copy
+hold into the lanes' ring reset is listed with its reason. It also showed that the shift-mode
+reference (sdc) and the supply taps (LVS) are now met, so their pending rows went. The whole run
+``signoff run signoff/masthead_cir.toml -j 8 --record`` on b3b1e8c then gave::
+
+    SIGNOFF OPEN masthead_cir (not signed off): 26 passed; open: mutants, slack, clocks,
+      electrical, levels; not applicable: frozen, rebuilt, record
+
+DRC passed, with the lanes as black boxes whose own runs judge them, so the 16,384 off-grid
+markers of the kit SRAM's pin shapes inside the lane GDS are no longer read at this level, and
+that row went too. The run took about 25 minutes on 8 threads, most of it in the mutation check.
+
+=============================  ===================  ===========================================
+item                           4284911 (earlier)    b3b1e8c
+=============================  ===================  ===========================================
+setup, slow corner             -0.70 ns, 81 ends    -0.424 ns, 1 of 7,168 endpoints
+hold, fast corner              +0.034 ns            +0.029 ns
+clock slew, typical corner     194.69 ps, 5 pins    173.94 ps, 2 pins
+electrical                     30 slew, 24 cap      2 slew (2.52 ns), 2 cap (340.6 fF), 4 unbuffered scan outputs
+DRC, LVS, sdc, crossings       fail                 pass
+IR drop, VDD and VSS           0.15%, 0.16% (no     0.85%, 0.96% (lanes counted, 186 mW)
+                               lane current)
+flat timing (own check)        -0.996 ns            -0.424 ns, no path across a lane boundary
+                                                    misses; hold +0.030 ns
+=============================  ===================  ===========================================
+
+Not rerun here: ``make signoff`` in one piece from a clean checkout. The lane's whole run of
+fb6bcb9, with the new bench, gave the same figures as before and 25 of 30 mutants.

@@ -47,6 +47,18 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-24    cir_lane    100f3d7     sign-off        -0.324    -6.80     +0.035    0       1454   25 pass, FAIL, no fill
 2026-12-24    cir_lane    25f8024     sign-off        -0.324    -6.80     +0.035    0       0      26 pass, OPEN, 40.5 mW
 2026-12-24    top         def4f83     clock tree      -14.68    -7727                              first repair pass, stopped
+2026-12-24    top         def4f83     placed          -14.41    -4326                              capture and FIFO boxed
+2026-12-24    top         (working)   placed          0.00      0.00                               nothing boxed, 4 threads
+2026-12-24    top         (working)   placed          -0.09     -0.12                              capture boxed, 4 threads
+2026-12-24    top         (working)   global route    -0.33     -2.52     +0.05     0                5,033,351, ripple adders
+2026-12-24    top         bbab429     placed          0.00      0.00                               4,993,879, prefix adders
+2026-12-24    top         bbab429     clock tree      -0.04     -0.04     +0.08                    5,075,298
+2026-12-24    top         bbab429     global route    -0.19     -0.26     +0.01     0                5,086,496
+2026-12-24    top         bbab429     detailed route  -0.34     -0.34     +0.02     0       0      5,086,834, sign-off's corners
+2026-12-24    top         (working)   ECO             -0.50     -0.50     +0.02     0       0      drive-strength pass, dropped
+2026-12-24    top         1111ba3     ECO             -0.42     -0.42     +0.02     0       0      5,086,839, markers only
+2026-12-24    cir_lane    fb6bcb9     sign-off        -0.324    -6.80     +0.035    0       0      26 pass, OPEN, mutants 25
+2026-12-24    top         b3b1e8c     sign-off        -0.424    -0.42     +0.029    0       0      26 pass, OPEN, 186.5 mW
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -62,6 +74,8 @@ Records:
 * ``2026-12-24-top-signoff.rst``: the top's first whole sign-off run and the own checks
 * ``2026-12-24-mutants.rst``: the top's mutation draw after the port tests, and its survivors
 * ``2026-12-24-lane-rebuild.rst``: the lane at its 54% outline, its rebuffer chains, tree and ECO
+* ``2026-12-24-mutants-ports.rst``: port tests for the survivors at both levels
+* ``2026-12-24-top-rebuild.rst``: the top rebuilt on the new lane, its sample box, adders, routing, ECO and whole run
 * ``ir_map.rst``: the static drop maps of both levels
 
 ``signoff.csv`` holds the main figures of each level's recorded sign-off run, as
@@ -70,4 +84,4 @@ Records:
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the rebuilt lane after its ECO, 0226b83, written
 by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's 360 um spine at global route, 2862447) and
-``masthead_cir_routed.png`` (the routed top after its ECO, 4284911).
+``masthead_cir_routed.png`` (the rebuilt top after its ECO, 1111ba3).
