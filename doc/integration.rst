@@ -18,8 +18,20 @@ clock           source                            frequency   insertion inside t
                 drives packet sync and ranging                derate
 ``clk_sample``  RF front end, forwarded with the  124.8 MHz   at most 2.7 ns with the derate
                 samples
-``clk_ring``    ring host                         25 MHz      set after the first clock tree
+``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
+
+The routed block of the top's sign-off run on b3b1e8c measures these latest arrivals at the
+slow corner with the 5% late derate and sign-off's parasitics (own check ``insertion-top``).
+The neighbours should be balanced to them.
+
+==============  =====================  =======================  ===============
+clock           spine registers (ns)   lane registers (ns)      latest (ns)
+==============  =====================  =======================  ===============
+``clk_core``    3.854                  3.576 to 3.762           3.854
+``clk_sample``  2.361                  none                     2.361
+``clk_ring``    2.243                  2.214 to 2.274           2.274
+==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The packet-sync and
 ranging units must be balanced to the block's measured core-clock insertion, because the
@@ -196,9 +208,29 @@ Hand-off state
 constraints of every mode into ``build/handoff``. The block is not signed off, and its open
 items are listed in the README.
 
-The lane has been rebuilt at its 54% outline and carries the current RTL, and its views are
-written from its final database. The top has not yet been rebuilt on that lane or on the current
-spine RTL. Its last routed database is of the 880 x 1,160 um lane and of the RTL before the
-core release stage, and that GDS lacks the supply taps' via arrays, which the current power
-grid stage writes as vias of the block. The top's views are therefore not yet usable for chip
-integration.
+The views of both levels come from the final databases of the flow: the lane's of fb6bcb9 and
+the top's of b3b1e8c, whose whole sign-off runs both end OPEN. The top's abstract and Liberty are
+written from its routed database with the lanes inside.
+
+=================  ==============================================  ===========================
+view               files                                           corners
+=================  ==============================================  ===========================
+layout             ``masthead_cir.gds``, ``cir_lane.gds``
+abstract           ``masthead_cir.lef``, ``cir_lane.lef``
+timing             ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``    1.08 V 125 C, 1.20 V 25 C,
+                                                                   1.32 V -40 C
+netlist            ``masthead_cir.v``, ``cir_lane.v``
+parasitics         ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``  as the Liberty
+constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
+                   ``*_interface.sdc``
+=================  ==============================================  ===========================
+
+At full load the block draws 186 mW at the typical corner by sign-off's count (each lane at
+40.5 mW), about 155 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.85% on
+VDD and 0.96% on VSS at that power, and the lane's adds 0.07% and 0.05%. In the bench's idle
+workload the standard cells draw 11.45% of their full-load power, and in detection 30.02%. The
+drop maps and the power table are in the project's run records.
+
+What is still open at hand-off (setup on one detector endpoint at the top and on the lanes'
+accumulate adders, clock slew and a few electrical pins at the top, and the mutation bars) is
+listed in the README with its figures.
