@@ -137,3 +137,8 @@ flat timing (own check)        -0.996 ns            -0.424 ns, no path across a 
 
 Not rerun here: ``make signoff`` in one piece from a clean checkout. The lane's whole run of
 fb6bcb9, with the new bench, gave the same figures as before and 25 of 30 mutants.
+
+After the run, the reason of the copy-hold crossing was corrected: it had said that each lane
+releases its ring reset through a synchronizer of its own, but the lanes' ring flops take
+``rst_ring_n`` directly, and the release comes from the spine's ring reset synchronizer. Only
+the text changed, and ``--only crossings`` passed again (13 of 13).

@@ -92,14 +92,14 @@ scheme = "reset"
 from = ["u_spine.u_ring_reset.stage2"]
 reason = "the ring domain's released reset asserts the core-side two-flop reset synchronizer at once and is released through it on the core clock"
 
-# Inside each lane rst_ring_n enters the lane's own two-flop reset
-# synchronizer on clk_ring, which the lane's run checks and this level sees
-# only as a black box.
+# The lanes' ring flops take rst_ring_n as their asynchronous reset. Its
+# release always comes from the spine's ring reset synchronizer on clk_ring,
+# because the copy hold rises only while the ring reset is high.
 [[crossing]]
 scheme = "other"
 from = ["u_spine.u_ring.copy_delay"]
 to = ["u_lane*.rst_ring_n"]
-reason = "the copy hold only delays the assertion of the lanes' ring reset while a copy strobe is on its way to them; it rises only while the ring reset is high, and each lane asserts its ring reset asynchronously and releases it through its own synchronizer on clk_ring"
+reason = "the copy hold, a core register, only delays the assertion of the lanes' ring reset while a copy strobe is on its way to them; the reset is asserted asynchronously and always released by the spine's ring reset synchronizer on clk_ring"
 
 # Rounding to four bits adds half a step and drops the two lowest bits, so
 # the lowest bit of each 6-bit sample never reaches the result.
