@@ -1,4 +1,4 @@
-# Project checks that sign-off does not make: scan shift and reset X
+# Project checks that sign-off does not make: scan shift, reset X and BIST on the final netlists
 
 CHECKS_BUILD = $(PROJECT)/build/checks
 CHECKS_THREADS ?= 3
@@ -8,7 +8,7 @@ RESET_X = $(PYTHON) $(PROJECT)/scripts/reset_x/reset_x.py
 .PHONY: checks scan-shift-lane scan-shift-top reset-x checks-bad-inputs
 
 checks:
-	status=0; for check in scan-shift-lane scan-shift-top reset-x; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	status=0; for check in scan-shift-lane scan-shift-top reset-x bist-netlist; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Each level's final database, or its placed one until the level is routed.
 # The databases are not prerequisites, so a check never starts the flow.
@@ -83,3 +83,34 @@ frame-limit:
 	grep -v '^- ' $(FRAME_LIMIT_BUILD)/run.log | tail -3
 	! grep -q 'BENCH FAIL\|%Error' $(FRAME_LIMIT_BUILD)/run.log
 	test "$$(grep -v '^- ' $(FRAME_LIMIT_BUILD)/run.log | tail -1)" = "BENCH PASS"
+
+# Memory BIST on the final netlists: the bench's bist run on the top's netlist
+# with each lane instance as the lane's netlist, and no RTL but the package.
+# The cells come from the kit's Liberty as scan shift reads them, since the
+# kit's Verilog flop models did not take D under Verilator here.
+BIST_NETLIST_BUILD ?= $(CHECKS_BUILD)/bist_netlist
+BIST_NETLIST_THREADS ?= 3
+BIST_NETLIST_SEED ?= 1
+BIST_NETLIST_TOP ?= $(TOP_BUILD)/final/6_final.v
+BIST_NETLIST_LANE ?= $(LANE_BUILD)/final/6_final.v
+BIST_NETLIST = $(PYTHON) $(PROJECT)/scripts/bist_netlist/bist_netlist.py \
+  --bench $(PROJECT)/tb/masthead_cir_tb.sv --package $(PROJECT)/rtl/cir_pkg.sv \
+  $(addprefix --model ,$(FRAME_LIMIT_MODELS)) $(addprefix --rtl ,$(wildcard $(PROJECT)/rtl/*/)) \
+  --root $(PROJECT) --threads $(BIST_NETLIST_THREADS) --seed $(BIST_NETLIST_SEED) --top-netlist $(BIST_NETLIST_TOP)
+
+# The bad input is the lane netlist with bit 0 of one macro's BIST write data
+# tied low, which the bist run must fail.
+BIST_NETLIST_CUT = $(PYTHON) $(PROJECT)/scripts/bist_netlist/cut_pin.py
+
+.PHONY: bist-netlist bist-netlist-bad-input
+
+bist-netlist:
+	$(BIST_NETLIST) --lane-netlist $(BIST_NETLIST_LANE) \
+	  --out $(BIST_NETLIST_BUILD)/good --report $(BIST_NETLIST_BUILD)/bist_netlist.rpt
+
+bist-netlist-bad-input:
+	$(BIST_NETLIST_CUT) --netlist $(BIST_NETLIST_LANE) --instance 'u_sram_a_even.u_macro' --pin A_BIST_DIN \
+	  --bit 0 --value 0 --out $(BIST_NETLIST_BUILD)/bad/lane_cut_bist_din.v
+	! $(BIST_NETLIST) --lane-netlist $(BIST_NETLIST_BUILD)/bad/lane_cut_bist_din.v \
+	  --out $(BIST_NETLIST_BUILD)/bad --report $(BIST_NETLIST_BUILD)/bist_netlist_cut_bist_din.rpt
+	grep -q '^BENCH FAIL' $(BIST_NETLIST_BUILD)/bad/run.log

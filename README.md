@@ -25,7 +25,9 @@ It runs the model's unit test, `signoff run --only lock,design,bench` at both le
 coverage check, the planted macro fault of review R7, the mutation check, the lane from
 synthesis through placement with the floorplan and scan check, and the top placed on an
 abstract of the placed lane, with `signoff run --early` on both placed levels. `.ci/run`
-installs what it needs and calls it.
+installs what it needs and calls it. A rehearsal on a clean clone of 9b5bfad with an empty
+HOME passed in 21 minutes (later commits change documents, the crossing reason text and
+checks outside CI).
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -91,6 +93,7 @@ project's own check, run on those databases and runs.
 | idle and detection standard-cell power against full load | 15% and 35% | idle 11.45%, detection 30.02% | own `power-ratios`, both runs and their idle and detection power runs |
 | scan shift through every chain, and the test-mode exit order | pass | pass on the lane's and the top's final netlists | own `scan-shift-*` |
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
+| memory BIST from the ring, all 16 macros, on the final netlists of the top and the lane | pass | pass (12 records, 10 status snapshots; one random start, seed 1) | own `bist-netlist` on the databases of b3b1e8c and fb6bcb9 |
 | DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
@@ -120,8 +123,8 @@ mutation records; the lane at its 54% outline with its views, one corner a sessi
 rebuilt on that lane and on the current RTL, with the sample capture boxed at the west channel
 mouth and prefix adders (`runs/2026-12-24-top-rebuild.rst`), routed with no overflow and no
 DRC marker; at the top DRC, LVS, crossings, port budgets and IR drop with the lanes' current
-counted; insertion, gating share, channels, utilization, power ratios and the IR split (own
-checks, passing); the hand-off views of both levels (`make handoff`); the static drop maps of
+counted; insertion, gating share, channels, utilization, power ratios, the IR split and the
+BIST run on the final netlists of the whole block (own checks, passing); the hand-off views of both levels (`make handoff`); the static drop maps of
 both levels (`runs/ir_map.rst`); the frame-limit run.
 
 Open, each with its figure in `signoff/pending` and in `runs/`:
@@ -145,9 +148,6 @@ Open, each with its figure in `signoff/pending` and in `runs/`:
 - Mutation bars over all modules: lane 25 of 30, top 23 of 30, against 26. Every survivor was
   worked through, and none changes a port (`runs/2026-12-24-mutants-ports.rst`).
 - The top's `levels` check stays open while the lane is OPEN.
-- The BIST run on the complete final netlist of the block (top and four lane netlists) is not
-  yet an own check; sign-off's gate-level bench runs it on the top's final netlist with the
-  lanes as RTL and on the lane's final netlist.
 - Weakness found by reasoning, not yet analysed to the end: the lanes' ring reset is
   `ring_rst_n_synced || lane_copy_pending`, and `lane_copy_pending` is the OR of two core
   registers of which one falls as the other rises (`lane_ring_copy[0]` and `copy_echo`). A
