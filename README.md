@@ -25,9 +25,8 @@ It runs the model's unit test, `signoff run --only lock,design,bench` at both le
 coverage check, the planted macro fault of review R7, the mutation check, the lane from
 synthesis through placement with the floorplan and scan check, and the top placed on an
 abstract of the placed lane, with `signoff run --early` on both placed levels. `.ci/run`
-installs what it needs and calls it. A rehearsal on a clean clone of 9b5bfad with an empty
-HOME passed in 21 minutes (later commits change documents, the crossing reason text and
-checks outside CI).
+installs what it needs and calls it. A rehearsal on a clean clone of b16d411 with an empty
+HOME passed in 22 minutes (the later commit changes only this README).
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -38,8 +37,9 @@ project's own checks (`make checks signoff-checks`) and fails unless every verdi
 OPEN or PARTIAL (`scripts/verdicts.py`). Each sign-off run is a target on its report and is
 made again only when its inputs change. It takes hours and has not been run in one piece on the current commit: both levels were rebuilt
 stage by stage with the same targets, and each level's whole `signoff run --record` was made on
-its last layout (lane fb6bcb9, top b3b1e8c). `make frame-limit` runs the bench's 4,097-symbol
-frame outside CI (about 2.5 minutes, passing on 100f3d7). `make ir-map` and `make power-table` draw the static drop maps
+its last layout (lane fb6bcb9, top b3b1e8c). `make bist-netlist` runs the bench's BIST run on the top's
+final netlist with the lane's final netlist in every lane (about 5 minutes). `make frame-limit`
+runs the bench's 4,097-symbol frame outside CI (about 2.5 minutes, passing on 100f3d7). `make ir-map` and `make power-table` draw the static drop maps
 and tabulate the three workloads' power from the sign-off runs.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
