@@ -51,17 +51,6 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max $ring_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# read-modify-write across buffers
-# Each bank's adder takes the read data of both buffers' macros, but a macro
-# is written only while the other buffer's data is masked by its keep select,
-# which comes from the same registered request. The paths from one buffer's
-# macro to the other's are therefore false. An assertion in the accumulate
-# unit checks the rule in every bench run.
-foreach {from to} {u_sram_a_even u_sram_b_even u_sram_b_even u_sram_a_even u_sram_a_odd u_sram_b_odd u_sram_b_odd u_sram_a_odd} {
-  # the other buffer's read data never reaches this macro's write
-  set_false_path -from [get_cells $from.u_macro] -to [get_cells $to.u_macro]
-}
-
 # ring to core crossing
 # The ring segment is copied into the pending code on the spine's copy strobe,
 # two core cycles after the spine has synchronized the update, while the ring

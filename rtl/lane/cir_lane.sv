@@ -65,7 +65,7 @@ module cir_lane
   logic [ADDRESS_BITS-1:0]          accumulate_address;
   logic [3:0]                       accumulate_write;
   logic [ADDRESS_BITS-1:0]          write_address;
-  logic [1:0][2*ACC_WIDTH-1:0]      write_data;
+  logic [3:0][2*ACC_WIDTH-1:0]      write_data;
   logic [3:0]                       detector_read;
   logic [ADDRESS_BITS-1:0]          detector_address;
   logic                             bist_enable;
@@ -217,7 +217,7 @@ module cir_lane
   for (genvar m = 0; m < 4; m++) begin : g_macro
     assign macro_men[m] = (macro_read[m] | macro_write[m]) & ~bist_enable;
     assign macro_clock_enable[m] = macro_men[m] | bist_access;
-    assign macro_din[m] = {{(WORD_BITS - 2 * ACC_WIDTH){1'b0}}, write_data[m%2]};
+    assign macro_din[m] = {{(WORD_BITS - 2 * ACC_WIDTH){1'b0}}, write_data[m]};
     assign macro_word[m] = macro_dout[m][2*ACC_WIDTH-1:0];
 
     always_comb begin

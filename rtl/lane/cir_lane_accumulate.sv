@@ -1,8 +1,8 @@
 // Accumulate read-modify-write of one lane.
 // A request is registered at the port, its macro is read at the next edge,
 // and the sum is written back into the same macro and word one edge later.
-// Each bank (even or odd taps) has its own adder, fed straight from the data
-// outputs of its two macros, so the read-to-write path is one select and one add.
+// Each macro has its own adder, fed straight from its data outputs and placed
+// along its pins, so the read-to-write path is one mask and one add.
 module cir_lane_accumulate
   import cir_pkg::*;
 (
@@ -21,7 +21,7 @@ module cir_lane_accumulate
   output logic [TAP_BITS-2:0]       read_address,
   output logic [3:0]                write_select,
   output logic [TAP_BITS-2:0]       write_address,
-  output logic [1:0][2*ACC_WIDTH-1:0] write_data,
+  output logic [3:0][2*ACC_WIDTH-1:0] write_data,
   output logic                      busy
 );
 
@@ -34,8 +34,7 @@ module cir_lane_accumulate
   logic [1:0]            request_macro;
   logic                  write_valid;
   logic [1:0]            write_macro;
-  logic                  keep_a;
-  logic                  keep_b;
+  logic                  keep;
   logic [CORR_WIDTH-1:0] write_i;
   logic [CORR_WIDTH-1:0] write_q;
   logic                  clk_accumulate;
@@ -88,8 +87,7 @@ module cir_lane_accumulate
   always_ff @(posedge clk_accumulate) begin
     write_macro <= request_macro;
     write_address <= request_tap[TAP_BITS-1:1];
-    keep_a <= ~request_load & ~request_buffer;
-    keep_b <= ~request_load & request_buffer;
+    keep <= ~request_load;
     write_i <= request_i;
     write_q <= request_q;
   end
@@ -99,24 +97,15 @@ module cir_lane_accumulate
     write_select[write_macro] = write_valid;
   end
 
-  // Bank p holds macros p (buffer A) and p + 2 (buffer B). The keep selects
-  // are both low on a load, so the old word drops out without a further mux.
-  for (genvar p = 0; p < 2; p++) begin : g_bank
+  // A load writes the correlation alone, so the old word is masked off. Only
+  // the addressed macro is written, so the other adders' sums are dropped.
+  for (genvar m = 0; m < 4; m++) begin : g_macro
     logic [2*ACC_WIDTH-1:0] old_word;
 
-    assign old_word = (read_data[p] & {2*ACC_WIDTH{keep_a}}) | (read_data[p+2] & {2*ACC_WIDTH{keep_b}});
+    assign old_word = read_data[m] & {2*ACC_WIDTH{keep}};
 
-    assign write_data[p][ACC_WIDTH-1:0] = old_word[ACC_WIDTH-1:0] + ACC_WIDTH'(signed'(write_i));
-    assign write_data[p][2*ACC_WIDTH-1:ACC_WIDTH] = old_word[2*ACC_WIDTH-1:ACC_WIDTH] + ACC_WIDTH'(signed'(write_q));
-
-    // A macro is written only while the other buffer's read data is masked,
-    // which makes the macro-to-macro paths across buffers false in the SDC.
-    always_ff @(posedge clk_core) begin
-      if (rst_core_n) begin
-        assert (!(write_select[p] && keep_b));
-        assert (!(write_select[p+2] && keep_a));
-      end
-    end
+    assign write_data[m][ACC_WIDTH-1:0] = old_word[ACC_WIDTH-1:0] + ACC_WIDTH'(signed'(write_i));
+    assign write_data[m][2*ACC_WIDTH-1:ACC_WIDTH] = old_word[2*ACC_WIDTH-1:ACC_WIDTH] + ACC_WIDTH'(signed'(write_q));
   end
 
 endmodule
