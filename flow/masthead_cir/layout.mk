@@ -18,12 +18,14 @@ export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENT = 0.3
 
 # scan
-# The spine's chains follow the lanes' 32 at the block's scan ports: 2,484
-# core flops in five chains, 569 sample flops in two and 113 ring flops in one.
+# The spine's chains follow the lanes' 32 at the block's scan ports: 2,709
+# core flops in five chains, 610 sample flops in two and 113 ring flops in one.
+# The registered threshold compare took the core flops past 5 x 540, so the
+# spine's chains use 550 of the 600 that a chain may hold.
 # The reset synchronizers are named *_reset, so their first stages need a
 # pattern of their own.
 export SCAN_FIRST_CHAIN = 32
-export SCAN_MAX_LENGTH = 540
+export SCAN_MAX_LENGTH = 550
 export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_sample clk_sample clk_ring
 export SCAN_FIRST_STAGES = *sync*stage1* *_reset.stage1*
 

@@ -53,9 +53,11 @@ module cir_detector
   localparam logic [1:0] PASS_SEARCH = 2'd1;
   localparam logic [1:0] PASS_FIT = 2'd2;
 
-  // read data is registered at DATA_STAGE and its magnitude is ready at MAGNITUDE_STAGE
+  // read data is registered at DATA_STAGE, its magnitude is ready at MAGNITUDE_STAGE and
+  // its threshold compare at HIT_STAGE
   localparam int DATA_STAGE = READ_LATENCY + 1;
   localparam int MAGNITUDE_STAGE = DATA_STAGE + 3;
+  localparam int HIT_STAGE = MAGNITUDE_STAGE + 1;
   localparam int SUM_BITS = ACC_WIDTH + 6;
   localparam int SUM_LOW_BITS = SUM_BITS / 2;
   localparam int PRODUCT_BITS = ACC_WIDTH + 8;
@@ -76,10 +78,10 @@ module cir_detector
   logic                                  finished;
 
   // read tags, stage 0 issued with the request
-  logic [MAGNITUDE_STAGE:0]              tag_valid;
-  logic [MAGNITUDE_STAGE:0][1:0]         tag_pass;
-  logic [MAGNITUDE_STAGE:0][TAP_BITS-1:0] tag_tap;
-  logic [MAGNITUDE_STAGE:0][LANES-1:0]   tag_mask;
+  logic [HIT_STAGE:0]                    tag_valid;
+  logic [HIT_STAGE:0][1:0]               tag_pass;
+  logic [HIT_STAGE:0][TAP_BITS-1:0]      tag_tap;
+  logic [HIT_STAGE:0][LANES-1:0]         tag_mask;
 
   logic                                  issue_valid;
   logic [1:0]                            issue_pass;
@@ -156,6 +158,7 @@ module cir_detector
   logic [7:0]                            search_reads;
   logic [TAP_BITS-1:0]                   search_tap;
   logic [LANES-1:0]                      search_mask;
+  logic [LANES-1:0]                      above_threshold;
   logic [LANES-1:0]                      hit;
   logic [1:0]                            hit_lane;
   logic                                  found;
@@ -181,7 +184,6 @@ module cir_detector
   logic                                  wrapped;
 
   // record
-  logic [3:0]                            shift;
   logic [16:0]                           peak_scaled;
   logic [16:0]                           first_scaled;
   logic [16:0]                           noise_scaled;
@@ -260,7 +262,7 @@ module cir_detector
       tag_valid <= '0;
     end else begin
       lane_rd_valid <= {LANES{issue_valid}};
-      tag_valid <= {tag_valid[MAGNITUDE_STAGE-1:0], issue_valid};
+      tag_valid <= {tag_valid[HIT_STAGE-1:0], issue_valid};
       if (tag_valid[READ_LATENCY]) begin
         assert (lane_rd_data_valid == '1);
       end
@@ -270,9 +272,9 @@ module cir_detector
   always_ff @(posedge detector_clk) begin
     lane_rd_tap <= {LANES{issue_tap}};
     lane_rd_buffer <= {LANES{buffer}};
-    tag_pass <= {tag_pass[MAGNITUDE_STAGE-1:0], issue_pass};
-    tag_tap <= {tag_tap[MAGNITUDE_STAGE-1:0], issue_tap};
-    tag_mask <= {tag_mask[MAGNITUDE_STAGE-1:0], issue_mask};
+    tag_pass <= {tag_pass[HIT_STAGE-1:0], issue_pass};
+    tag_tap <= {tag_tap[HIT_STAGE-1:0], issue_tap};
+    tag_mask <= {tag_mask[HIT_STAGE-1:0], issue_mask};
   end
 
   // read data at the spine edge; position 507 reads as zero until it is written
@@ -294,10 +296,18 @@ module cir_detector
     );
   end
 
+  // Threshold compares are registered before the first hit is picked, because the
+  // magnitudes' wires and the compare took most of a cycle on their own.
+  always_ff @(posedge detector_clk) begin
+    for (int q = 0; q < LANES; q++) begin
+      above_threshold[q] <= THRESHOLD_BITS'(magnitude[q]) > threshold;
+    end
+  end
+
   // magnitudes of the search and fit passes
   always_comb begin
     for (int q = 0; q < LANES; q++) begin
-      hit[q] = tag_mask[MAGNITUDE_STAGE][q] && THRESHOLD_BITS'(magnitude[q]) > threshold;
+      hit[q] = tag_mask[HIT_STAGE][q] && above_threshold[q];
     end
     hit_lane = 2'd0;
     for (int q = LANES - 1; q >= 0; q--) begin
@@ -621,7 +631,7 @@ module cir_detector
       endcase
 
       if (state == SEARCH_READ || state == SEARCH_DRAIN) begin
-        if (tag_valid[MAGNITUDE_STAGE] && tag_pass[MAGNITUDE_STAGE] == PASS_SEARCH && hit != '0) begin
+        if (tag_valid[HIT_STAGE] && tag_pass[HIT_STAGE] == PASS_SEARCH && hit != '0) begin
           found <= 1'b1;
         end
       end
@@ -665,13 +675,13 @@ module cir_detector
         if (issue_valid) begin
           search_tap <= search_tap == LAST_TAP ? '0 : search_tap + 1'b1;
         end
-        if (tag_valid[MAGNITUDE_STAGE] && tag_pass[MAGNITUDE_STAGE] == PASS_SEARCH && hit != '0 && !found) begin
-          first_position <= {tag_tap[MAGNITUDE_STAGE], hit_lane};
+        if (tag_valid[HIT_STAGE] && tag_pass[HIT_STAGE] == PASS_SEARCH && hit != '0 && !found) begin
+          first_position <= {tag_tap[HIT_STAGE], hit_lane};
         end
       end
       SEARCH_DRAIN: begin
-        if (tag_valid[MAGNITUDE_STAGE] && tag_pass[MAGNITUDE_STAGE] == PASS_SEARCH && hit != '0 && !found) begin
-          first_position <= {tag_tap[MAGNITUDE_STAGE], hit_lane};
+        if (tag_valid[HIT_STAGE] && tag_pass[HIT_STAGE] == PASS_SEARCH && hit != '0 && !found) begin
+          first_position <= {tag_tap[HIT_STAGE], hit_lane};
         end
         if (!pipeline_busy && !found) begin
           first_position <= peak_position;
@@ -692,6 +702,7 @@ module cir_detector
         end
       end
       FINISH: begin
+        assert (mag_shift <= 4'd8);
         wrapped <= first_position > peak_position || path < 0;
         first_path <= path < 0 ? PATH_BITS'(path + signed'({1'b0, PATH_PERIOD})) : PATH_BITS'(path);
       end
@@ -704,10 +715,9 @@ module cir_detector
 
   // record, less the event fields of the result link
   always_comb begin
-    shift = mag_shift > 4'd8 ? 4'd8 : mag_shift;
-    peak_scaled = scale_magnitude(peak, shift);
-    first_scaled = scale_magnitude(fit_center, shift);
-    noise_scaled = scale_magnitude(noise, shift);
+    peak_scaled = scale_magnitude(peak, mag_shift);
+    first_scaled = scale_magnitude(fit_center, mag_shift);
+    noise_scaled = scale_magnitude(noise, mag_shift);
     record = '0;
     record[127:96] = wrapped ? group_zero - SYMBOL_GROUPS : group_zero;
     record[95:79] = first_path;

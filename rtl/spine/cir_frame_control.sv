@@ -541,7 +541,8 @@ module cir_frame_control
 
   // The noise window, the position 507 flag and the record's shift reach the detector's
   // logic over long wires in its first cycle or on the record path, so they leave from
-  // flops loaded at the detection start. They stay until the next start, which comes only
+  // flops loaded at the detection start. The shift is limited to 8 here, so that the
+  // record path starts at the shifters' selects. They stay until the next start, which comes only
   // after the record has been loaded. The rest is read many cycles after the start.
   cir_clock_gate u_detect_gate (
     .clk(clk),
@@ -554,7 +555,7 @@ module cir_frame_control
   always_ff @(posedge detect_clk) begin
     frame_noise_first <= info_noise_first[detect_buffer];
     frame_noise_log2 <= info_noise_log2[detect_buffer];
-    frame_mag_shift <= info_mag_shift[detect_buffer];
+    frame_mag_shift <= info_mag_shift[detect_buffer] > 4'd8 ? 4'd8 : info_mag_shift[detect_buffer];
     frame_written_last <= written_last[detect_buffer];
   end
 
