@@ -18,12 +18,14 @@ puts $file "write_corner_spefs $routed_spef"
 close $file
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
 
+# The port budgets count from the mean clock arrival at the registers, so the
+# constraints are read once the routed parasitics are in.
 read_db $start
 apply_settings
 set ::clock_tree_built 1
+read_corner_spefs $routed_spef
 read_constraints
 set_propagated_clock [all_clocks]
-read_corner_spefs $routed_spef
 
 set block [ord::get_db_block]
 
@@ -67,8 +69,55 @@ utl::info FLW 88 "[remove_chain_buffers $chained] buffers in rebuffer chains rem
 # No resizer repair here. On the loaded routed lane every move crashed the
 # resizer inside the global router's callbacks: a buffering move in
 # GlobalRouter::getPinGridPositions, and a plain resize in
-# GlobalRouter::addDirtyNet (SIGSEGV). The chains removed above are the
-# cause of the adders' misses, and their nets are routed again below.
+# GlobalRouter::addDirtyNet (SIGSEGV). The few edits below are made in the
+# database before the global router is started in this session.
+
+# drive strength on the late paths
+# A gate on a failing setup path whose output slews more than 0.25 ns takes
+# the next size of its own cell. Only such gates change, since a stronger
+# gate also loads its driver more.
+set db [ord::get_db]
+set slow_slew 0.25
+set sized 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -corner slow] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    if {[get_property $pin slew_max] < $slow_slew} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} continue
+    set stronger [$db findMaster $family[expr {$size * 2}]]
+    if {$stronger eq "NULL" || $stronger eq ""} continue
+    $inst swapMaster $stronger
+    incr sized
+  }
+}
+utl::info FLW 90 "$sized gates on late paths sized up"
+
+# hold at the registers
+# A register's data or scan input within the hold margin at the fast corner gets a delay cell
+# in front of it, where its setup slack leaves room for the cell's slow delay.
+set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
+set setup_room 1.5
+set delayed 0
+foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold >= $::env(HOLD_SLACK_MARGIN)} continue
+  if {[get_property $pin slack_max] < $setup_room} continue
+  set term [sta::sta_to_db_pin $pin]
+  set inst [$term getInst]
+  set net [$term getNet]
+  incr delayed
+  set cell [odb::dbInst_create $block $delay_master eco_hold_$delayed]
+  set wire [odb::dbNet_create $block eco_hold_net_$delayed]
+  $term disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $wire
+  $term connect $wire
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  utl::info FLW 91 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, delay cell added"
+}
 
 # touched cells
 set touched [dict create]
@@ -147,9 +196,16 @@ if {[dict size $nets]} {
 # (a filler_placement after the global route placed none, and the written lane
 # held no filler), which left NWell and pSD gaps at sign-off. The rows are
 # filled again after routing, as fill cells carry only the rails.
-remove_fillers
-filler_placement $::env(FILL_CELLS)
-set fillers [llength [lmap inst [$block getInsts] { if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue; set inst }]]
+# A second filler_placement in one session places nothing, so the rows are
+# filled here only if no fill is left in them.
+proc count_fillers {} {
+  llength [lmap inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue; set inst }]
+}
+set fillers [count_fillers]
+if {$fillers == 0} {
+  filler_placement $::env(FILL_CELLS)
+  set fillers [count_fillers]
+}
 if {$fillers == 0} { utl::error FLW 89 "no fill cells in the rows" }
 utl::info FLW 89 "$fillers fill cells"
 global_connect
@@ -167,6 +223,8 @@ write_verilog $::env(BUILD_DIR)/final/6_final.v
 # reports with sign-off's corners
 write_corner_spefs $::env(RESULTS_DIR)/final
 read_corner_spefs $::env(RESULTS_DIR)/final
+read_constraints
+set_propagated_clock [all_clocks]
 utl::teeFileBegin $reports/eco.rpt
 report_tns
 report_wns

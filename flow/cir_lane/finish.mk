@@ -21,6 +21,9 @@ export STAGE_PROCS = $(PROJECT_ROOT)/flow/cir_lane/stack.tcl
 # and with 0.4 on Metal3 the adders in the strips overflowed sideways.
 export ROUTE_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export ANTENNA_MARGIN = 30
+# Setup repair after global routing sizes cells only, so that no rebuffer
+# chain is strung into the accumulate adders.
+export GRT_REPAIR_BUFFERING = 0
 export ROUTE_SEED = 42
 
 # fill cells only: the platform's decap breaks Metal1 spacing

@@ -8,8 +8,10 @@ export LANE_WIDTH = 931.2
 export LANE_HEIGHT = 1228.5
 # Rows between the facing macros of a pair. At 16 the adders' prefix wires and
 # the pin escapes used every sideways track over the upper data bits once hold
-# and timing repair had added their buffers.
-export STRIP_ROWS = 18
+# and timing repair had added their buffers. With one adder per macro a strip
+# holds about 1,680 cells instead of 1,160, and at 18 rows the global route
+# after repair overflowed sideways over the even strip's adders.
+export STRIP_ROWS = 20
 export MACRO_HALO = 10 4
 export PIN_LAYER = Metal3
 # Cells and macros over the core, as the routed lane is sized. The placed
@@ -37,6 +39,9 @@ export MAX_WIRE_LENGTH = 200
 # Sign-off's extraction read the accumulate adders 0.2 to 0.3 ns worse than
 # placement estimates, so repair keeps a margin.
 export SETUP_SLACK_MARGIN = 0.25
+# percent, as sign-off's extraction read a macro output 8% over the
+# global route's estimate
+export ELECTRICAL_MARGIN = 20
 
 # clock tree and routing
 include $(dir $(DESIGN_CONFIG))finish.mk

@@ -70,7 +70,8 @@ lead_through_column
 # repair and legalization
 # Buffer removal would undo the column buffers.
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
+  -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 settle
 estimate_parasitics -placement

@@ -28,9 +28,18 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 }
 
 # repair on routed parasitics
+# Sign-off's extraction reads more wire capacitance than the global route's
+# estimate, so electrical repair keeps the level's margin here too.
 estimate_parasitics -global_routing
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
+  -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
+# A level may repair setup here by sizing alone. In the lane, buffering moves
+# at this stage strung rebuffer chains into the accumulate adders, which the
+# routed lane then cannot size or remove.
+set setup_moves {}
+if {$::env(GRT_REPAIR_BUFFERING) == 0} { lappend setup_moves -skip_buffering }
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal {*}$setup_moves
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 global_route -start_incremental
 legalize

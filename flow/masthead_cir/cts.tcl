@@ -33,11 +33,19 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set master [[$driver getInst] getMaster]
   if {![regexp {^sg13g2_buf_} [$master getName]]} continue
-  set sinks [lmap term [$net getITerms] {
-    if {$term eq $driver || [[$term getMTerm] getName] ne "CLK"} continue
-    set term
-  }]
-  if {[llength $sinks] < 4 || [llength $sinks] != [llength [$net getITerms]] - 1} continue
+  # Registers and the tree's dummy loads only: a rotator input leaf of five
+  # registers and one dummy inverter spanned 328 x 352 um and was left whole.
+  set registers 0
+  set others 0
+  foreach term [$net getITerms] {
+    if {$term eq $driver} continue
+    if {[[$term getMTerm] getName] eq "CLK"} {
+      incr registers
+    } elseif {![string match clkload* [[$term getInst] getName]]} {
+      incr others
+    }
+  }
+  if {$registers < 4 || $others} continue
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] > $span_limit} { lappend leaves $net }
 }
@@ -86,7 +94,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

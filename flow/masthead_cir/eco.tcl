@@ -1,15 +1,40 @@
 # Top ECO on the routed database: the router's last markers
 source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 if {[info exists ::env(STAGE_PROCS)]} { source $::env(STAGE_PROCS) }
-read_db $::env(BUILD_DIR)/routed/6_final.odb
+set start $::env(BUILD_DIR)/routed/6_final.odb
+file mkdir $::env(BUILD_DIR)/reports $::env(BUILD_DIR)/final
+
+# parasitics of the routed top
+# Extraction rewrites the wires that it measures, so it runs in a session of
+# its own and the edits start from intact wires.
+set routed_spef $::env(RESULTS_DIR)/routed
+set extraction $::env(OBJECTS_DIR)/extract_routed.tcl
+set file [open $extraction w]
+puts $file "source $::env(PROJECT_ROOT)/flow/common/stage.tcl"
+puts $file "read_db $start"
+puts $file "write_corner_spefs $routed_spef"
+close $file
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
+
+# The port budgets count from the mean clock arrival at the registers, so the
+# constraints are read once the routed parasitics are in.
+read_db $start
 apply_settings
 set ::clock_tree_built 1
+read_corner_spefs $routed_spef
 read_constraints
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-file mkdir $::env(BUILD_DIR)/reports $::env(BUILD_DIR)/final
+
+utl::teeFileBegin $::env(BUILD_DIR)/reports/eco_before.rpt
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -corner slow -path_delay max -group_path_count 25 -format end -slack_max 0
+report_checks -corner fast -path_delay min -group_path_count 25 -format end -slack_max 0
+utl::teeFileEnd
 
 # cells and net pins before the edits
 remove_fillers
@@ -59,14 +84,61 @@ foreach {match sources x1 y1 x2 y2} $markers {
 }
 
 # setup
-# No timing repair here. On this loaded routed database every resize crashed
+# No resizer repair here. On this loaded routed database every resize crashed
 # the resizer's callback into the global router (SIGSEGV in
 # GlobalRouter::addDirtyNet), and after a global route of the level the
 # resizer stopped on nets whose wires the router had left alone (RSZ-0074).
-# Swapping each cell of the last failing path to its next drive strength by
-# hand made that path 0.16 ns worse: the stronger wire buffers loaded the
-# weak gates that drive them, and one was legalized 24 um away. The setup
-# misses stay listed with their figures.
+# Swapping every cell of the last failing path to its next drive strength
+# made that path 0.16 ns worse, as the stronger wire buffers loaded the weak
+# gates that drive them. Only a gate that slews more than 0.25 ns into its
+# load takes its next size here, through the database, before the global
+# router is started in this session.
+set db [ord::get_db]
+set slow_slew 0.25
+set sized 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -corner slow] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    if {[get_property $pin slew_max] < $slow_slew} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} continue
+    set stronger [$db findMaster $family[expr {$size * 2}]]
+    if {$stronger eq "NULL" || $stronger eq ""} continue
+    $inst swapMaster $stronger
+    incr sized
+  }
+}
+utl::info FLW 99 "$sized gates on late paths sized up"
+
+# hold
+# A register's data or scan input within 0.03 ns of a hold miss at the fast
+# corner gets a delay cell in front of it, where its setup slack leaves room
+# for the cell's slow delay. These parasitics are sign-off's, so the margin
+# is smaller than the stages' 0.08 ns, which on the top of b3b1e8c would
+# have added 50 cells where none missed.
+set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
+set hold_margin 0.03
+set setup_room 1.5
+set delayed 0
+foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold >= $hold_margin} continue
+  if {[get_property $pin slack_max] < $setup_room} continue
+  set term [sta::sta_to_db_pin $pin]
+  set inst [$term getInst]
+  set net [$term getNet]
+  incr delayed
+  set cell [odb::dbInst_create $block $delay_master eco_hold_$delayed]
+  set wire [odb::dbNet_create $block eco_hold_net_$delayed]
+  $term disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $wire
+  $term connect $wire
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  utl::info FLW 100 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, delay cell added"
+}
 
 # touched cells
 set touched [dict create]
@@ -163,6 +235,8 @@ write_verilog $::env(BUILD_DIR)/final/6_final.v
 # written and read back.
 write_corner_spefs $::env(RESULTS_DIR)/final
 read_corner_spefs $::env(RESULTS_DIR)/final
+read_constraints
+set_propagated_clock [all_clocks]
 utl::teeFileBegin $::env(BUILD_DIR)/reports/eco.rpt
 report_tns
 report_wns

@@ -23,6 +23,7 @@ export ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15
 # the best buffer spacing near 1,400 um, so 1,200 um keeps those nets whole.
 export MAX_WIRE_LENGTH = 1200
 export ANTENNA_MARGIN = 30
+export GRT_REPAIR_BUFFERING = 1
 export ROUTE_SEED = 42
 # Two runs on this placement came down to two Metal2 markers by the 15th and
 # 27th iterations, at the same a21oi_1 under a sample clock net, and kept

@@ -67,6 +67,25 @@ detailed_placement
 # The lanes' chains are complete inside the lanes and pass the top port to port.
 stitch_scan_chains $::env(SCAN_CHAIN_CLOCKS) $::env(SCAN_MAX_LENGTH) $::env(SCAN_FIRST_CHAIN) $::env(SCAN_FIRST_STAGES)
 
+# spine scan outputs
+# The chains are stitched after buffer_ports, so each spine scan_out port
+# gets its own buffer here, beside its pin, like every other output.
+set output_master [[ord::get_db] findMaster $::env(OUTPUT_BUFFER)]
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain] || $chain < $::env(SCAN_FIRST_CHAIN)} continue
+  set last [$port getNet]
+  set buffer [odb::dbInst_create $block $output_master scan_output_$chain]
+  set wire [odb::dbNet_create $block scan_output_net_$chain]
+  $port disconnect
+  $port connect $wire
+  [$buffer findITerm A] connect $last
+  [$buffer findITerm X] connect $wire
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMax]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 # repair
 # The platform's wire capacitance is about two thirds of what sign-off's
 # extraction gives, so electrical repair keeps a margin.
