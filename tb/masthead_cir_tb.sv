@@ -363,6 +363,8 @@ module masthead_cir_tb;
   int     detect_measured = 0;
   int     wait_cycles = 0;
   longint record_bases [$];
+  bit     collect_records = 1'b0;
+  logic [127:0] collected [$];
 
   function automatic string record_text(input logic [127:0] record);
     string text;
@@ -532,7 +534,8 @@ module masthead_cir_tb;
         end
         if (res_valid && (!previous_valid || taken)) begin
           record_edge_ns = core_edge_ns;
-          check_record(res_data);
+          if (collect_records) collected.push_back(res_data);
+          else check_record(res_data);
           // backpressure run: res_ready held low after each record appears, for at most
           // hold_longest groups, which ends before the next detection can finish
           if (backpressure_holds) begin
@@ -1410,6 +1413,164 @@ module masthead_cir_tb;
     status_read(bist_status(started_since_core_reset, lost, 1'b1, 1'b0), "two BIST requests");
     settle(20);
     replay_frame(presented_group + 20, 1, 9'h020, "a sync_detect refused during the second run");
+
+    run_commit_sweep(image_bist, lost);
+  endtask
+
+  // commit against the end of a frame
+  // An update with bist_start set comes during frame F1 on zero samples, and a second
+  // sync_detect follows the first one offset core cycles later. Before F1 has taken its last
+  // group the strobe restarts F1. From then until F1's last write it starts F2 behind F1, and
+  // the commit and its BIST request wait for F2. Once the commit has been issued, the BIST
+  // request refuses F2. The last write is 12 edges after the take (the lane-edge register,
+  // CORR_LATENCY and the five pipeline edges), and the commit comes in the first cycle after
+  // it, so exactly 13 offsets start F2 behind F1.
+  localparam int PROBE_RESTART = 0;
+  localparam int PROBE_BEHIND = 1;
+  localparam int PROBE_REFUSED = 2;
+  // 1,948 groups are 2,076 core cycles to within 8 ps, so every probe meets the FIFO
+  // crossing at the same phase and takes its groups in the same cycles
+  localparam int PROBE_CYCLES = 2076;
+  localparam int PROBE_SETTLE_CYCLES = 1990;
+  localparam int PROBE_EARLY = 390;
+  localparam int PROBE_LATE = 430;
+  localparam int BEHIND_CYCLES = 13;
+
+  int   probe_started = 0;
+  int   probe_lost = 0;
+  int   probe_abandoned = 0;
+  int   probe_outcome [int];
+
+  // record of a two-symbol frame on zero samples, with its event fields
+  function automatic logic [127:0] zero_frame_record(input logic [31:0] first_group, input bit lost,
+                                                     input bit abandoned);
+    logic [127:0] record;
+    record = '0;
+    record[127:96] = first_group;
+    record[21:9] = 13'd2;
+    record[5] = lost;
+    record[2] = 1'b1;
+    record[1] = 1'b1;
+    record[0] = abandoned;
+    return record;
+  endfunction
+
+  function automatic void check_zero_record(input logic [127:0] record, input longint detect_group,
+                                            input bit lost, input bit abandoned, input string what);
+    longint first_group;
+    first_group = longint'(record[127:96]);
+    records_checked++;
+    if (first_group < detect_group - CANDIDATE_LEAD || first_group > detect_group + CANDIDATE_SET - CANDIDATE_LEAD - 1
+        || record !== zero_frame_record(record[127:96], lost, abandoned)) begin
+      fail({"record of ", what});
+      $display("  got      %s", record_text(record));
+      $display("  expected %s, group_count %0d to %0d", record_text(zero_frame_record(32'(detect_group), lost, abandoned)),
+               detect_group - CANDIDATE_LEAD, detect_group + CANDIDATE_SET - CANDIDATE_LEAD - 1);
+    end
+  endfunction
+
+  task automatic strobe_detect_at(input int cycle, output longint detect_group);
+    if (core_cycle > cycle) fail($sformatf("commit probe: strobe for core cycle %0d is late", cycle));
+    while (core_cycle < cycle) @(negedge clk_core);
+    @(posedge clk_core);
+    detect_group = presented_group;
+    strobe_request[0] = 1'b1;
+  endtask
+
+  task automatic commit_probe(input int offset, output int outcome);
+    int start;
+    longint first_detect;
+    longint second_detect;
+    string what;
+    if (probe_outcome.exists(offset)) begin
+      outcome = probe_outcome[offset];
+      return;
+    end
+    what = $sformatf("the commit probe at %0d core cycles", offset);
+    start = core_cycle + PROBE_CYCLES - ((core_cycle - probe_started) % PROBE_CYCLES);
+    probe_started = start;
+    collected.delete();
+    collect_records = 1'b1;
+    strobe_detect_at(start, first_detect);
+    repeat (30) @(negedge clk_core);
+    ring_update_now();
+    strobe_detect_at(start + offset, second_detect);
+    while (core_cycle < start + PROBE_SETTLE_CYCLES) @(negedge clk_core);
+    collect_records = 1'b0;
+
+    outcome = -1;
+    if (collected.size() == 2) begin
+      outcome = PROBE_BEHIND;
+      check_zero_record(collected[0], first_detect, 1'b0, 1'b0, {"F1 in ", what});
+      check_zero_record(collected[1], second_detect, 1'b0, 1'b0, {"F2 in ", what});
+      started_since_core_reset += 2;
+    end else if (collected.size() == 1 && collected[0][0]) begin
+      outcome = PROBE_RESTART;
+      check_zero_record(collected[0], second_detect, 1'b0, 1'b1, {"the restarted frame in ", what});
+      started_since_core_reset += 2;
+      probe_abandoned++;
+    end else if (collected.size() == 1) begin
+      outcome = PROBE_REFUSED;
+      check_zero_record(collected[0], first_detect, 1'b1, 1'b0, {"F1 with F2 refused in ", what});
+      started_since_core_reset += 1;
+      probe_lost++;
+    end else begin
+      fail($sformatf("%0d records in %s", collected.size(), what));
+    end
+    probe_outcome[offset] = outcome;
+    if (outcome == PROBE_RESTART) what = "F1 restarted";
+    else if (outcome == PROBE_BEHIND) what = "F2 behind F1";
+    else if (outcome == PROBE_REFUSED) what = "F2 refused";
+    else what = "no outcome";
+    note($sformatf("commit probe at %0d core cycles: %s", offset, what));
+  endtask
+
+  task automatic run_commit_sweep(input logic [RING_BITS-1:0] image_bist, input int lost);
+    int early;
+    int late;
+    int middle;
+    int outcome;
+    logic [STATUS_FIELD_BITS-1:0] expected;
+    load_bist_image(image_bist);
+
+    // zero samples, since every group now lies before the case
+    case_base = presented_group + 1000000;
+    probe_started = core_cycle - PROBE_CYCLES + 20;
+
+    // first offset that does not restart F1
+    commit_probe(PROBE_EARLY, outcome);
+    if (outcome != PROBE_RESTART) fail($sformatf("a sync_detect %0d cycles after F1's did not restart it", PROBE_EARLY));
+    commit_probe(PROBE_LATE, outcome);
+    if (outcome != PROBE_REFUSED) fail($sformatf("a sync_detect %0d cycles after F1's was not refused", PROBE_LATE));
+    early = PROBE_EARLY;
+    late = PROBE_LATE;
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      commit_probe(middle, outcome);
+      if (outcome == PROBE_RESTART) early = middle;
+      else late = middle;
+    end
+    note($sformatf("F1 takes its last group in the cycle of a sync_detect %0d cycles after its own", late));
+
+    // the commit follows the last write
+    commit_probe(late + BEHIND_CYCLES - 1, outcome);
+    if (outcome != PROBE_BEHIND)
+      fail($sformatf("a sync_detect %0d cycles after F1's last group was not started behind F1", BEHIND_CYCLES - 1));
+    commit_probe(late + BEHIND_CYCLES, outcome);
+    if (outcome != PROBE_REFUSED)
+      fail($sformatf("a sync_detect %0d cycles after F1's last group came before the commit", BEHIND_CYCLES));
+
+    // counts of the sweep, in the snapshot of an update that requests one more run
+    ring_update_now();
+    ring_load(image_marked, 2'd0);
+    expected = bist_status(started_since_core_reset, lost + probe_lost, 1'b1, 1'b1);
+    expected[ST_FRAMES_ABANDONED +: 8] = 8'(probe_abandoned);
+    snapshots_checked++;
+    if (ring_status_read !== expected) begin
+      fail("status after the commit probes");
+      $display("  got      %s", status_text(ring_status_read));
+      $display("  expected %s", status_text(expected));
+    end
   endtask
 
   // FIFO overrun run
