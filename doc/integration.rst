@@ -182,7 +182,7 @@ to TopMetal2, so no chip signal crosses it. Pin positions and layers are in *Mas
 specification*, Floorplan.
 
 All 40 scan chains start and end at the south edge. On the current RTL the spine's chains 32 to
-39 hold at most 539 flops and each lane's at most 323, so the tester flushes the block in 539
+39 hold at most 542 flops and each lane's at most 323, so the tester flushes the block in 542
 shift cycles.
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and three on the south,

@@ -90,8 +90,9 @@ ports). Both are constants of ``cir_pkg``.
 The accumulate step is a read-modify-write with one cycle from read data to write data. The read
 at edge 4 returns data about 5.2 ns later at the slow corner, the correlation is added and the
 sum goes to the same macro at edge 5. That leaves 7.29 ns (the period less 3% uncertainty) for
-5.5 ns of SRAM access, a 24-bit add and the wires, and each adder bit is placed under its macro
-pins. Consecutive taps alternate parity, so the even bank writes tap j while the odd bank reads
+5.5 ns of SRAM access, a 24-bit add and the wires. Each macro has its own adder, placed under
+its pins, so the read data passes one mask gate (zero on a frame's first symbol) before the add
+and no select between the buffers. Consecutive taps alternate parity, so the even bank writes tap j while the odd bank reads
 tap j + 1. The rule is that a bank is never read in a cycle in which it writes (R4). The lane
 asserts it.
 
@@ -148,7 +149,8 @@ total                                               about 290
 
 The limit is 1,024 cycles, so the plan keeps about 730 cycles in hand. The noise and peak
 scaling adds low and high 16-bit halves on consecutive cycles, which makes the threshold step
-22 cycles where it was 10. The testbench reports the worst measured value, 227 cycles.
+22 cycles where it was 10, and the registered threshold compare adds a cycle to each pass's
+drain. The testbench reports the worst measured value, 230 cycles.
 
 The read buses meet at the centre of the spine, where wires of several hundred microns are
 normal, so every wide compare or multiplexer of the detector ends in a register. In the first
@@ -403,12 +405,12 @@ pairs at the south end of the lane, nearest the pin corner. An R0 macro has its 
 south edge and an MX macro on its north edge. In each pair the MX macro is below and the R0
 macro above, with the pins facing a logic strip between them. The even macros of buffers A and
 B form the pair nearer the south edge and the odd macros the other. A strip holds its pair's
-read mux, accumulate adder, write data and BIST compare, about 10,000 um² of cells (an
-estimate), which at 54% needs 24 um over the macro length. The strips are 18 rows (68 um) high,
-because the adders' prefix wires and the pin escapes of 16-row strips used every sideways track
-over the upper data bits once hold and timing repair had added their buffers. With the halos,
-the SRAM region is about 390 um high, and the correlator fills the remaining 770 um, with its
-delay line in the order of the tree.
+read mux, the two macros' accumulate adders, write data and BIST compare, about 1,700 cells.
+The strips are 20 rows (75.6 um) high. At 16 rows the adders' prefix wires and the pin escapes
+used every sideways track over the upper data bits once hold and timing repair had added their
+buffers, and once each macro had an adder of its own, 18-row strips overflowed sideways in the
+global route after repair. With the halos, the SRAM region is about 405 um high, and the
+correlator fills the remaining 755 um, with its delay line in the order of the tree.
 
 **Spine.** The spine runs the full height and holds all of the top's own cells. The first
 estimate of 11,000 cells at the lane's average of 20.6 um² gave 227,000 um², which at 54% over
@@ -512,19 +514,20 @@ Scan
 ----
 
 Every flop is on a scan chain of at most 600 flops, and we plan at most 540 to leave room for
-repair and ECO flops. There are 8 chains per lane and 8 for the spine, 40 in all, brought to the
+repair and ECO flops (550 in the spine, see below). There are 8 chains per lane and 8 for the spine, 40 in all, brought to the
 south edge (*Masthead-CIR interface*, Top-level ports). A lane can therefore hold 8 x 540 =
 4,320 flops. Chains stay inside one clock domain and one level, and no chain ends on the first
 stage of a synchronizer. After the first synthesis each lane has chains 0 to 6 on ``clk_core``
 (313 to 319 flops each) and chain 7 on ``clk_ring`` (the 254-bit ring segment).
 
-The spine's 3,414 flops are 2,691 on ``clk_core``, 610 on ``clk_sample`` and 113 on
-``clk_ring`` (counted by the flow's scan stage on the current RTL). At 540 a chain, the core
-flops need five chains and the sample flops two, which leaves one for the ring. The spine
-therefore has chains 32 to 36 on ``clk_core`` (535 to 539 flops), 37 and 38 on ``clk_sample``
-(305 each) and 39 on ``clk_ring`` (113). The registered detector settings were limited to the
-critical ones to keep the core chains under the plan's 540. The lanes'
-chains are complete inside the lanes and pass through the top from port to port.
+The spine's 3,432 flops are 2,709 on ``clk_core``, 610 on ``clk_sample`` and 113 on
+``clk_ring`` (counted by the flow's scan stage on the current RTL). The core flops need five
+chains and the sample flops two, which leaves one for the ring. The spine therefore has chains
+32 to 36 on ``clk_core`` (541 and 542 flops), 37 and 38 on ``clk_sample`` (305 each) and 39 on
+``clk_ring`` (113). The registered detector settings were limited to the critical ones to keep
+the core chains under the plan's 540, and the registered threshold compare of the detector then
+took them 9 flops past it, so the spine's chains are planned at 550. The lanes' chains are
+complete inside the lanes and pass through the top from port to port.
 
 The flow replaces the flops with scan flops before the power grid and stitches the chains by
 location after global placement, from ``scan_in`` to ``scan_out`` at the south edge. A
@@ -565,4 +568,23 @@ of the cross-buffer rule. From the freeze on, an RTL change needs a reason from 
 review finding or a failing test, named in its commit. The block outline is reviewed against the
 routed cell area: the lane's 403,626 um² of cells and 201,957 um² of macros give 54% in an
 outline of about 931 x 1,228 um.
+
+Changes after the freeze:
+
+==========================  ==========================================  ===========================
+change                      reason                                      record
+==========================  ==========================================  ===========================
+core release stage in       flat timing of the core reset release into  *Lane rebuilt at the 54%
+each level, ring updates    the lanes' root gates (-0.996 ns)           outline*
+decided by the spine
+one adder per macro in the  read-modify-write setup at sign-off,        *Lane and top rebuilt on
+accumulate unit, no select  -0.324 ns on 48 endpoints through the       one adder per macro*
+between the buffers         buffers' select and the shared adder
+registered threshold        the top's last setup miss at sign-off,      *Lane and top rebuilt on
+compare in the detector     -0.424 ns from a magnitude register         one adder per macro*
+                            through the compare to the first hit
+record shift limited to 8   result record setup at global route,        *Lane and top rebuilt on
+when it is loaded at the    -0.04 ns through the limit compare and the  one adder per macro*
+detection start             shifters' select buffers
+==========================  ==========================================  ===========================
 
