@@ -111,6 +111,29 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_c
 }
 utl::info FLW 99 "$sized gates on late paths sized up"
 
+# electrical
+# The driver of each net over its capacitance or slew limit takes its next
+# size. One buf_1 drove 303 fF of a 793 um net, against 300.
+utl::teeStringBegin
+report_check_types -max_capacitance -max_slew -violators
+set violators [utl::teeStringEnd]
+set drivers [dict create]
+foreach {line name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  dict set drivers [[$driver getInst] getName] [$driver getInst]
+}
+set strengthened 0
+foreach inst [dict values $drivers] {
+  if {![regexp {^(sg13g2_\w+_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+  set stronger [$db findMaster $family[expr {$size * 2}]]
+  if {$stronger eq "NULL" || $stronger eq ""} { utl::warn FLW 101 "[$inst getName] has no stronger size"; continue }
+  $inst swapMaster $stronger
+  incr strengthened
+}
+utl::info FLW 102 "$strengthened drivers over an electrical limit sized up"
+
 # hold
 # A register's data or scan input within 0.03 ns of a hold miss at the fast
 # corner gets a delay cell in front of it, where its setup slack leaves room
