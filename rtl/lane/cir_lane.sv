@@ -233,8 +233,16 @@ module cir_lane
 
   // The spine keeps every macro to one access per cycle: no bank is read
   // while it writes, and the detector never reads the macro that accumulates.
-  always_ff @(posedge clk_core) begin
-    if (core_rst_n) begin
+  // A simulation may start from any state, and an asynchronous reset that is
+  // already low at the start acts only at the first clock edge, so the checks
+  // begin once the core reset has been seen low at an edge.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (core_rst_n && reset_seen) begin
       assert ((macro_read & macro_write) == '0);
       assert ((accumulate_read & detector_read) == '0);
       assert (!(bist_enable && (macro_read != '0 || macro_write != '0)));
