@@ -58,7 +58,7 @@ module cir_ring_spine
   logic        update_last;
   logic        update_rise;
   logic [1:0]  copy_delay;
-  logic        copy_echo;
+  logic        copy_hold;
   logic        pending_valid;
   logic        commit;
   logic        ready_toggle;
@@ -144,21 +144,23 @@ module cir_ring_spine
       pending_valid <= 1'b0;
       copy_delay <= '0;
       lane_ring_copy <= '0;
-      copy_echo <= 1'b0;
+      copy_hold <= 1'b0;
       lane_ring_commit <= '0;
     end else begin
       pending_valid <= update_rise || (pending_valid && !commit);
       copy_delay <= {copy_delay[0], update_rise};
       lane_ring_copy <= {LANES{update_rise}};
-      copy_echo <= lane_ring_copy[0];
+      copy_hold <= update_rise || lane_ring_copy[0];
       lane_ring_commit <= {LANES{commit}};
     end
   end
 
   // A lane copies its segment two edges after the spine issues the strobe. Until then the
   // lanes' ring reset is held off, so a ring reset in those cycles cannot hand the lanes a
-  // cleared segment while the spine has copied its own intact one.
-  assign lane_copy_pending = lane_ring_copy[0] || copy_echo;
+  // cleared segment while the spine has copied its own intact one. One register covers both
+  // cycles, since an OR of two registers that hand over at one edge could glitch low there
+  // and pulse the lanes' asynchronous ring reset.
+  assign lane_copy_pending = copy_hold;
 
   // status counters
   cir_clock_gate u_count_gate (
