@@ -177,3 +177,52 @@ at resets and mode changes, with the requirements, the plan and the RTL.
        core release flop must leave its shifted value and every level leave the core reset at
        the same ``clk_core`` edge, the third after the block's ``rst_core_n`` rises
 
+   * - D4
+     - The hold on the lanes' ring reset was the OR of two core registers that hand over at
+       the copy strobe's second edge. With the ring reset asserted during a copy, the OR
+       could glitch low at that edge and clear the lanes' segments before they copy, the
+       case that D1 guards.
+     - moderate
+     - One register (``copy_hold``) covers both cycles of the hold.
+     - structural: the lanes' ring reset is the OR of the synchronized reset and one flop;
+       ``resets`` (case ``ringreset``) for the cycles, which a zero-delay bench cannot
+       glitch
+
+The change of D4 was given to one more reviewer, with the requirements, the plan and the RTL,
+hunting faults at resets and mode changes. D5 and D6 are its findings. Both stand in the design
+since the first release stage as well, and neither is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D5
+     - ``update_rise`` is high in cycle k and ``rst_ring_n`` falls a few hundred picoseconds
+       before the edge that ends it. The ring segments are cleared at once, but the update is
+       cancelled only through the ring-seen flop, the update flops and two gates, so at that
+       edge ``copy_hold``, the copy strobes and ``pending_valid`` can still take it. The
+       lanes' ring reset is then released by a core register while ``rst_ring_n`` is low,
+       every segment copies a cleared image, and the commit makes it active. A model of the
+       cancel path as a 0.6 ns delay showed a lane's pending code go from a5 to 00.
+     - moderate
+     - Open. Either the copy hold and the pending flag take the update only when a
+       core-side copy of the ring-seen state shows the ring out of reset, and a ring reset
+       that arrives before the lanes have copied cancels the commit, or the interface forbids
+       a ring reset within a number of core cycles after ``ring_update`` rises.
+     - none yet: ``ringreset`` steps the reset in whole cycles away from clock edges. Needs
+       a timed netlist run with the reset stepped across the edge, and an assertion that
+       the lanes' ring reset never rises while the synchronized ring reset is low
+   * - D6
+     - ``copy_hold`` falls at the edge at which the lanes copy their segments. With a ring
+       reset during the hold, the lanes copy an intact image only if the hold's clock to
+       output, the reset tree and the segment flops' clear are slower than the clock skew
+       between spine and lane plus the copy's hold time. No constraint checks that race.
+     - minor
+     - Open. Hold one cycle longer (``update_rise`` or either stage of ``copy_delay``), and
+       give 22.6 ns in place of 15.04 ns in the interface.
+     - none yet

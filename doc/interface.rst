@@ -528,7 +528,9 @@ The spine alone synchronizes ``ring_update`` and sends each lane a copy strobe, 
 lane takes two core edges later. While that strobe is on its way, the ring reset reaches the
 lanes' segments up to two core cycles (15.04 ns) after ``rst_ring_n`` falls, so that every
 segment copies the same image. ``ring_out`` can therefore show the lanes' old bit 0 for that
-long after the reset asserts.
+long after the reset asserts. One case is not yet covered: a ring reset that falls less than
+about a nanosecond before the core edge that takes an update can still let the update through,
+and every segment then copies and commits a cleared image (*Masthead-CIR design review*, D5).
 
 No port accepts a transfer while the logic behind it is in reset: ``sync_*`` strobes and
 ``res_ready`` are ignored during a core reset, samples during a sample reset (no group is

@@ -93,13 +93,14 @@ from = ["u_spine.u_ring_reset.stage2"]
 reason = "the ring domain's released reset asserts the core-side two-flop reset synchronizer at once and is released through it on the core clock"
 
 # The lanes' ring flops take rst_ring_n as their asynchronous reset. Its
-# release always comes from the spine's ring reset synchronizer on clk_ring,
-# because the copy hold rises only while the ring reset is high.
+# release comes from the spine's ring reset synchronizer on clk_ring, since
+# the copy hold rises on an update that the core takes while the ring reset
+# is high.
 [[crossing]]
 scheme = "other"
-from = ["u_spine.u_ring.copy_delay"]
+from = ["u_spine.u_ring.copy_hold"]
 to = ["u_lane*.rst_ring_n"]
-reason = "the copy hold, a core register, only delays the assertion of the lanes' ring reset while a copy strobe is on its way to them; the reset is asserted asynchronously and always released by the spine's ring reset synchronizer on clk_ring"
+reason = "the copy hold, one core register, delays the assertion of the lanes' ring reset while a copy strobe is on its way to them; the reset is asserted asynchronously and released by the spine's ring reset synchronizer on clk_ring, except when the ring reset falls within the update's cancel path before the core edge that takes it (design review D5, open)"
 
 # Rounding to four bits adds half a step and drops the two lowest bits, so
 # the lowest bit of each 6-bit sample never reaches the result.
