@@ -59,6 +59,22 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-24    top         1111ba3     ECO             -0.42     -0.42     +0.02     0       0      5,086,839, markers only
 2026-12-24    cir_lane    fb6bcb9     sign-off        -0.324    -6.80     +0.035    0       0      26 pass, OPEN, mutants 25
 2026-12-24    top         b3b1e8c     sign-off        -0.424    -0.42     +0.029    0       0      26 pass, OPEN, 186.5 mW
+2026-12-24    cir_lane    (working)   global route    \-        \-        \-        1                18-row strips, GRT-0232
+2026-12-24    cir_lane    02b8e1d     placed          0.00      0.00                               561,464, one adder per macro
+2026-12-24    cir_lane    02b8e1d     clock tree      0.00      0.00      +0.08                    604,062
+2026-12-24    cir_lane    02b8e1d     global route    -0.08     -0.08     +0.08     0                607,584, sizing-only repair
+2026-12-24    cir_lane    02b8e1d     detailed route  -0.03     -0.03     -0.04     0       0      607,584, sign-off's corners
+2026-12-24    cir_lane    02b8e1d     ECO             +0.08     0.00      +0.05     0       0      607,631, 54.02%
+2026-12-24    cir_lane    02b8e1d     sign-off        +0.080    0.00      +0.055    0       0      28 pass, OPEN, mutants 25
+2026-12-24    top         (working)   placed          \-        \-                                 FLW-0033, 2,709 core flops
+2026-12-24    top         (working)   global route    -0.04     -0.21     +0.06     0                old lane views, res_data
+2026-12-24    top         (working)   global route    -0.00     -0.00     +0.08     0                record shift limited
+2026-12-24    top         02b8e1d     placed          0.00      0.00                               4,992,530
+2026-12-24    top         02b8e1d     clock tree      0.00      0.00      +0.06                    5,077,294, 151 leaves split
+2026-12-24    top         02b8e1d     global route    -0.08     -0.11     -0.05     0                5,088,427
+2026-12-24    top         02b8e1d     detailed route  +0.15     0.00      0.00      0       0      5,088,759, sign-off's corners
+2026-12-24    top         02b8e1d     ECO             +0.14     0.00      +0.04     0       0      one buf_1 at 303 fF
+2026-12-24    top         398b0ef     ECO             +0.14     0.00      +0.04     0       0      5,088,862, buf_1 sized
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -76,12 +92,16 @@ Records:
 * ``2026-12-24-lane-rebuild.rst``: the lane at its 54% outline, its rebuffer chains, tree and ECO
 * ``2026-12-24-mutants-ports.rst``: port tests for the survivors at both levels
 * ``2026-12-24-top-rebuild.rst``: the top rebuilt on the new lane, its sample box, adders, routing, ECO and whole run
+* ``2026-12-24-one-adder-per-macro.rst``: both levels rebuilt on one adder per macro, the
+  registered threshold compare, sizing-only repair at global route and the ECOs' sizing and
+  hold cells
+* ``2026-12-24-mutants-tests.rst``: the commit sweep and the survivors of both draws
 * ``ir_map.rst``: the static drop maps of both levels
 
 ``signoff.csv`` holds the main figures of each level's recorded sign-off run, as
 ``signoff run --record`` wrote them; the tool's ``record`` check compares later runs with it.
 
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
-(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the rebuilt lane after its ECO, 0226b83, written
-by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's 360 um spine at global route, 2862447) and
-``masthead_cir_routed.png`` (the rebuilt top after its ECO, 1111ba3).
+(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the lane with one adder per macro after its
+ECO, 02b8e1d, written by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's 360 um spine at
+global route, 2862447) and ``masthead_cir_routed.png`` (the top after its ECO, on the commit named in the README).

@@ -1,36 +1,20 @@
 name,figure,value
-cir_lane,bench_detect_cycles,227
+cir_lane,bench_detect_cycles,230
 cir_lane,bench_power_from_ns,47089
-cir_lane,bench_power_to_ns,119690
-cir_lane,cell_area_um2,405312
+cir_lane,bench_power_to_ns,119713
+cir_lane,cell_area_um2,405878
 cir_lane,core_area_um2,1.12522e+06
 cir_lane,die_area_um2,1.14398e+06
-cir_lane,excepted_endpoints,4804
-cir_lane,exceptions,13
-cir_lane,hold_slack_ns,0.034578
+cir_lane,excepted_endpoints,4228
+cir_lane,exceptions,12
+cir_lane,hold_slack_ns,0.054756
 cir_lane,max_delays_ns,11.018
 cir_lane,period_ns,7.518
-cir_lane,power_mw,40.5342
-cir_lane,setup_slack_ns,-0.324389
-cir_lane,synth_cells,16318
-cir_lane,timed_endpoints,19409
-cir_lane,wire_length_um,1.10558e+06
-cir_lane_eco,bench_detect_cycles,213
-cir_lane_eco,bench_power_from_ns,47089
-cir_lane_eco,bench_power_to_ns,119600
-cir_lane_eco,cell_area_um2,403615
-cir_lane_eco,core_area_um2,1.00001e+06
-cir_lane_eco,die_area_um2,1.0208e+06
-cir_lane_eco,excepted_endpoints,7164
-cir_lane_eco,exceptions,13
-cir_lane_eco,hold_slack_ns,0.028712
-cir_lane_eco,max_delays_ns,11.018
-cir_lane_eco,period_ns,7.518
-cir_lane_eco,power_mw,41.9502
-cir_lane_eco,setup_slack_ns,-0.149852
-cir_lane_eco,synth_cells,16225
-cir_lane_eco,timed_endpoints,19437
-cir_lane_eco,wire_length_um,1.09871e+06
+cir_lane,power_mw,40.4057
+cir_lane,setup_slack_ns,0.079945
+cir_lane,synth_cells,16966
+cir_lane,timed_endpoints,19403
+cir_lane,wire_length_um,1.06867e+06
 masthead_cir,bench_detect_cycles,227
 masthead_cir,bench_power_from_ns,47089
 masthead_cir,bench_power_to_ns,119690
