@@ -80,7 +80,9 @@ if {$intruders > 5} { fault "[expr {$intruders - 5}] more cells in keep-outs" }
 
 # pins
 # Signals on the east edge, on PIN_LAYER, from the south end to 160 um above
-# the stack; supplies on TopMetal1 only.
+# the stack; supplies on TopMetal1 only. The span holds the pins' centres, as
+# the placer's region does: a pin on the region's last track stands 0.02 um
+# past its end.
 set die [$block getDieArea]
 set stack_top [[[$block findInst u_sram_b_odd.u_macro] getBBox] yMax]
 foreach term [$block getBTerms] {
@@ -93,7 +95,7 @@ foreach term [$block getBTerms] {
       }
       if {$layer ne $::env(PIN_LAYER)} { fault "pin [$term getName] on $layer" }
       if {[$box xMax] != [$die xMax]} { fault "pin [$term getName] is not on the east edge" }
-      if {[$box yMax] > $stack_top + 160 * $dbu} { fault "pin [$term getName] at [um [$box yMin]] um is north of the pin span" }
+      if {([$box yMin] + [$box yMax]) / 2 > $stack_top + 160 * $dbu} { fault "pin [$term getName] at [um [$box yMin]] um is north of the pin span" }
     }
   }
 }
