@@ -95,10 +95,11 @@ reason = "the ring domain's released reset asserts the core-side two-flop reset 
 # The lanes' ring flops take rst_ring_n as their asynchronous reset. Its
 # release comes from the spine's ring reset synchronizer on clk_ring, since
 # the copy hold rises on an update that the core takes while the ring reset
-# is high.
+# is high. Synthesis names the hold's flop (copy_hold in the RTL) after the
+# output that it drives, lane_copy_pending.
 [[crossing]]
 scheme = "other"
-from = ["u_spine.u_ring.copy_hold"]
+from = ["u_spine.u_ring.lane_copy_pending"]
 to = ["u_lane*.rst_ring_n"]
 reason = "the copy hold, one core register, delays the assertion of the lanes' ring reset while a copy strobe is on its way to them; the reset is asserted asynchronously and released by the spine's ring reset synchronizer on clk_ring, except when the ring reset falls within the update's cancel path before the core edge that takes it (design review D5, open)"
 
