@@ -21,16 +21,16 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of the top's sign-off run on b3b1e8c measures these latest arrivals at the
+The routed block of the top's sign-off run on 835933d measures these latest arrivals at the
 slow corner with the 5% late derate and sign-off's parasitics (own check ``insertion-top``).
 The neighbours should be balanced to them.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.854                  3.576 to 3.762           3.854
-``clk_sample``  2.361                  none                     2.361
-``clk_ring``    2.243                  2.214 to 2.274           2.274
+``clk_core``    3.675                  3.502 to 3.600           3.675
+``clk_sample``  2.164                  none                     2.164
+``clk_ring``    2.466                  2.250 to 2.329           2.466
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The packet-sync and

@@ -141,3 +141,37 @@ global route           -0.08     -0.11     -0.05   5,088,427      no overflow
 detailed route         +0.15     0.00      0.00    5,088,759      0 markers, 39 minutes
 ECO                    +0.14     0.00      +0.04   5,088,862      7 delay cells, one buf_2
 =====================  ========  ========  ======  =============  ================================
+
+Gate-level start and the ring hold
+----------------------------------
+
+The top's first whole run on this layout (398b0ef) failed ``gatesim`` on the synthesized
+netlist, 12 of 24 items, all from the random start of seed 2::
+
+    [4.000 ns] %Error: cir_lane.sv:240: Assertion failed in masthead_cir_tb.dut.u_u_lane0: 'assert' failed.
+
+At the first core edge the lane's release stage still held its random start value, because an
+asynchronous reset that is already low when the simulation starts acts only at a clock edge. The
+lane's macro access assertions now begin once the core reset has been seen low (aff1ece). The
+lane synthesized from that RTL gave a byte-identical netlist, and ``--only gatesim`` then
+passed 24 of 24. Make rebuilt the lane from synthesis all the same, since its RTL was newer, and
+the global route report and the final database came out identical.
+
+The hold on the lanes' ring reset then became one register (bc6fcfd, design review D4), and the
+top was rebuilt from synthesis on it. The first partial run failed ``crossings``, because
+synthesis names the new flop after the output it drives::
+
+    fail unlisted/bist: 4 crossings with no [[crossing]] entry: u_spine.u_ring.lane_copy_pending (clk_core) to u_lane3.rst_ring_n (clk_ring)
+
+The entry in ``signoff/masthead_cir.toml`` now names that flop (835933d). A review of the
+change found two older faults of the hold, D5 and D6, which stay open.
+
+=====================  ========  ========  ======  =============  ================================
+stage                  WNS (ns)  TNS (ns)  hold    area (um²)     note
+=====================  ========  ========  ======  =============  ================================
+placement              0.00      0.00              4,992,977
+clock tree             0.00      0.00      0.00    5,075,844      183 leaves split
+global route           -0.08     -0.08     +0.04   5,086,707      rotator gate enable, no overflow
+detailed route         +0.15     0.00      -0.01   5,087,300      0 markers after 21 iterations
+ECO                    +0.15     0.00      +0.03   5,087,467      10 delay cells
+=====================  ========  ========  ======  =============  ================================

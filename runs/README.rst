@@ -75,6 +75,13 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-24    top         02b8e1d     detailed route  +0.15     0.00      0.00      0       0      5,088,759, sign-off's corners
 2026-12-24    top         02b8e1d     ECO             +0.14     0.00      +0.04     0       0      one buf_1 at 303 fF
 2026-12-24    top         398b0ef     ECO             +0.14     0.00      +0.04     0       0      5,088,862, buf_1 sized
+2026-12-24    top         398b0ef     sign-off        \-        \-        \-        0       \-     gatesim FAIL, seed 2, stopped
+2026-12-25    cir_lane    aff1ece     ECO             +0.08     0.00      +0.05     0       0      rebuilt, identical database
+2026-12-25    top         bc6fcfd     placed          0.00      0.00                               4,992,977, one-flop ring hold
+2026-12-25    top         bc6fcfd     clock tree      0.00      0.00      0.00                     5,075,844, 183 leaves split
+2026-12-25    top         bc6fcfd     global route    -0.08     -0.08     +0.04     0                5,086,707
+2026-12-25    top         bc6fcfd     detailed route  +0.15     0.00      -0.01     0       0      5,087,300, 21 iterations
+2026-12-25    top         bc6fcfd     ECO             +0.15     0.00      +0.03     0       0      5,087,467, 10 delay cells
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
