@@ -208,8 +208,8 @@ Hand-off state
 constraints of every mode into ``build/handoff``. The block is not signed off, and its open
 items are listed in the README.
 
-The views of both levels come from the final databases of the flow: the lane's of fb6bcb9 and
-the top's of b3b1e8c, whose whole sign-off runs both end OPEN. The top's abstract and Liberty are
+The views of both levels come from the final databases of the flow: the lane's of 835933d and
+the top's of d32f4e7 (the same layout as bc6fcfd), whose whole sign-off runs both end OPEN. The top's abstract and Liberty are
 written from its routed database with the lanes inside.
 
 =================  ==============================================  ===========================
@@ -225,12 +225,11 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ==============================================  ===========================
 
-At full load the block draws 186 mW at the typical corner by sign-off's count (each lane at
-40.5 mW), about 155 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.85% on
-VDD and 0.96% on VSS at that power, and the lane's adds 0.07% and 0.05%. In the bench's idle
-workload the standard cells draw 11.45% of their full-load power, and in detection 30.02%. The
+At full load the block draws 185.7 mW at the typical corner by sign-off's count (each lane at
+40.4 mW), about 155 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.86% on
+VDD and 0.89% on VSS at that power, and the lane's adds 0.06% on each rail. In the bench's idle
+workload the standard cells draw 11.19% of their full-load power, and in detection 29.18%. The
 drop maps and the power table are in the project's run records.
 
-What is still open at hand-off (setup on one detector endpoint at the top and on the lanes'
-accumulate adders, clock slew and a few electrical pins at the top, and the mutation bars) is
-listed in the README with its figures.
+What is still open at hand-off (the mutation bars of both levels, and the ring reset cases D5
+and D6 of the design review) is listed in the README with its figures.

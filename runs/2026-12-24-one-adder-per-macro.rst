@@ -175,3 +175,30 @@ global route           -0.08     -0.08     +0.04   5,086,707      rotator gate e
 detailed route         +0.15     0.00      -0.01   5,087,300      0 markers after 21 iterations
 ECO                    +0.15     0.00      +0.03   5,087,467      10 delay cells
 =====================  ========  ========  ======  =============  ================================
+
+Sign-off
+--------
+
+The first whole run of the rebuilt top met every timing and layout check but stopped on ``lvs``::
+
+    ERROR lvs  10 of 11 items passed
+        error inside/cir_lane: nothing shows that this macro is clean: give its SPICE as netlist,
+        or give its gds and sign that off first
+
+Make had written the lane's GDS again for the top's merge, and the new file differs from the one
+that the lane's run had judged (the layout is the same, the file's hash is not). The lane's whole
+run was made again on the current GDS, then the top's.
+
+============  ========  ============================  ========  ========  ========================
+level         commit    verdict                       setup     hold      open
+============  ========  ============================  ========  ========  ========================
+``cir_lane``  835933d   SIGNOFF OPEN, 28 passed       +0.080    +0.055    mutants 25 of 30
+top           d32f4e7   SIGNOFF OPEN, 29 passed       +0.148    +0.039    mutants 24 of 30, levels
+============  ========  ============================  ========  ========  ========================
+
+Own checks on those runs: flat timing setup +0.080 ns and hold +0.039 ns in every mode (pass),
+insertion 2.214 ns in the lane and 3.675 ns from the block pin, sample 2.164 ns, gating 93.4%
+in the spine and 96.4% in the block, IR split 1.150% and 1.178% at 1.25 times full load, idle
+11.19% and detection 29.18% of full-load cell power, scan shift, reset X and the BIST run on
+the final netlists, all passing. ``make signoff`` was not run in one piece from a clean
+checkout.

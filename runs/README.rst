@@ -82,6 +82,9 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-25    top         bc6fcfd     global route    -0.08     -0.08     +0.04     0                5,086,707
 2026-12-25    top         bc6fcfd     detailed route  +0.15     0.00      -0.01     0       0      5,087,300, 21 iterations
 2026-12-25    top         bc6fcfd     ECO             +0.15     0.00      +0.03     0       0      5,087,467, 10 delay cells
+2026-12-25    top         835933d     sign-off        \-        \-        \-        0       \-     lvs ERROR, lane GDS rewritten
+2026-12-25    cir_lane    835933d     sign-off        +0.080    0.00      +0.055    0       0      28 pass, OPEN, 40.4 mW
+2026-12-25    top         d32f4e7     sign-off        +0.148    0.00      +0.039    0       0      29 pass, OPEN, 185.7 mW
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
