@@ -71,15 +71,17 @@ SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(2); test $$? -le 1 && test -f $@
 
 build/signoff/cir_lane/report.json: $(LANE_SIGNOFF_INPUTS)
-	$(call signoff_run,cir_lane)
+	$(call signoff_run,cir_lane,--record)
 
-build/signoff/masthead_cir/report.json: $(TOP_SIGNOFF_INPUTS)
-	$(call signoff_run,masthead_cir)
+# The top's levels check and its power runs read the lane's report, so the
+# lane's run comes first even under make -j.
+build/signoff/masthead_cir/report.json: $(TOP_SIGNOFF_INPUTS) | build/signoff/cir_lane/report.json
+	$(call signoff_run,masthead_cir,--record)
 
 build/signoff/cir_lane-power-%/report.json: $(LANE_SIGNOFF_INPUTS)
 	$(call signoff_run,cir_lane,--only power -D workload=test=$* --out $(@D))
 
-build/signoff/masthead_cir-power-%/report.json: $(TOP_SIGNOFF_INPUTS)
+build/signoff/masthead_cir-power-%/report.json: $(TOP_SIGNOFF_INPUTS) | build/signoff/cir_lane/report.json
 	$(call signoff_run,masthead_cir,--only power -D workload=test=$* --out $(@D))
 
 signoff: handoff $(SIGNOFF_REPORTS)
