@@ -59,9 +59,11 @@ handoff: lane-gds lane-views top-gds top-views
 # row does not make the run again.
 SIGNOFF_INPUTS = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv design.json designs/*.json signoff/*.toml \
   tests/cases/*/* tests/faults/* flow/sdc/*.sdc)
-LANE_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) build/cir_lane/final/6_final.odb build/cir_lane/final/6_final.gds
-TOP_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) build/masthead_cir/final/6_final.odb build/masthead_cir/final/6_final.gds \
-  $(wildcard build/cir_lane/views/cir_lane*)
+# The flow's targets are absolute paths, so these are too: make then builds
+# the databases from an empty build folder.
+LANE_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) $(CURDIR)/build/cir_lane/final/6_final.odb $(CURDIR)/build/cir_lane/final/6_final.gds
+TOP_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) $(CURDIR)/build/masthead_cir/final/6_final.odb $(CURDIR)/build/masthead_cir/final/6_final.gds \
+  $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(CURDIR)/build/cir_lane/views/$(view))
 SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
   build/signoff/masthead_cir/report.json \
   $(foreach level,cir_lane masthead_cir,$(foreach workload,idle detection,build/signoff/$(level)-power-$(workload)/report.json))
