@@ -74,26 +74,31 @@ the README until its test or run exists and passes.
        lane fails the port-register skew bound in ``bist`` mode.
      - serious
      - Each lane registers its BIST inputs at its edge; no lane port path ends at a macro pin.
-     - lane sign-off timing, ``clocks`` check, every mode and corner (not yet run)
+     - lane sign-off timing, ``clocks`` check, every mode and corner: port skew 0.234 ns
+       against 0.5 ns in release 1.0
    * - R9
      - The insertion plan ignored the 5% late derate, so 4.8 ns nominal reads 5.04 ns and
        spine registers above the lanes read 5.36 ns.
      - moderate
      - Limits read as derated arrivals; plan 4.6 ns from the block pin, 2.4 ns in a lane,
        spine registers up to 0.3 ns below the lanes.
-     - own insertion script on every routed database (not yet run)
+     - own insertion script on every routed database: 3.675 ns from the block pin in
+       release 1.0. The spine's latest register ends 0.075 ns after the lanes' latest
+       (3.600 ns), against the plan, and is listed as open
    * - R10
      - Only the spine and the margins carry current north and south at the top, so a 1% top
        share needs most of the spine as trunk.
      - moderate
      - IR limit shared 0.5% lane and 1.5% top at 1.25 times full load (0.4% and 1.2% at
        full load); about 60 um of TopMetal1 trunk per rail.
-     - sign-off ``ir`` at both levels with the six taps per rail as sources (not yet run)
+     - sign-off ``ir`` at both levels with the six taps per rail as sources: top 0.86% and
+       0.89%, lane 0.06%, in release 1.0
    * - R11
      - 137 east ports do not fit one layer in a 60 um channel mouth.
      - moderate
      - East pins on Metal3 and Metal5 along a 30 um east margin.
-     - floorplan check script in CI; global route at the mouth (not yet run)
+     - floorplan check script in CI; global route of the top with no overflow in release
+       1.0
    * - C1
      - A retard at offset 0 sends phase 0 of group 126 to lane 0 tap 126 and phase 3 to
        lane 0 tap 0 in the same slot; lane 3 gets nothing and one correlation is lost.

@@ -21,9 +21,9 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of the top's sign-off run on 835933d measures these latest arrivals at the
-slow corner with the 5% late derate and sign-off's parasitics (own check ``insertion-top``).
-The neighbours should be balanced to them.
+The routed block of release 1.0 (commit 89b525f) has these latest arrivals at the slow corner,
+with the 5% late derate and the parasitics of its top's sign-off run (own check
+``insertion-top``). The neighbours should be balanced to them.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
@@ -208,9 +208,10 @@ Hand-off state
 constraints of every mode into ``build/handoff``. The block is not signed off, and its open
 items are listed in the README.
 
-The views of both levels come from the final databases of the flow: the lane's of 835933d and
-the top's of d32f4e7 (the same layout as bc6fcfd), whose whole sign-off runs both end OPEN. The top's abstract and Liberty are
-written from its routed database with the lanes inside.
+The views of both levels come from the final databases of release 1.0, which ``make signoff``
+built from a clean checkout of commit 89b525f. Both levels' whole sign-off runs in that build
+end OPEN. The top's abstract and Liberty are written from its routed database with the lanes
+inside.
 
 =================  ==============================================  ===========================
 view               files                                           corners
@@ -231,5 +232,6 @@ VDD and 0.89% on VSS at that power, and the lane's adds 0.06% on each rail. In t
 workload the standard cells draw 11.19% of their full-load power, and in detection 29.18%. The
 drop maps and the power table are in the project's run records.
 
-What is still open at hand-off (the mutation bars of both levels, and the ring reset cases D5
-and D6 of the design review) is listed in the README with its figures.
+What is still open at hand-off (the mutation bars of both levels, the ring reset cases D5
+and D6 of the design review, and the spine's core-clock arrival, which ends 0.075 ns after the
+lanes' latest where the plan keeps it below) is listed in the README with its figures.

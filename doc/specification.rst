@@ -273,6 +273,9 @@ inside a lane.
      - 1.58 ns
 
 Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The
+routed block of release 1.0 misses this by 0.075 ns, with the spine's latest register at
+3.675 ns and the lanes' at 3.600 ns. The 5.1 ns limit that the rule protects still has 1.4 ns
+to spare, and flat timing across the levels passes. The
 macros are clocked 0.7 ns before the lane's registers. Their inputs want about 1.0 ns of hold
 at the slow corner and 0.4 ns at the fast corner, and their setup is about -0.9 ns, so the early
 clock covers the hold without delay cells and gives the read path more time. The
@@ -290,7 +293,12 @@ shift  40 ns on every clock pin  ``test_mode`` 1, ``scan_en`` 1
 bist   7.518, 8.012 and 40 ns    ``test_mode`` 0, ``scan_en`` 0, ``A_BIST_EN`` 1
 =====  ========================  ===============================================
 
-In shift the tester drives all clock pins at 25 MHz and all gates are open. The memory
+In shift the tester drives all clock pins at 25 MHz and all gates are open. With
+``test_mode`` high and ``scan_en`` low the block is in scan capture. Every flop then takes its
+functional next state at the tester's clock edge, every clock gate is open and the reset pins
+drive the flops directly. Capture is not one of the three modes above, so sign-off does not
+time it. Its paths are the functional ones at 40 ns, and the paths between clock domains are
+left to the test program, which must pulse one clock at a time in capture. The memory
 BIST runs at the core clock (*Masthead-CIR interface*, Memory BIST), starts only when no buffer
 is in use (R5) and drives the 16 macros in parallel through their BIST pins. ``A_DLY`` is tied
 to 1 in ``cir_sram``.
