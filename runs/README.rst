@@ -85,6 +85,12 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-25    top         835933d     sign-off        \-        \-        \-        0       \-     lvs ERROR, lane GDS rewritten
 2026-12-25    cir_lane    835933d     sign-off        +0.080    0.00      +0.055    0       0      28 pass, OPEN, 40.4 mW
 2026-12-25    top         d32f4e7     sign-off        +0.148    0.00      +0.039    0       0      29 pass, OPEN, 185.7 mW
+2026-12-25    cir_lane    594066e     make signoff    \-        \-        \-                         no rule for the lane database
+2026-12-25    cir_lane    89b525f     ECO             0.00      0.00      +0.05     0       0      release run, 607,834
+2026-12-25    cir_lane    89b525f     sign-off        +0.080    0.00      +0.055    0       0      27 pass, OPEN, lock N/A
+2026-12-25    top         89b525f     detailed route  0.00      0.00      -0.01     0       0      release run, 71 minutes
+2026-12-25    top         89b525f     ECO             0.00      0.00      +0.03     0       0      5,087,467
+2026-12-25    top         89b525f     sign-off        +0.148    0.00      +0.039    0       0      28 pass, OPEN, lock N/A
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -106,12 +112,15 @@ Records:
   registered threshold compare, sizing-only repair at global route and the ECOs' sizing and
   hold cells
 * ``2026-12-24-mutants-tests.rst``: the commit sweep and the survivors of both draws
+* ``2026-12-25-release.rst``: the release run, ``make signoff`` in one piece on a clean clone of
+  89b525f, and the antenna probe of both GDS files
 * ``ir_map.rst``: the static drop maps of both levels
+* ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
 ``signoff.csv`` holds the main figures of each level's recorded sign-off run, as
 ``signoff run --record`` wrote them; the tool's ``record`` check compares later runs with it.
 
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
-(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the lane with one adder per macro after its
-ECO, 02b8e1d, written by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's 360 um spine at
-global route, 2862447) and ``masthead_cir_routed.png`` (the top after its ECO, on the commit named in the README).
+(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the lane after its
+ECO in the release run of 89b525f, written by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's
+360 um spine at global route, 2862447) and ``masthead_cir_routed.png`` (the top after its ECO in the release run).

@@ -1,9 +1,9 @@
 Static drop maps
 ================
 
-The four pictures show the static drop on each rail from the ``ir`` check of the last whole
-sign-off run of each level. ``make ir-map`` draws them from the solver's voltage at every
-supply pin (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the run). Each bin of
+The four pictures show the static drop on each rail from the ``ir`` check of each level's
+whole sign-off run in the release run of 89b525f (``runs/2026-12-25-release.rst``).
+``make ir-map`` draws them from the solver's voltage at every supply pin (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the run). Each bin of
 15.12 um, two cell rows, shows the worst drop of the pins in it, on a scale from zero to the
 rail's worst drop, in mV and in percent of the 1.20 V supply of the typical corner at which
 sign-off takes the drop. Grey bins hold no pin of the rail, and the red cross marks the worst
@@ -13,10 +13,10 @@ the top), read from the run's own copy of its database.
 ===========================  ==========================================  =======  ==================  =================
 picture                      run                                         commit   worst drop          at (x, y) um
 ===========================  ==========================================  =======  ==================  =================
-``cir_lane_ir_VDD.png``      lane, ``build/signoff/cir_lane``, OPEN      835933d  0.699 mV, 0.0583%   (861.36, 355.83)
-``cir_lane_ir_VSS.png``      lane, ``build/signoff/cir_lane``, OPEN      835933d  0.674 mV, 0.0562%   (882.24, 457.38)
-``masthead_cir_ir_VDD.png``  top, ``build/signoff/masthead_cir``, OPEN   d32f4e7  10.343 mV, 0.8619%  (1313.52, 1557.87)
-``masthead_cir_ir_VSS.png``  top, ``build/signoff/masthead_cir``, OPEN   d32f4e7  10.639 mV, 0.8866%  (963.60, 1228.50)
+``cir_lane_ir_VDD.png``      lane, ``build/signoff/cir_lane``, OPEN      89b525f  0.699 mV, 0.0583%   (861.36, 355.83)
+``cir_lane_ir_VSS.png``      lane, ``build/signoff/cir_lane``, OPEN      89b525f  0.674 mV, 0.0562%   (882.24, 457.38)
+``masthead_cir_ir_VDD.png``  top, ``build/signoff/masthead_cir``, OPEN   89b525f  10.343 mV, 0.8619%  (1313.52, 1557.87)
+``masthead_cir_ir_VSS.png``  top, ``build/signoff/masthead_cir``, OPEN   89b525f  10.639 mV, 0.8866%  (963.60, 1228.50)
 ===========================  ==========================================  =======  ==================  =================
 
 The commit is the one whose project files the run read, and the script fails unless every
