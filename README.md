@@ -6,10 +6,10 @@ leading edge, for the receiver of an industrial locating anchor. Four lane parti
 length-127 ternary code and accumulate a 508-tap CIR in two buffers. The spine between them
 requantizes the samples, steers every correlation to its lane and tap through a drift rotator,
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
-The block is built in IHP SG13G2 at 133 MHz. **The design is not signed off** (see Closed and
-open).
+The block is built in IHP SG13G2 at 133 MHz. This is release 1.0, commit 89b525f. **The design
+is not signed off** (see Closed and open).
 
-![routed top level after its ECO, d32f4e7](runs/masthead_cir_routed.png)
+![routed top level after its ECO, release run of 89b525f](runs/masthead_cir_routed.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), the RTL in `rtl/`, the reference model in `model/`, the testbench in
@@ -25,7 +25,9 @@ It runs the model's unit test, `signoff run --only lock,design,bench` at both le
 coverage check, the planted macro fault of review R7, the mutation check, the lane from
 synthesis through placement with the floorplan and scan check, and the top placed on an
 abstract of the placed lane, with `signoff run --early` on both placed levels. `.ci/run`
-installs what it needs and calls it. A rehearsal on a clean clone of 9a3a6c8 with an empty HOME passed in 21 minutes; the later commits change the top's sign-off configuration (one crossing entry), `signoff/pending`, the documents and `runs/` only.
+installs what it needs and calls it. A rehearsal on a clean clone of 89b525f with an empty HOME
+passed in 24 minutes. The later commits change the documents, `runs/` and the commits named by
+`make ir-map` only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -33,15 +35,15 @@ Liberty at three corners each written in a session of its own, netlist, SPEF at 
 the SDC of every mode, in `build/handoff/`), makes the whole `signoff run` of the lane and of
 the top, and the power runs of both levels on the idle and detection workloads, then runs the
 project's own checks (`make checks signoff-checks`) and fails unless every verdict is PASS,
-OPEN or PARTIAL (`scripts/verdicts.py`). Each sign-off run is a target on its report and is
-made again only when its inputs change. It takes hours and has not been run in one piece on a
-clean checkout of the current commit: both levels were rebuilt with the same make targets in
-the project's build folder (the lane from synthesis twice, the second time because of the
-assertion change of aff1ece, giving the same netlist and the same reports), and each level's
-whole `signoff run --record` was made on its final database (lane 835933d, top d32f4e7).
+OPEN or PARTIAL (`scripts/verdicts.py`), so it passes with open items. Each sign-off run is a
+target on its report and is made again only when its inputs change. The whole runs write their
+figures to `runs/signoff.csv` (`--record`). On a clean clone of 89b525f with an empty build
+folder, `make -j2 signoff NUM_CORES=8` took 2 h 34 min and exited with 0
+(`runs/2026-12-25-release.rst`). That run is the release run of release 1.0.
+
 `make bist-netlist` runs the bench's BIST run on the top's final netlist with the lane's final
 netlist in every lane (about 5 minutes). `make frame-limit` runs the bench's 4,097-symbol frame
-outside CI (about 2.5 minutes, passing on f57c599). `make ir-map` and `make power-table` draw
+outside CI (about 2.5 minutes, passing on 89b525f). `make ir-map` and `make power-table` draw
 the static drop maps and tabulate the three workloads' power from the sign-off runs.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
@@ -66,31 +68,35 @@ lane is byte-identical).
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and uncertainty, hold at the fast corner. "Sign-off" means the whole `signoff run --record`
-of that level on its final database: the lane's on 835933d (SIGNOFF OPEN, 28 passed, open on mutants alone) and the top's on
-d32f4e7 (SIGNOFF OPEN, 29 passed, open on mutants and levels). "Own" means the project's own check, run on those databases and runs.
+derates and uncertainty, hold at the fast corner. Every figure comes from the release run of
+89b525f (`runs/2026-12-25-release.rst`), except the frame-limit run, which was made on the same
+commit apart from it. "Sign-off" means that level's whole `signoff run --record` in it: the lane's ends SIGNOFF OPEN with 27 passed and only the mutation bar open,
+and the top's SIGNOFF OPEN with 28 passed and the mutation bar and `levels` open. The `lock`
+check had no locked copy beside the clone to compare with, and passes in the project's own
+checkout. "Own" means the project's own check, run by the same make on those databases and
+runs.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs on the RTL | pass, 40 s | pass (31.8 s of simulation) | sign-off `bench`, both runs |
 | detection, buffer swap to `res_valid` | 1,024 cycles | 230 | bench `FIGURE detect_cycles`, both runs |
-| frame of 4,097 symbols, limit above 4,096 | ends at 4,096 | pass | `make frame-limit`, f57c599 |
+| frame of 4,097 symbols, limit above 4,096 | ends at 4,096 | pass | `make frame-limit` on 89b525f |
 | coverage, lines and branches | 90% | pass at both levels | sign-off `coverage`, both runs |
 | mutants, all modules | 26 of 30 | lane 25, top 24 (open) | sign-off `mutants`, both runs; `runs/2026-12-24-mutants-tests.rst` |
 | mutants, control logic | 14 of 20 | lane 15, top 16 | same runs |
 | gate-level bench, synthesized and final netlists | pass | pass at both levels (the top's with the lanes as RTL) | sign-off `gatesim`, both runs |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,923 of its own | sign-off `size`, both runs |
-| lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,143,979 um² (931.2 x 1,228.5 um) | sign-off `goals`, 835933d |
-| block die area (RTL freeze goal) | at most 5,900,000 um² | 5,791,971 um² (2,283 x 2,537 um) | sign-off `goals`, d32f4e7 |
+| lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,143,979 um² (931.2 x 1,228.5 um) | sign-off `goals` |
+| block die area (RTL freeze goal) | at most 5,900,000 um² | 5,791,971 um² (2,283 x 2,537 um) | sign-off `goals` |
 | setup, all modes | 0 ns | lane +0.080 ns, top +0.148 ns | both runs |
 | hold, all modes | 0 ns | lane +0.055 ns, top +0.039 ns | both runs |
 | flat timing across the hierarchy | 0 ns | setup +0.080 ns, hold +0.039 ns in every mode, pass | own `flat-timing`, both runs |
-| clock slew | 150 ps | met at both levels (lane 103 ps) | sign-off `clocks`, both runs |
+| clock slew | 150 ps | lane 103.1 ps, top 128.5 ps | sign-off `clocks`, both runs |
 | slew, capacitance, port buffers | kit limits | met at both levels | sign-off `electrical`, both runs |
 | port budgets, constraints, crossings | pass | pass at both levels | sign-off `sdc`, `crossings`, both runs |
 | core insertion inside a lane | 2.7 ns | 2.214 ns | own `insertion-lane`, sign-off's parasitics of the lane |
 | SRAM clocks before the lane registers | 0.7 ns (plan) | 0.585 to 0.615 ns | same check |
-| core insertion from the block pin | 5.1 ns | 3.675 ns (spine), 3.502 to 3.600 ns (through the lanes) | own `insertion-top`, sign-off's parasitics of the routed top |
+| core insertion from the block pin | 5.1 ns | 3.675 ns (spine), 3.502 to 3.600 ns (through the lanes); the plan keeps the spine below the lanes | own `insertion-top`, sign-off's parasitics of the routed top |
 | sample insertion | 2.7 ns | 2.164 ns | same check |
 | flops behind clock gates | 90% | lane 97.4%, spine 93.4%, block 96.4% | own `insertion-*` |
 | lane utilization, routed, no fill | 54% within 1 | 54.02% | own `utilization-lane` |
@@ -102,6 +108,7 @@ d32f4e7 (SIGNOFF OPEN, 29 passed, open on mutants and levels). "Own" means the p
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
 | memory BIST from the ring, all 16 macros, on the final netlists of the top and the lane | pass | pass (25 records, 11 status snapshots; one random start, seed 1) | own `bist-netlist` |
 | DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
+| antennas in the GDS, kit deck without diode credit | ratio 200 | lane none; top one net at 200.44 (open) | probe, `runs/2026-12-25-release.rst` |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
 counted with its own run on the same workload; table by `make power-table`):
@@ -115,11 +122,20 @@ counted with its own run on the same workload; table by `make power-table`):
 The top's own power run counts each lane at the power of the lane's full-load run (185.71 mW
 in all at full load); the table above counts each lane with its own run on the same workload.
 The SRAM figures rest on the kit's SRAM Liberty at the typical corner and are estimates.
+`runs/power_table.rst`, written by `make power-table`, splits each run's standard-cell power
+into internal, switching and leakage power and gives the bench window that each run measured.
 
 ## Closed and open
 
-**The design is not signed off.** No level has a SIGNOFF PASS. The lane's whole run (835933d) ends SIGNOFF OPEN on its mutation bar alone, and the top's (d32f4e7) SIGNOFF OPEN on its mutation bar and on the `levels` check, which waits for a lane PASS. Every own check passes. Release 1.0
-is therefore not made: no commit is named as a release, and `signoff run --release` was not run.
+**The design is not signed off.** No level has a SIGNOFF PASS. In the release run of 89b525f
+the lane's whole run ends SIGNOFF OPEN on its mutation bar alone, and the top's SIGNOFF OPEN on
+its mutation bar and on the `levels` check, which waits for a lane PASS. Every own check
+passes. Release 1.0 is commit 89b525f, made with these items open, and it builds from its own
+checkout with `make signoff`. `signoff run --release` was not run, because items are open.
+
+Closed in the release run: `make signoff` in one piece from a clean checkout, after the fix of
+its prerequisites in 89b525f, with the same figures at every stage and in both whole runs as
+the earlier rebuilds.
 
 Closed since the whole runs of fb6bcb9 and b3b1e8c (`runs/2026-12-24-one-adder-per-macro.rst`):
 setup at both levels (lane -0.324 to +0.080 ns, top -0.424 to +0.148 ns), hold with delay
@@ -137,7 +153,7 @@ current counted; insertion, gating share, channels, utilization, power ratios, t
 scan shift and the BIST run on the final netlists (own checks); the hand-off views of both
 levels; the static drop maps (`runs/ir_map.rst`); the frame-limit run.
 
-Open, each with its figure in `signoff/pending` and in `runs/`:
+Open (the first two stand in `signoff/pending` with their figures, the rest in `runs/` and `doc/`):
 
 - Mutation bars over all modules: lane 25 of 30, top 24 of 30, against 26. Every
   survivor was worked through, and none was found to change a port under the specification
@@ -146,9 +162,14 @@ Open, each with its figure in `signoff/pending` and in `runs/`:
 - Design review D5 (moderate): a ring reset that falls a few hundred picoseconds before the
   core edge that takes a ring update can let the update through, so a cleared image is copied
   and committed. D6 (minor): the lanes' ring reset hold ends at the edge at which the lanes
-  copy. Both are in the design since the first release stage and are not fixed; the fixes
-  proposed are in `doc/design_review.rst`.
+  copy. Both have been in the design since the core release stage was added, and neither is
+  fixed. The fixes proposed are in `doc/design_review.rst`.
+- The spine's latest core-clock register ends 0.075 ns after the lanes' latest (3.675 against
+  3.600 ns), where the plan keeps the spine below the lanes. The 5.1 ns limit holds, and flat
+  timing passes.
+- The kit's antenna deck without its diode credit finds one net of the top's GDS at a ratio of
+  200.44 against 200, at the detector flop `u_spine.u_detector.fit_after[0]`. Sign-off's
+  antenna check passes, and the net is not repaired.
 - Sign-off no longer reads the kit SRAM's layout inside the lane GDS at the top (DRC passed with
   the lanes as black boxes), so the 256 pin shapes of `RM_IHPSG13_1P_BLDRV` that lie 1 nm off
   the 5 nm grid, found in an earlier top run, are checked by neither level.
-- `make signoff` has not been run in one piece from a clean checkout.
