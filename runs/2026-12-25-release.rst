@@ -16,7 +16,7 @@ The first attempt, on 594066e, stopped at once::
 
 The sign-off runs' prerequisites named the databases by relative paths, while the flow's rules
 are written on absolute ones. With the databases already in place make never needed the rules,
-which is why every earlier session got through. 89b525f names the prerequisites by the
+which is why every earlier build got through. 89b525f names the prerequisites by the
 flow's own paths. It also lets the top's whole run and its power runs start only after the lane's
 whole run, whose report they read, and it adds ``--record`` to both whole runs.
 
