@@ -3,13 +3,17 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 8
 
-.PHONY: ci ci-top-early model-test cases lock-check bench-check coverage mutants faults handoff signoff clean
+.PHONY: ci ci-top-early model-test sram-model cases lock-check bench-check coverage mutants faults handoff signoff release clean
 
 # CI: the specification's checks on every landing
-ci: model-test lock-check bench-check coverage faults mutants place-check early ci-top-early
+ci: model-test sram-model lock-check bench-check coverage faults mutants place-check early ci-top-early
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# The project's SRAM model against the kit's, with its planted faults
+sram-model:
+	$(PYTHON) tests/sram_model/sram_model.py --out build/sram_model
 
 cases:
 	$(PYTHON) tests/cases/generate.py
@@ -57,7 +61,7 @@ handoff: lane-gds lane-views top-gds top-views
 # the target fails if any run's verdict or any own check failed.
 # The pending list only sorts a run's misses into open and failed, so a new
 # row does not make the run again.
-SIGNOFF_INPUTS = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv design.json designs/*.json signoff/*.toml \
+SIGNOFF_INPUTS = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv design.json designs/*.json signoff/*.toml \
   tests/cases/*/* tests/faults/* flow/sdc/*.sdc)
 # The flow's targets are absolute paths, so these are too: make then builds
 # the databases from an empty build folder.
@@ -92,6 +96,18 @@ signoff: handoff $(SIGNOFF_REPORTS)
 	$(MAKE) signoff-checks || status=1; \
 	$(PYTHON) scripts/verdicts.py $(SIGNOFF_REPORTS) || status=1; \
 	exit $$status
+
+# Release: each level against the release bars, where nothing may be open,
+# from the databases and sign-off runs that make signoff left. Each run has a
+# folder of its own, so those runs' reports stay as they are, and the top's
+# levels check still reads the lane's. Fails unless both verdicts are PASS.
+RELEASE_REPORTS = build/signoff/cir_lane-release/report.json build/signoff/masthead_cir-release/report.json
+
+build/signoff/%-release/report.json: $(SIGNOFF_REPORTS)
+	$(call signoff_run,$*,--release --out $(@D))
+
+release: $(RELEASE_REPORTS)
+	$(PYTHON) scripts/verdicts.py --only-pass $(RELEASE_REPORTS)
 
 clean:
 	rm -rf build/*

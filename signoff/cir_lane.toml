@@ -24,8 +24,12 @@ sdc = ["flow/sdc/cir_lane_shift.sdc"]
 name = "bist"
 sdc = ["flow/sdc/cir_lane_bist.sdc"]
 
+# The project's own model of the macro, written from its datasheet, with cell faults that
+# a plusarg plants for the BIST run. Without one it is fault-free and matches the kit's model
+# (make sram-model).
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[crossing]]
 scheme = "other"
