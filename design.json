@@ -62,7 +62,7 @@
       "+test=drift",
       "+test=backtoback",
       "+test=ring",
-      "+test=bist",
+      "+test=bist +sram_fault0=0:a_even:sa1:5:60 +sram_fault1=1:b_even:cf_fall1:63:50:0 +sram_fault2=2:a_odd:cf_fall1:20:55:40 +sram_fault3=3:b_odd:tf_rise:33:49",
       "+test=backpressure",
       "+test=resets",
       "+test=wrap_sfd",

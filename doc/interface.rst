@@ -473,6 +473,32 @@ Configuration registers (pending and active, in the core domain) are cleared by 
 The ring shift registers are cleared by the ring reset and keep their contents through a core
 reset, so a host can reload the configuration after a core reset by a bare update.
 
+Scan capture. With ``test_mode`` high and ``scan_en`` low every clock gate is open
+(*Masthead-CIR specification*, Modes). A lane segment is held only by its gate, so it moves one
+place towards ``ring_out`` at every rising edge of ``clk_ring`` whatever ``ring_shift`` is, and
+lane 0 takes in the spine segment's bit 0. The spine segment keeps its bits unless ``ring_shift``
+is high or a status snapshot loads. ``test_mode`` changes while ``clk_ring`` is low. With
+``ring_shift`` low and no update in the six ring cycles before, ``ring_out`` shows the bits that
+the ring held when capture began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rising ``clk_ring`` edges since ``test_mode`` rose
+     - ``ring_out``
+   * - 0
+     - ring bit 0
+   * - k = 1 to 1,015
+     - ring bit k
+   * - 1,016 and later
+     - ring bit 1,016 (spine segment bit 0)
+
+Capture also loads the pending and active code and configuration and the result data register
+in every core cycle, and a tester that pulses one clock at a time can leave a handshake between
+the domains half done. The host therefore leaves capture by driving ``test_mode`` low and then
+pulsing all three resets together for at least the minimum length given under Resets. The ring
+then holds zeros and must be loaded and updated before the next frame.
+
 Memory BIST
 -----------
 
@@ -490,6 +516,43 @@ a mismatch sets that macro's fail bit until the next run clears it. Both the fun
 the BIST enables of every macro are low for at least one cycle on each side of a change of
 ``A_BIST_EN``. At the end, ``bist_done`` is set and ``bist_busy`` clears. The run leaves both
 buffers holding zero, and the next frame overwrites them as usual.
+
+The status field ``bist_fail`` takes the lanes' fail bits only when a run ends. It reads zero
+until the first run has finished, and during a later run it still shows the run before.
+
+The march finds every stuck-at and transition fault, which at least two of its elements read
+wrong, and every idempotent coupling fault between cells of two different words. A coupling
+fault is read wrong by one element only, which depends on where its aggressor lies, so the
+direction of every element matters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the aggressor's write
+     - sets the victim to
+     - element that finds it, aggressor below the victim
+     - element that finds it, aggressor above the victim
+   * - rising
+     - 0
+     - 4, down (r1, w0)
+     - 2, up (r1, w0)
+   * - rising
+     - 1
+     - 1, up (r0, w1)
+     - 3, down (r0, w1)
+   * - falling
+     - 0
+     - 2, up (r1, w0)
+     - 4, down (r1, w0)
+   * - falling
+     - 1
+     - 5, up (r0)
+     - 3, down (r0, w1)
+
+Elements are numbered from 0 in the order above. For example, with the aggressor at word 40
+and the victim at word 20 of the same bit, a falling write sets the victim in element 2 and
+element 3 reads it. If elements 0 to 2 ran down and element 3 up, with element 4 still down, no
+read would see that fault.
 
 Resets
 ------

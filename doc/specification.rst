@@ -293,15 +293,17 @@ shift  40 ns on every clock pin  ``test_mode`` 1, ``scan_en`` 1
 bist   7.518, 8.012 and 40 ns    ``test_mode`` 0, ``scan_en`` 0, ``A_BIST_EN`` 1
 =====  ========================  ===============================================
 
-In shift the tester drives all clock pins at 25 MHz and all gates are open. With
-``test_mode`` high and ``scan_en`` low the block is in scan capture. Every flop then takes its
-functional next state at the tester's clock edge, every clock gate is open and the reset pins
-drive the flops directly. Capture is not one of the three modes above, so sign-off does not
-time it. Its paths are the functional ones at 40 ns, and the paths between clock domains are
-left to the test program, which must pulse one clock at a time in capture. The memory
-BIST runs at the core clock (*Masthead-CIR interface*, Memory BIST), starts only when no buffer
-is in use (R5) and drives the 16 macros in parallel through their BIST pins. ``A_DLY`` is tied
-to 1 in ``cir_sram``.
+In shift the tester drives all clock pins at 25 MHz and all gates are open. With ``test_mode``
+high and ``scan_en`` low the block is in scan capture. Every flop then takes its functional next
+state at the tester's clock edge, every clock gate is open and the reset pins drive the flops
+directly. A register held only by its gate loads at every edge, so the lanes' ring segments move
+with ``ring_shift`` low while the spine's segment keeps its bits (*Masthead-CIR interface*,
+Register ring). The block leaves capture with ``test_mode`` low and then all three resets pulsed
+together. Capture is not one of the three modes above, so sign-off does not time it. Its paths
+are the functional ones at 40 ns, and the paths between clock domains are left to the test
+program, which must pulse one clock at a time in capture. The memory BIST runs at the core clock
+(*Masthead-CIR interface*, Memory BIST), starts only when no buffer is in use (R5) and drives
+the 16 macros in parallel through their BIST pins. ``A_DLY`` is tied to 1 in ``cir_sram``.
 
 Levels
 ------

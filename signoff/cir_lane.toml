@@ -1,6 +1,8 @@
 # Masthead-CIR lane partition
 include = "signoff/cir_lane.limits.toml"
 design = "designs/cir_lane.json"
+# No patience: its mutation proofs end in time except the lost reset of u_code.code, which
+# patience = 4 left undecided too (the mutants check then took 842 s on four threads).
 
 # The power check's run. The idle and detection runs are given with
 # -D workload=test=idle or test=detection, for the project's power ratios.

@@ -1,6 +1,9 @@
 # Masthead-CIR top level
 include = "signoff/masthead_cir.limits.toml"
 design = "design.json"
+# The tools' time-outs at this size. For the mutation proofs of survivors 5, 14, 17, 21 and
+# 27, left undecided when they stop, 16 was tried: the mutants check took 1,054 s on four
+# threads and each proof still stopped at 26 s of CPU undecided, as at 4, so 4 stays.
 patience = 4
 
 # The routed lane's views (CI's early run places the top on the placed lane's
@@ -27,8 +30,12 @@ sdc = ["flow/sdc/masthead_cir_shift.sdc"]
 name = "bist"
 sdc = ["flow/sdc/masthead_cir_bist.sdc"]
 
+# The project's own model of the macro, written from its datasheet, with cell faults that
+# a plusarg plants for the BIST run. Without one it is fault-free and matches the kit's model
+# (make sram-model).
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "cir_lane"
@@ -116,10 +123,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# review R7: a corrupted macro must fail BIST as seen through the ring readback
+# review R7: a corrupted macro must fail BIST as seen through the ring readback. The run's name
+# is its plusargs with colons as underscores, cut at 100 characters.
 [[fault]]
 patch = "tests/faults/bist_macro_data.patch"
-fails = "bench:run/test=bist"
+fails = "bench:run/test=bist,sram_fault0=0_a_even_sa1_5_60,sram_fault1=1_b_even_cf_fall1_63_50_0,sram_fault2=2_a_odd_cf"
 
 # scan ports: quiet in func and bist, where the lanes' views keep their scan
 # arcs, and the tester's 14 ns in shift

@@ -595,10 +595,11 @@ module masthead_cir_tb;
 
   // ring_out in every ring cycle in which the ring stands still, reset included: bit 0 of
   // what the ring holds, judged a quarter period after the rising edge. A ring reset reaches
-  // the lanes' segments up to two core cycles late while a copy strobe is on its way.
+  // the lanes' segments up to two core cycles late while a copy strobe is on its way. In scan
+  // capture the lanes' segments move with ring_shift low, and run_scan_capture checks them.
   always @(posedge clk_ring) begin
     bit still;
-    still = !ring_shift;
+    still = !ring_shift && !test_mode;
     #(RING_PERIOD_NS / 4.0);
     if (ring_reset_applied && still && ring_out !== ring_expected[0]
         && $realtime - ring_reset_fall_ns > 2.0 * core_period_ns + 1.0)
@@ -1226,12 +1227,107 @@ module masthead_cir_tb;
     skip_replay_detect = 1'b0;
   endtask
 
+  // scan capture
+  // With test_mode high and scan_en low every clock gate is open, so the lanes' segments, held
+  // only by their gates, move at every ring edge with ring_shift low. The spine's own logic
+  // keeps its segment. Capture also loads the code and configuration, so every reset follows.
+  localparam int CAPTURE_EDGES = SPINE_RING_BASE + 8;
+
+  task automatic run_scan_capture();
+    logic [RING_BITS-1:0] held;
+    logic expected;
+    int mismatches;
+    string first_mismatch;
+    deadline_ns = $realtime + 2.0e5;
+    wait_ring_idle();
+    align_ring();
+    while (ring_quiet < 8) @(negedge clk_ring);
+    held = ring_expected;
+    mismatches = 0;
+
+    // ring_out after edge k is ring bit k, and spine bit 0 from edge 1,016 on
+    test_mode <= 1'b1;
+    for (int k = 1; k <= CAPTURE_EDGES; k++) begin
+      @(posedge clk_ring);
+      #(RING_PERIOD_NS / 4.0);
+      expected = held[(k < SPINE_RING_BASE) ? k : SPINE_RING_BASE];
+      if (ring_out !== expected) begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("first %b after edge %0d, where ring bit %0d is %b", ring_out, k,
+                                     (k < SPINE_RING_BASE) ? k : SPINE_RING_BASE, expected);
+        mismatches++;
+      end
+    end
+    for (int i = 0; i < SPINE_RING_BASE; i++) ring_expected[i] = held[SPINE_RING_BASE];
+    @(negedge clk_ring);
+    test_mode <= 1'b0;
+    if (mismatches != 0)
+      fail($sformatf("scan capture: ring_out differs from the ring at %0d of %0d ring edges, %s", mismatches,
+                     CAPTURE_EDGES, first_mismatch));
+    else note($sformatf("scan capture: ring_out followed the ring for %0d ring edges", CAPTURE_EDGES));
+
+    // leave capture, then every reset and a status read of the cleared ring
+    @(negedge clk_ring);
+    pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+    repeat (4) @(negedge clk_ring);
+    image_marked = '0;
+    status_read(quiet_status(0, 0), "scan capture and a reset of every domain");
+  endtask
+
   // memory BIST run
   // BIST is requested by an update while the ring holds an image with bist_start set, and
   // every status read afterwards goes through an image without it.
   localparam int BIST_START_RING_BIT = SPINE_RING_BASE + 52;
   localparam int REFUSED_IN_MARCH = 20;
 
+  // planted macro faults
+  // The macro model plants one cell fault for each plusarg sram_fault0 to sram_fault3, given as
+  // <lane>:<bank>:<kind>:<word>:<bit>[:<aggressor word>]. The march finds each of them, so that
+  // macro fails every run. Fail bit 4q + m is macro m of lane q.
+  localparam int SRAM_FAULTS = 4;
+  logic [4*LANES-1:0] expected_bist_fail = '0;
+
+  function automatic string fault_field(input string text, input int index);
+    int number;
+    int start;
+    number = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ":") begin
+        if (number == index) return (i > start) ? text.substr(start, i - 1) : "";
+        number++;
+        start = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic read_planted_faults();
+    string text;
+    int lane;
+    int macro;
+    expected_bist_fail = '0;
+    for (int f = 0; f < SRAM_FAULTS; f++) begin
+      if (!$value$plusargs($sformatf("sram_fault%0d=%%s", f), text)) continue;
+      lane = fault_field(text, 0).atoi();
+      case (fault_field(text, 1))
+        "a_even": macro = 0;
+        "a_odd": macro = 1;
+        "b_even": macro = 2;
+        "b_odd": macro = 3;
+        default: macro = -1;
+      endcase
+      if (macro < 0 || lane < 0 || lane >= LANES || fault_field(text, 0) != $sformatf("%0d", lane)) begin
+        fail($sformatf("sram_fault%0d: no macro named in '%s'", f, text));
+        continue;
+      end
+      expected_bist_fail[4 * lane + macro] = 1'b1;
+    end
+    note($sformatf("planted faults: bist_fail %h expected after every run", expected_bist_fail));
+  endtask
+
+  // The fail bits reach the status only when a run ends, so they read zero until the first one
+  // is done and keep the last run's result through the next.
   function automatic logic [STATUS_FIELD_BITS-1:0] bist_status(input int started, input int lost,
                                                              input bit done, input bit busy);
     logic [STATUS_FIELD_BITS-1:0] status;
@@ -1239,6 +1335,7 @@ module masthead_cir_tb;
     status[ST_FRAMES_LOST +: 8] = lost[7:0];
     status[ST_BIST_DONE] = done;
     status[ST_BIST_BUSY] = busy;
+    if (done) status[ST_BIST_FAIL +: 4 * LANES] = expected_bist_fail;
     return status;
   endfunction
 
@@ -1258,6 +1355,7 @@ module masthead_cir_tb;
     int lost;
     longint detect_group;
     real request_time;
+    read_planted_faults();
     load_case("detection");
     image_marked = images[0];
     image_marked[RING_BITS-1:STATUS_RING_BASE] = '1;
@@ -1829,6 +1927,7 @@ module masthead_cir_tb;
         deadline_ns = $realtime + 2.0e6;
         run_update_sweep();
         play_case("ringsweep");
+        run_scan_capture();
       end
       "bist": run_bist();
       "backpressure": begin
