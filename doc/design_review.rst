@@ -68,7 +68,8 @@ the README until its test or run exists and passes.
      - Status reaches the ring through a core snapshot and a synchronized ready toggle; the
        ring gate opens on ``ring_shift`` or on that load.
      - project fault that corrupts one macro's data must fail ``bist`` through the ring
-       readback
+       readback; the ``bist`` run also plants four cell faults in the SRAM model and expects
+       exactly those macros failed in every status read
    * - R8
      - BIST pins driven straight from lane ports end on macros clocked 0.7 ns early, so the
        lane fails the port-register skew bound in ``bist`` mode.

@@ -205,12 +205,15 @@ Hand-off state
 
 ``make handoff`` writes each level's GDS, LEF, Liberty at the slow, typical and fast corners
 (each in a session of its own), netlist, parasitics at each of the three corners and the
-constraints of every mode into ``build/handoff``. The block is not signed off, and its open
-items are listed in the README.
+constraints of every mode into ``build/handoff``. The lane partition is signed off on these
+views. The block is not, and its open items are listed in the README. A chip-level simulation
+can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
+when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
 The views of both levels come from the final databases of release 1.0, which ``make signoff``
-built from a clean checkout of commit 89b525f. Both levels' whole sign-off runs in that build
-end OPEN. The top's abstract and Liberty are written from its routed database with the lanes
+built from a clean checkout of commit 89b525f. Later commits changed only the bench, the SRAM
+model used in simulation and the documents, and on the same views the lane's whole sign-off run
+and its release run end PASS, while the top's whole run ends OPEN on its mutation bar. The top's abstract and Liberty are written from its routed database with the lanes
 inside.
 
 =================  ==============================================  ===========================
@@ -232,6 +235,6 @@ VDD and 0.89% on VSS at that power, and the lane's adds 0.06% on each rail. In t
 workload the standard cells draw 11.19% of their full-load power, and in detection 29.18%. The
 drop maps and the power table are in the project's run records.
 
-What is still open at hand-off (the mutation bars of both levels, the ring reset cases D5
+What is still open at hand-off (the top's mutation bar, the ring reset cases D5
 and D6 of the design review, and the spine's core-clock arrival, which ends 0.075 ns after the
 lanes' latest where the plan keeps it below) is listed in the README with its figures.
