@@ -91,6 +91,9 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-25    top         89b525f     detailed route  0.00      0.00      -0.01     0       0      release run, 71 minutes
 2026-12-25    top         89b525f     ECO             0.00      0.00      +0.03     0       0      5,087,467
 2026-12-25    top         89b525f     sign-off        +0.148    0.00      +0.039    0       0      28 pass, OPEN, lock N/A
+2026-12-25    cir_lane    66f67ef     sign-off        +0.080    0.00      +0.055    0       0      29 pass, PASS, mutants 27
+2026-12-25    cir_lane    66f67ef     release         +0.080    0.00      +0.055    0       0      30 pass, PASS
+2026-12-25    top         66f67ef     sign-off        +0.148    0.00      +0.039    0       0      30 pass, OPEN, mutants 25
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -114,6 +117,10 @@ Records:
 * ``2026-12-24-mutants-tests.rst``: the commit sweep and the survivors of both draws
 * ``2026-12-25-release.rst``: the release run, ``make signoff`` in one piece on a clean clone of
   89b525f, and the antenna probe of both GDS files
+* ``2026-12-25-mutants-faults.rst``: scan capture at the ports, planted SRAM faults and proof
+  time, against the mutation bars of both levels
+* ``2026-12-25-lane-signoff.rst``: the lane's whole run and release run passing, the top's whole
+  run open on its mutation bar alone
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 

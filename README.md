@@ -6,8 +6,10 @@ leading edge, for the receiver of an industrial locating anchor. Four lane parti
 length-127 ternary code and accumulate a 508-tap CIR in two buffers. The spine between them
 requantizes the samples, steers every correlation to its lane and tap through a drift rotator,
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
-The block is built in IHP SG13G2 at 133 MHz. This is release 1.0, commit 89b525f. **The design
-is not signed off** (see Closed and open).
+The block is built in IHP SG13G2 at 133 MHz. Release 1.0 is commit 89b525f. Since then the lane
+partition is signed off: its whole `signoff run` and `signoff run --release` end SIGNOFF PASS on
+commit 66f67ef with the databases of release 1.0. **The block is not signed off**, because the
+top misses its mutation bar by one mutant (see Closed and open), and no new release is named.
 
 ![routed top level after its ECO, release run of 89b525f](runs/masthead_cir_routed.png)
 
@@ -21,13 +23,13 @@ run records in `runs/`.
 
     make ci
 
-It runs the model's unit test, `signoff run --only lock,design,bench` at both levels, the
-coverage check, the planted macro fault of review R7, the mutation check, the lane from
-synthesis through placement with the floorplan and scan check, and the top placed on an
+It runs the model's unit test, the check of the project's SRAM model against the kit's
+(`make sram-model`, below), `signoff run --only lock,design,bench` at both levels, the coverage
+check, the planted macro fault of review R7, the mutation check, the lane from synthesis through placement with the floorplan and scan check, and the top placed on an
 abstract of the placed lane, with `signoff run --early` on both placed levels. `.ci/run`
-installs what it needs and calls it. A rehearsal on a clean clone of 89b525f with an empty HOME
-passed in 24 minutes. The later commits change the documents, `runs/` and the commits named by
-`make ir-map` only.
+installs what it needs and calls it. A rehearsal on a clean clone of 66f67ef with an empty HOME
+passed in 23 minutes, on a machine busy with both levels' whole sign-off runs. The later commits
+change the documents and `runs/` only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -41,9 +43,22 @@ figures to `runs/signoff.csv` (`--record`). On a clean clone of 89b525f with an 
 folder, `make -j2 signoff NUM_CORES=8` took 2 h 34 min and exited with 0
 (`runs/2026-12-25-release.rst`). That run is the release run of release 1.0.
 
+`make release` runs `signoff run --release` at both levels on what `make signoff` left, each
+into a folder of its own, and fails unless both verdicts are PASS. On 66f67ef the same two
+commands were run directly on the databases of release 1.0 (`runs/2026-12-25-lane-signoff.rst`),
+since a fresh checkout's file dates are newer than those databases and make would rebuild them.
+
+The bench, the gate-level runs and the mutants simulate the SRAMs with the project's own model
+(`tb/sram/`), written from the macro's datasheet, in which a plusarg plants a stuck-at,
+transition or coupling fault in a named macro. The `bist` run plants four and expects exactly
+those macros to fail. `make sram-model` holds the model to the kit's model in lockstep under
+Verilator and Icarus, shows that the gate-level runs' random start fills reach its array and
+that a march finds each kind of fault, and fails on a difference planted in the project's model
+alone (`tests/sram_model/README.rst`).
+
 `make bist-netlist` runs the bench's BIST run on the top's final netlist with the lane's final
 netlist in every lane (about 5 minutes). `make frame-limit` runs the bench's 4,097-symbol frame
-outside CI (about 2.5 minutes, passing on 89b525f). `make ir-map` and `make power-table` draw
+outside CI (about 2.5 minutes, passing on 66f67ef). `make ir-map` and `make power-table` draw
 the static drop maps and tabulate the three workloads' power from the sign-off runs.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
@@ -68,23 +83,24 @@ lane is byte-identical).
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and uncertainty, hold at the fast corner. Every figure comes from the release run of
-89b525f (`runs/2026-12-25-release.rst`), except the frame-limit run, which was made on the same
-commit apart from it. "Sign-off" means that level's whole `signoff run --record` in it: the lane's ends SIGNOFF OPEN with 27 passed and only the mutation bar open,
-and the top's SIGNOFF OPEN with 28 passed and the mutation bar and `levels` open. The `lock`
-check had no locked copy beside the clone to compare with, and passes in the project's own
-checkout. "Own" means the project's own check, run by the same make on those databases and
-runs.
+derates and uncertainty, hold at the fast corner. The layout figures come from the release run
+of 89b525f (`runs/2026-12-25-release.rst`). The whole sign-off runs of 66f67ef on the same
+databases (`runs/2026-12-25-lane-signoff.rst`) gave every one of them again, and the bench,
+gate-level and mutation figures below are theirs. There the lane's run ends SIGNOFF PASS with
+29 passed, and the top's SIGNOFF OPEN with 30 passed and only the mutation bar open. "Own"
+means the project's own check, run by make on those databases and runs: `bist-netlist` and
+`frame-limit`, which run the bench, were made again on 66f67ef, and the others stand from the
+release run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, 12 runs on the RTL | pass, 40 s | pass (31.8 s of simulation) | sign-off `bench`, both runs |
+| bench, 12 runs on the RTL | pass, 40 s | pass (lane 34.0 s, top 31.9 s of simulation) | sign-off `bench`, whole runs of 66f67ef |
 | detection, buffer swap to `res_valid` | 1,024 cycles | 230 | bench `FIGURE detect_cycles`, both runs |
-| frame of 4,097 symbols, limit above 4,096 | ends at 4,096 | pass | `make frame-limit` on 89b525f |
+| frame of 4,097 symbols, limit above 4,096 | ends at 4,096 | pass | `make frame-limit` on 66f67ef |
 | coverage, lines and branches | 90% | pass at both levels | sign-off `coverage`, both runs |
-| mutants, all modules | 26 of 30 | lane 25, top 24 (open) | sign-off `mutants`, both runs; `runs/2026-12-24-mutants-tests.rst` |
-| mutants, control logic | 14 of 20 | lane 15, top 16 | same runs |
-| gate-level bench, synthesized and final netlists | pass | pass at both levels (the top's with the lanes as RTL) | sign-off `gatesim`, both runs |
+| mutants, all modules | 26 of 30 | lane 27, top 25 (open) | sign-off `mutants`, whole runs of 66f67ef; `runs/2026-12-25-mutants-faults.rst` |
+| mutants, control logic | 14 of 20 | lane 16, top 17 | same runs |
+| gate-level bench, synthesized and final netlists | pass | pass at both levels (the top's with the lanes as RTL), with the project's SRAM model and its planted faults | sign-off `gatesim`, whole runs of 66f67ef |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,923 of its own | sign-off `size`, both runs |
 | lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,143,979 um² (931.2 x 1,228.5 um) | sign-off `goals` |
 | block die area (RTL freeze goal) | at most 5,900,000 um² | 5,791,971 um² (2,283 x 2,537 um) | sign-off `goals` |
@@ -106,7 +122,8 @@ runs.
 | idle and detection standard-cell power against full load | 15% and 35% | idle 11.19%, detection 29.18% | own `power-ratios`, both runs and their idle and detection power runs |
 | scan shift through every chain, and the test-mode exit order | pass | pass on the lane's and the top's final netlists | own `scan-shift-*` |
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
-| memory BIST from the ring, all 16 macros, on the final netlists of the top and the lane | pass | pass (25 records, 11 status snapshots; one random start, seed 1) | own `bist-netlist` |
+| memory BIST from the ring, all 16 macros, on the final netlists of the top and the lane | pass | pass (25 records, 11 status snapshots; one random start, seed 1; kit's SRAM model, no fault) | own `bist-netlist` on 66f67ef |
+| SRAM model against the kit's, its start fill and faults | pass | pass, 18 checks | own `sram-model` (CI) |
 | DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
 | antennas in the GDS, kit deck without diode credit | ratio 200 | lane none; top one net at 200.44 (open) | probe, `runs/2026-12-25-release.rst` |
 
@@ -127,11 +144,18 @@ into internal, switching and leakage power and gives the bench window that each 
 
 ## Closed and open
 
-**The design is not signed off.** No level has a SIGNOFF PASS. In the release run of 89b525f
-the lane's whole run ends SIGNOFF OPEN on its mutation bar alone, and the top's SIGNOFF OPEN on
-its mutation bar and on the `levels` check, which waits for a lane PASS. Every own check
-passes. Release 1.0 is commit 89b525f, made with these items open, and it builds from its own
-checkout with `make signoff`. `signoff run --release` was not run, because items are open.
+**The block is not signed off.** The lane partition is: on 66f67ef, with the databases of
+release 1.0, its whole run ends SIGNOFF PASS (29 passed, `lock` judged against the locked
+limits) and so does `signoff run --release`. The top's whole run ends SIGNOFF OPEN on its
+mutation bar alone, 25 of 30 against 26, and its `levels` check passes on the lane's PASS. Every
+own check passes. Release 1.0 is commit 89b525f, made with the mutation bars open, and it builds
+from its own checkout with `make signoff`. No later release is named, because the top is still
+open, and `make release` fails at the top.
+
+Closed on 66f67ef (`runs/2026-12-25-mutants-faults.rst`, `runs/2026-12-25-lane-signoff.rst`): the
+lane's mutation bar (25 to 27 of 30) with a scan-capture check at `ring_out` and four cell faults
+planted in the project's own SRAM model for the `bist` run, which also took the top from 24 to 25;
+the top's `levels` check; `make release`.
 
 Closed in the release run: `make signoff` in one piece from a clean checkout, after the fix of
 its prerequisites in 89b525f, with the same figures at every stage and in both whole runs as
@@ -153,12 +177,12 @@ current counted; insertion, gating share, channels, utilization, power ratios, t
 scan shift and the BIST run on the final netlists (own checks); the hand-off views of both
 levels; the static drop maps (`runs/ir_map.rst`); the frame-limit run.
 
-Open (the first two stand in `signoff/pending` with their figures, the rest in `runs/` and `doc/`):
+Open (the first stands in `signoff/pending` with its figure, the rest in `runs/` and `doc/`):
 
-- Mutation bars over all modules: lane 25 of 30, top 24 of 30, against 26. Every
-  survivor was worked through, and none was found to change a port under the specification
-  (`runs/2026-12-24-mutants-tests.rst`).
-- The top's `levels` check stays open while the lane is OPEN.
+- The top's mutation bar over all modules: 25 of 30 against 26, after three attempts at the
+  survivors (scan capture at the ports, planted SRAM faults, more patience for the proofs). The
+  five survivors change no port under the specification, and the proofs that would replace them
+  stop at 26 s of CPU whatever the patience (`runs/2026-12-25-mutants-faults.rst`).
 - Design review D5 (moderate): a ring reset that falls a few hundred picoseconds before the
   core edge that takes a ring update can let the update through, so a cleared image is copied
   and committed. D6 (minor): the lanes' ring reset hold ends at the edge at which the lanes
@@ -173,3 +197,9 @@ Open (the first two stand in `signoff/pending` with their figures, the rest in `
 - Sign-off no longer reads the kit SRAM's layout inside the lane GDS at the top (DRC passed with
   the lanes as black boxes), so the 256 pin shapes of `RM_IHPSG13_1P_BLDRV` that lie 1 nm off
   the 5 nm grid, found in an earlier top run, are checked by neither level.
+- The macros' clocks are gated off in the idle cycles that the design keeps on each side of an
+  `A_BIST_EN` change, so the macro itself sees no clock edge in them, and its first edge after
+  the change already carries a BIST access. The datasheet's rule (no operation one cycle before
+  and after the change) is met in core-clock cycles. The datasheet does not say whether the
+  macro needs an idle edge of its own, the kit's model takes `A_BIST_EN` as a plain select, and
+  the design is unchanged.
