@@ -56,3 +56,27 @@ the top's release run fails on that bar alone, and the verdict script of ``make 
     cir_lane-release             PASS
     masthead_cir-release         FAIL
     VERDICTS FAIL
+
+make signoff and make release from an empty build folder
+--------------------------------------------------------
+
+To show that the committed files rebuild all of this, ``make -j2 signoff NUM_CORES=8`` ran on a
+fresh clone of 87f7d45 beside the locked limits, with an empty build folder, from 10:47 to
+13:22 (2 h 35 min), and exited with 0. Both levels were rebuilt to GDS, and every layout, timing,
+power and mutation figure came
+out as above: lane SIGNOFF PASS with 29 passed (``lock`` judged), top SIGNOFF OPEN with 30
+passed and the mutation bar open at 25 of 30, ``runs/signoff.csv`` unchanged, and every own
+check passing (scan shift at both levels, reset X, BIST on the netlists, insertion, utilization,
+flat timing, power ratios, IR split). ``make -j2 release NUM_CORES=8`` followed on that build
+and gave::
+
+    SIGNOFF PASS cir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL masthead_cir (not signed off): 31 passed; failed: mutants; not applicable: frozen, rebuilt
+    cir_lane-release             PASS
+    masthead_cir-release         FAIL
+    VERDICTS FAIL
+
+from 13:22 to 13:40. Make then stopped with status 2, as it must while the top misses its bar.
+
+A CI rehearsal of 87f7d45 on a clean clone with an empty HOME passed in 34 minutes while this
+build was running beside it.

@@ -94,6 +94,10 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-25    cir_lane    66f67ef     sign-off        +0.080    0.00      +0.055    0       0      29 pass, PASS, mutants 27
 2026-12-25    cir_lane    66f67ef     release         +0.080    0.00      +0.055    0       0      30 pass, PASS
 2026-12-25    top         66f67ef     sign-off        +0.148    0.00      +0.039    0       0      30 pass, OPEN, mutants 25
+2026-12-25    cir_lane    87f7d45     sign-off        +0.080    0.00      +0.055    0       0      empty build, 29 pass, PASS
+2026-12-25    top         87f7d45     sign-off        +0.148    0.00      +0.039    0       0      empty build, 30 pass, OPEN
+2026-12-25    cir_lane    87f7d45     release         +0.080    0.00      +0.055    0       0      30 pass, PASS
+2026-12-25    top         87f7d45     release         +0.148    0.00      +0.039    0       0      31 pass, FAIL, mutants 25
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:

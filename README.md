@@ -8,7 +8,8 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz. Release 1.0 is commit 89b525f. Since then the lane
 partition is signed off: its whole `signoff run` and `signoff run --release` end SIGNOFF PASS on
-commit 66f67ef with the databases of release 1.0. **The block is not signed off**, because the
+commit 66f67ef with the databases of release 1.0, and again on 87f7d45 rebuilt from an empty
+build folder by `make signoff` and `make release`. **The block is not signed off**, because the
 top misses its mutation bar by one mutant (see Closed and open), and no new release is named.
 
 ![routed top level after its ECO, release run of 89b525f](runs/masthead_cir_routed.png)
@@ -27,9 +28,9 @@ It runs the model's unit test, the check of the project's SRAM model against the
 (`make sram-model`, below), `signoff run --only lock,design,bench` at both levels, the coverage
 check, the planted macro fault of review R7, the mutation check, the lane from synthesis through placement with the floorplan and scan check, and the top placed on an
 abstract of the placed lane, with `signoff run --early` on both placed levels. `.ci/run`
-installs what it needs and calls it. A rehearsal on a clean clone of 66f67ef with an empty HOME
-passed in 23 minutes, on a machine busy with both levels' whole sign-off runs. The later commits
-change the documents and `runs/` only.
+installs what it needs and calls it. A rehearsal on a clean clone of 87f7d45 with an empty HOME
+passed in 34 minutes, on a machine busy with a whole `make signoff` beside it (23 minutes for
+66f67ef). The later commits change the documents and `runs/` only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -41,12 +42,14 @@ OPEN or PARTIAL (`scripts/verdicts.py`), so it passes with open items. Each sign
 target on its report and is made again only when its inputs change. The whole runs write their
 figures to `runs/signoff.csv` (`--record`). On a clean clone of 89b525f with an empty build
 folder, `make -j2 signoff NUM_CORES=8` took 2 h 34 min and exited with 0
-(`runs/2026-12-25-release.rst`). That run is the release run of release 1.0.
+(`runs/2026-12-25-release.rst`). That run is the release run of release 1.0. The same command on
+a clean clone of 87f7d45 took 2 h 35 min, exited with 0 and gave the same figures, with the lane
+at SIGNOFF PASS (`runs/2026-12-25-lane-signoff.rst`).
 
 `make release` runs `signoff run --release` at both levels on what `make signoff` left, each
-into a folder of its own, and fails unless both verdicts are PASS. On 66f67ef the same two
-commands were run directly on the databases of release 1.0 (`runs/2026-12-25-lane-signoff.rst`),
-since a fresh checkout's file dates are newer than those databases and make would rebuild them.
+into a folder of its own, and fails unless both verdicts are PASS. After that `make signoff` of
+87f7d45 it gave the lane PASS and the top FAIL on its mutation bar, and so failed
+(`runs/2026-12-25-lane-signoff.rst`).
 
 The bench, the gate-level runs and the mutants simulate the SRAMs with the project's own model
 (`tb/sram/`), written from the macro's datasheet, in which a plusarg plants a stuck-at,
