@@ -62,10 +62,9 @@ make signoff and make release from an empty build folder
 
 To show that the committed files rebuild all of this, ``make -j2 signoff NUM_CORES=8`` ran on a
 fresh clone of 87f7d45 beside the locked limits, with an empty build folder, from 10:47 to
-13:22 (2 h 35 min), and exited with 0. Both levels were rebuilt to GDS, and every layout, timing,
-power and mutation figure came
-out as above: lane SIGNOFF PASS with 29 passed (``lock`` judged), top SIGNOFF OPEN with 30
-passed and the mutation bar open at 25 of 30, ``runs/signoff.csv`` unchanged, and every own
+13:22 (2 h 35 min), and exited with 0. Both levels were rebuilt to GDS, and every layout,
+timing, power and mutation figure came out as above: lane SIGNOFF PASS with 29 passed (``lock``
+judged), top SIGNOFF OPEN with 30 passed and the mutation bar open at 25 of 30, ``runs/signoff.csv`` unchanged, and every own
 check passing (scan shift at both levels, reset X, BIST on the netlists, insertion, utilization,
 flat timing, power ratios, IR split). ``make -j2 release NUM_CORES=8`` followed on that build
 and gave::
