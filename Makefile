@@ -55,6 +55,9 @@ handoff: lane-gds lane-views top-gds top-views
 	cp flow/sdc/masthead_cir_func.sdc flow/sdc/masthead_cir_shift.sdc flow/sdc/masthead_cir_bist.sdc \
 	  flow/sdc/masthead_cir_interface.sdc $(HANDOFF)/masthead_cir/
 
+# the flow first, as the sign-off runs key their inputs with its sources
+include flow/flow.mk
+
 # Sign-off: both levels rebuilt to GDS, the whole sign-off run of each level,
 # the power check on the idle and detection workloads, then the project's
 # own checks. A sign-off run is made again only when its inputs change, and
@@ -63,10 +66,11 @@ handoff: lane-gds lane-views top-gds top-views
 # row does not make the run again.
 SIGNOFF_INPUTS = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv design.json designs/*.json signoff/*.toml \
   tests/cases/*/* tests/faults/* flow/sdc/*.sdc)
+SIGNOFF_SOURCES := $(call sources,signoff,$(SIGNOFF_INPUTS))
 # The flow's targets are absolute paths, so these are too: make then builds
 # the databases from an empty build folder.
-LANE_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) $(CURDIR)/build/cir_lane/final/6_final.odb $(CURDIR)/build/cir_lane/final/6_final.gds
-TOP_SIGNOFF_INPUTS = $(SIGNOFF_INPUTS) $(CURDIR)/build/masthead_cir/final/6_final.odb $(CURDIR)/build/masthead_cir/final/6_final.gds \
+LANE_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/cir_lane/final/6_final.odb $(CURDIR)/build/cir_lane/final/6_final.gds
+TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/masthead_cir/final/6_final.odb $(CURDIR)/build/masthead_cir/final/6_final.gds \
   $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(CURDIR)/build/cir_lane/views/$(view))
 SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
   build/signoff/masthead_cir/report.json \
@@ -112,7 +116,6 @@ release: $(RELEASE_REPORTS)
 clean:
 	rm -rf build/*
 
-include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/signoff_checks.mk

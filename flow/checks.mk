@@ -64,8 +64,9 @@ checks-bad-inputs: scan-shift-lane
 FRAME_LIMIT_BUILD ?= $(CHECKS_BUILD)/frame_limit
 FRAME_LIMIT_ROOT ?= $(PROJECT)
 FRAME_LIMIT_THREADS ?= 2
-FRAME_LIMIT_MODELS = /opt/orfs/flow/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FRAME_LIMIT_MODELS = $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PROJECT)/scripts/scan_shift/clock_gate.v
 FRAME_LIMIT_RTL = $(PROJECT)/rtl/cir_pkg.sv $(wildcard $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/lane/*.sv \
   $(PROJECT)/rtl/spine/*.sv) $(PROJECT)/rtl/masthead_cir.sv

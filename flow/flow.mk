@@ -20,6 +20,13 @@ FLOW_COMMON = $(FLOW_ROOT)/common/stage.tcl
 # $(call stage,ORFS command,script,log name)
 stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
+# sources by content: $(call sources,stamp name,files)
+# The stamp holds the hash of the files and changes only with it, so a fresh
+# checkout or a touched file redoes no stage. Databases stay dated prerequisites.
+STAMP = bash $(PROJECT)/scripts/stamp.sh
+STAMPS = $(PROJECT)/build/stamps
+sources = $(shell $(STAMP) $(STAMPS)/$(1) $(2))$(if $(filter 0,$(.SHELLSTATUS)),$(STAMPS)/$(1),$(error cannot stamp $(1)))
+
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-grt lane-route lane-gds lane-eco \
   place-check early
 
@@ -29,36 +36,40 @@ stage = $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 # floorplan reads the netlist directly.
 lane-synth: $(LANE_BUILD)/synth/1_synth.v
 
-$(LANE_BUILD)/synth/1_synth.v: $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/lane/*.sv) $(LANE_CONFIG)
+$(LANE_BUILD)/synth/1_synth.v: $(call sources,lane-synth,$(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/common/*.sv \
+  $(PROJECT)/rtl/lane/*.sv) $(LANE_CONFIG))
 	rm -f $(LANE_NETLIST)
 	$(LANE_ORFS) $(LANE_NETLIST)
 	mkdir -p $(@D)
 	cp $(LANE_NETLIST) $@
 
 # lane stages
-$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/synth/1_synth.v $(FLOW_ROOT)/cir_lane/floorplan.tcl $(FLOW_ROOT)/cir_lane/layout.mk $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/synth/1_synth.v $(call sources,lane-floorplan,$(FLOW_ROOT)/cir_lane/floorplan.tcl \
+  $(FLOW_ROOT)/cir_lane/layout.mk $(FLOW_COMMON) $(LANE_SDC))
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/floorplan.tcl,2_floorplan)
 
-$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(FLOW_ROOT)/cir_lane/scan.tcl
+$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(call sources,lane-scan,$(FLOW_ROOT)/cir_lane/scan.tcl)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/scan.tcl,3_scan)
 
-$(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/scan.odb $(FLOW_ROOT)/cir_lane/pdn.tcl
+$(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/scan.odb $(call sources,lane-pdn,$(FLOW_ROOT)/cir_lane/pdn.tcl)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/pdn.tcl,4_pdn)
 
-$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/pdn.odb $(FLOW_ROOT)/cir_lane/place.tcl $(FLOW_ROOT)/cir_lane/stack.tcl $(FLOW_ROOT)/common/scan_stitch.tcl $(LANE_SDC)
+$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/pdn.odb $(call sources,lane-place,$(FLOW_ROOT)/cir_lane/place.tcl \
+  $(FLOW_ROOT)/cir_lane/stack.tcl $(FLOW_ROOT)/common/scan_stitch.tcl $(LANE_SDC))
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/place.tcl,5_place)
 
-$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/placed.odb $(FLOW_ROOT)/cir_lane/finish.mk $(FLOW_ROOT)/cir_lane/cts.tcl $(FLOW_ROOT)/cir_lane/macro_clock.tcl $(LANE_SDC)
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/placed.odb $(call sources,lane-cts,$(FLOW_ROOT)/cir_lane/finish.mk \
+  $(FLOW_ROOT)/cir_lane/cts.tcl $(FLOW_ROOT)/cir_lane/macro_clock.tcl $(LANE_SDC))
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/cts.tcl,6_cts)
 
-$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb $(FLOW_ROOT)/common/route.tcl
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb $(call sources,lane-grt,$(FLOW_ROOT)/common/route.tcl)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/route.tcl,7_grt)
 
-$(LANE_BUILD)/routed/6_final.odb: $(LANE_BUILD)/grt.odb $(FLOW_ROOT)/common/droute.tcl
+$(LANE_BUILD)/routed/6_final.odb: $(LANE_BUILD)/grt.odb $(call sources,lane-route,$(FLOW_ROOT)/common/droute.tcl)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route) ROUTE_OUTPUT=routed
 
 # ECO on the routed database: the last timing misses
-$(LANE_BUILD)/final/6_final.odb: $(LANE_BUILD)/routed/6_final.odb $(FLOW_ROOT)/cir_lane/eco.tcl
+$(LANE_BUILD)/final/6_final.odb: $(LANE_BUILD)/routed/6_final.odb $(call sources,lane-eco,$(FLOW_ROOT)/cir_lane/eco.tcl)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/cir_lane/eco.tcl,9_eco)
 
 # GDS

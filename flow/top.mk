@@ -22,10 +22,12 @@ LANE_HANDOFF = $(LANE_BUILD)/views/cir_lane.v
 lane-abstract: $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(LANE_BUILD)/abstract/$(view))
 lane-views: $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(LANE_BUILD)/views/$(view))
 
-$(LANE_BUILD)/abstract/cir_lane_%.lib: $(LANE_BUILD)/placed.odb $(TOP_SCRIPTS)/lane_abstract.tcl $(FLOW_ROOT)/sdc/cir_lane_views.sdc
+$(LANE_BUILD)/abstract/cir_lane_%.lib: $(LANE_BUILD)/placed.odb \
+  $(call sources,lane-abstract,$(TOP_SCRIPTS)/lane_abstract.tcl $(FLOW_ROOT)/sdc/cir_lane_views.sdc)
 	$(call stage,$(LANE_ORFS),$(TOP_SCRIPTS)/lane_abstract.tcl,lane_abstract_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
 
-$(LANE_BUILD)/views/cir_lane_%.lib: $(LANE_BUILD)/final/6_final.odb $(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/cir_lane_views.sdc
+$(LANE_BUILD)/views/cir_lane_%.lib: $(LANE_BUILD)/final/6_final.odb \
+  $(call sources,lane-views,$(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/cir_lane_views.sdc)
 	$(call stage,$(LANE_ORFS),$(FLOW_ROOT)/common/views.tcl,views_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
 
 $(LANE_BUILD)/abstract/cir_lane.lef: $(LANE_BUILD)/abstract/cir_lane_slow.lib
@@ -35,36 +37,39 @@ $(LANE_BUILD)/views/cir_lane.lef $(LANE_HANDOFF): $(LANE_BUILD)/views/cir_lane_s
 # ORFS runs up to its netlist, with cir_lane as a black box.
 top-synth: $(TOP_BUILD)/synth/1_synth.v
 
-$(TOP_BUILD)/synth/1_synth.v: $(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/spine/*.sv) $(TOP_CONFIG) $(LANE_ABSTRACT)
+$(TOP_BUILD)/synth/1_synth.v: $(LANE_ABSTRACT) $(call sources,top-synth,$(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/common/*.sv \
+  $(PROJECT)/rtl/spine/*.sv) $(TOP_CONFIG))
 	rm -f $(TOP_NETLIST)
 	$(TOP_ORFS) $(TOP_NETLIST)
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $@
 
 # top stages
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/layout.mk $(FLOW_COMMON) $(TOP_SDC) $(LANE_ABSTRACT)
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(LANE_ABSTRACT) $(call sources,top-floorplan,$(TOP_SCRIPTS)/floorplan.tcl \
+  $(TOP_SCRIPTS)/layout.mk $(FLOW_COMMON) $(TOP_SDC))
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/floorplan.tcl,2_floorplan)
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_SCRIPTS)/scan.tcl
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(call sources,top-scan,$(TOP_SCRIPTS)/scan.tcl)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/scan.tcl,3_scan)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb $(TOP_SCRIPTS)/pdn.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb $(call sources,top-pdn,$(TOP_SCRIPTS)/pdn.tcl)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/pdn.tcl,4_pdn)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl $(TOP_SDC)
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(call sources,top-place,$(TOP_SCRIPTS)/place.tcl \
+  $(FLOW_ROOT)/common/scan_stitch.tcl $(TOP_SDC))
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/place.tcl,5_place)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_SCRIPTS)/finish.mk $(TOP_SCRIPTS)/cts.tcl $(TOP_SDC)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(call sources,top-cts,$(TOP_SCRIPTS)/finish.mk $(TOP_SCRIPTS)/cts.tcl $(TOP_SDC))
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/cts.tcl,6_cts)
 
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(FLOW_ROOT)/common/route.tcl $(TOP_SCRIPTS)/lane_pins.tcl
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(call sources,top-grt,$(FLOW_ROOT)/common/route.tcl $(TOP_SCRIPTS)/lane_pins.tcl)
 	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/route.tcl,7_grt)
 
-$(TOP_BUILD)/routed/6_final.odb: $(TOP_BUILD)/grt.odb $(FLOW_ROOT)/common/droute.tcl
+$(TOP_BUILD)/routed/6_final.odb: $(TOP_BUILD)/grt.odb $(call sources,top-route,$(FLOW_ROOT)/common/droute.tcl)
 	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route) ROUTE_OUTPUT=routed
 
 # ECO on the routed database: the router's last markers
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/routed/6_final.odb $(TOP_SCRIPTS)/eco.tcl
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/routed/6_final.odb $(call sources,top-eco,$(TOP_SCRIPTS)/eco.tcl)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/eco.tcl,9_eco)
 
 # GDS
@@ -75,7 +80,8 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(LANE_BUILD)/fin
 
 # top views, one corner a session like the lane's
 TOP_VIEWS = $(TOP_BUILD)/views
-$(TOP_VIEWS)/masthead_cir_%.lib: $(TOP_BUILD)/final/6_final.odb $(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/masthead_cir_views.sdc
+$(TOP_VIEWS)/masthead_cir_%.lib: $(TOP_BUILD)/final/6_final.odb \
+  $(call sources,top-views,$(FLOW_ROOT)/common/views.tcl $(FLOW_ROOT)/sdc/masthead_cir_views.sdc)
 	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/views.tcl,views_$*) VIEW_CORNER=$* VIEW_DIR=$(@D)
 
 $(TOP_VIEWS)/masthead_cir.lef $(TOP_VIEWS)/masthead_cir.v: $(TOP_VIEWS)/masthead_cir_slow.lib
