@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 .PHONY: ci ci-top-early model-test sram-model cases lock-check bench-check coverage mutants faults handoff signoff release clean
 
 # CI: the specification's checks on every landing
-ci: model-test sram-model lock-check bench-check coverage faults mutants place-check early ci-top-early
+ci: model-test sram-model lock-check bench-check ring-checks coverage faults mutants place-check early ci-top-early
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -18,21 +18,49 @@ sram-model:
 cases:
 	$(PYTHON) tests/cases/generate.py
 
-lock-check:
+lock-check: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design --out build/signoff/ci-top-design
 	$(SIGNOFF) run signoff/cir_lane.toml --only lock,design --out build/signoff/ci-lane-design
 
-bench-check:
+bench-check: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design,bench --out build/signoff/ci-top-bench
 
+# The bench's resets and ring runs with the ring reset checks bound in, which
+# reach inside the design and so stay out of sign-off's bench
+RING_CHECKS = $(PYTHON) scripts/ring_checks/ring_checks.py
+RING_CHECKS_BAD = build/checks/ring_checks/bad
+
+.PHONY: ring-checks ring-checks-bad-inputs
+
+ring-checks: eco-rtl
+	$(RING_CHECKS) --out build/checks/ring_checks
+
+# The bad inputs are the ECO's spine with the copy check removed, or with the
+# lanes' hold taken one edge late.
+ring-checks-bad-inputs: eco-rtl
+	rm -rf $(RING_CHECKS_BAD)
+	mkdir -p $(RING_CHECKS_BAD)/no_check $(RING_CHECKS_BAD)/late_hold
+	cp -r $(ECO_RTL)/spine $(RING_CHECKS_BAD)/no_check/
+	sed -i "s/pending_valid <= ring_live;/pending_valid <= 1'b1;/" $(RING_CHECKS_BAD)/no_check/spine/cir_ring_spine.sv
+	grep -q "pending_valid <= 1'b1;" $(RING_CHECKS_BAD)/no_check/spine/cir_ring_spine.sv
+	! $(RING_CHECKS) --out $(RING_CHECKS_BAD)/no_check --spine $(RING_CHECKS_BAD)/no_check/spine --tests resets
+	grep -q 'u_ring_reset_checks.*committed update .*, of which a copy was made in a ring reset' $(RING_CHECKS_BAD)/no_check/resets.log
+	cp -r $(ECO_RTL)/spine $(RING_CHECKS_BAD)/late_hold/
+	sed -i 's/copy_hold <= update_rise || copy_take || copy_delay\[0\];/copy_hold <= copy_take || copy_delay[0] || copy_delay[1];/' \
+	  $(RING_CHECKS_BAD)/late_hold/spine/cir_ring_spine.sv
+	grep -q 'copy_hold <= copy_take || copy_delay\[0\] || copy_delay\[1\];' $(RING_CHECKS_BAD)/late_hold/spine/cir_ring_spine.sv
+	! $(RING_CHECKS) --out $(RING_CHECKS_BAD)/late_hold --spine $(RING_CHECKS_BAD)/late_hold/spine --tests resets
+	grep -q "u_ring_reset_checks: the lanes' ring reset rose while the spine's synchronized ring reset was low" \
+	  $(RING_CHECKS_BAD)/late_hold/resets.log
+
 # from RTL freeze on, 90% of lines and branches
-coverage:
+coverage: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only coverage --out build/signoff/ci-top-coverage
 
-mutants:
+mutants: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only mutants -j $(NUM_CORES) --out build/signoff/ci-top-mutants
 
-faults:
+faults: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only faults -j $(NUM_CORES) --out build/signoff/ci-top-faults
 
 # The top placed early on an abstract of the placed lane, which needs no
@@ -119,3 +147,5 @@ clean:
 include flow/top.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/eco.mk
+include flow/ring_reset.mk

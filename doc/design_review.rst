@@ -162,7 +162,7 @@ at resets and mode changes, with the requirements, the plan and the RTL.
      - The spine alone synchronizes ``ring_update`` and sends each lane a copy strobe; the
        core sees the ring reset only after the ring domain has left it; the lanes' ring
        reset waits while a strobe is on its way, so all five segments copy one image.
-     - ``resets``: case ``ringreset``, the reset stepped over core cycles -1 to 4 after U2,
+     - ``resets``: case ``ringreset``, the reset stepped over core cycles -1 to 6 after U2,
        and an update in each of ring cycles 0 to 3 after a ring reset
    * - D2
      - The documents still gave a two-edge core release, so a neighbour that follows them
@@ -195,8 +195,9 @@ at resets and mode changes, with the requirements, the plan and the RTL.
        glitch
 
 The change of D4 was given to one more reviewer, with the requirements, the plan and the RTL,
-hunting faults at resets and mode changes. D5 and D6 are its findings. Both stand in the design
-since the first release stage as well, and neither is fixed yet.
+hunting faults at resets and mode changes. D5 and D6 are its findings. Both stood in release
+1.0 and are fixed in release 1.1 by a change of the spine's ring control alone
+(``eco/ring_copy_check.patch``), made as an ECO on the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -216,19 +217,80 @@ since the first release stage as well, and neither is fixed yet.
        every segment copies a cleared image, and the commit makes it active. A model of the
        cancel path as a 0.6 ns delay showed a lane's pending code go from a5 to 00.
      - moderate
-     - Open. Either the copy hold and the pending flag take the update only when a
-       core-side copy of the ring-seen state shows the ring out of reset, and a ring reset
-       that arrives before the lanes have copied cancels the commit, or the interface forbids
-       a ring reset within a number of core cycles after ``ring_update`` rises.
-     - none yet: ``ringreset`` steps the reset in whole cycles away from clock edges. Needs
-       a timed netlist run with the reset stepped across the edge, and an assertion that
-       the lanes' ring reset never rises while the synchronized ring reset is low
+     - One register (``copy_take``) takes the update, and every copy, the check and the
+       commit follow it. A two-flop synchronizer samples the ring reset at the lanes' copy
+       edge. The update becomes pending two cycles later only if the ring was out of reset
+       there, and is otherwise dropped in every segment together with any update still
+       waiting. No commit is issued during the copy.
+     - ``make ring-reset-timed``: the final netlist with SDF from sign-off's parasitics at the
+       slow and fast corners, ``rst_ring_n`` stepped by 50 ps across the edges that take and
+       check the update; ``resets`` (case ``ringreset``) for whole cycles; assertions of
+       ``ring_reset_checks`` bound into the bench (``make ring-checks``) that the lanes' ring
+       reset never rises while the synchronized ring reset is low and that no image copied
+       while its segment's ring reset was low is committed
    * - D6
      - ``copy_hold`` falls at the edge at which the lanes copy their segments. With a ring
        reset during the hold, the lanes copy an intact image only if the hold's clock to
        output, the reset tree and the segment flops' clear are slower than the clock skew
        between spine and lane plus the copy's hold time. No constraint checks that race.
      - minor
-     - Open. Hold one cycle longer (``update_rise`` or either stage of ``copy_delay``), and
-       give 22.6 ns in place of 15.04 ns in the interface.
-     - none yet
+     - The hold lasts until one cycle after the lanes' copy, and the interface gives 22.6 ns
+       in place of 15.04 ns.
+     - ``make ring-reset-timed``: the time from the lanes' copy edge to the first lane
+       segment flop that clears, against the pending registers' hold time
+
+The fix of D5 and D6 was given to one more reviewer, with the requirements, the plan, the fixed
+RTL and the fix's reasoning, hunting faults at resets and mode changes: test mode entry and
+exit, a BIST start from the ring, a frame running and an update waiting for its commit. The
+reviewer worked every cycle of the copy, check and commit in an RTL model of the ring control
+with the lanes' ring segments, a copy of it with delays on the cancel and check paths, and
+the ring reset's paths in release 1.0's layout. D7 to D11 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D7
+     - The check sampled the ring reset at the spine's own copy edge, so it rested on its
+       input being faster than the segments' clear. In release 1.0's layout at the fast
+       corner the clear reaches ``pending[47]`` 0.642 ns after the pin, while a sink at the
+       end of the reset's buffer chain sees it 0.97 ns after. A reset 0.45 ns after that edge
+       then gives the spine a partly cleared image and the lanes the new one.
+     - moderate
+     - The check samples at the lanes' copy edge, a full cycle after the spine's copy, and
+       the decision, the commit and the snapshot move one cycle later.
+     - ``make ring-reset-timed``, steps across the spine's copy edge with an update waiting
+   * - D8
+     - The interface gave the edge at which the update becomes pending one edge late.
+     - minor
+     - With D7's change the text is right: the fourth edge after the update is taken.
+     - ``make ring-reset-timed`` prints the edge of the commit
+   * - D9
+     - The interface said a ring reset in the cycle before the edge that takes the update
+       cancels it. At the slow corner the cancel path from the pin is about 4.6 ns, so a
+       later reset lets the update be taken and then dropped, together with an update still
+       waiting.
+     - minor
+     - The interface states both outcomes and the cancel path.
+     - ``make ring-reset-timed``, steps from one core period before that edge
+   * - D10
+     - In a layout the hold can still rise after a ring reset that asserted within the
+       cancel path, so the lanes' ring reset rises while the synchronized reset is low. The
+       check then drops the update, so no image is lost, but the crossing's reason and a
+       comment in the spine said this cannot happen.
+     - minor
+     - Reason and comment reworded. In the RTL the cancel is immediate and the bench's
+       ring reset checks assert that it never happens.
+     - ``make ring-reset-timed`` counts the steps in which it happens; ``ring_reset_checks``
+       in zero-delay RTL (``make ring-checks``)
+   * - D11
+     - The bench allowed the lanes' old bit 0 on ``ring_out`` for two core cycles and 1 ns
+       after ``rst_ring_n`` falls, and the fix holds the lanes' segments for up to three.
+     - minor
+     - The bench allows three core cycles and 1 ns.
+     - ``resets``

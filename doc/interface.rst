@@ -347,16 +347,19 @@ Update. A host makes ``ring_update`` high for one or more ring cycles with ``rin
 after ``ring_update`` falls, and ``ring_update`` must stay low for at least six ring cycles
 between updates. An update does three things:
 
-#. The spine synchronizes ``ring_update`` into the core domain, copies its configuration
-   bits into pending registers and sends every lane a copy strobe, on which each lane copies
-   its code into pending registers. Every segment has copied within four core cycles, and an
-   update is taken by every segment or by none.
+#. The spine synchronizes ``ring_update`` into the core domain and takes the update at one
+   core edge, the third or fourth after ``ring_update`` rises at the pin. At the next edge it
+   copies its configuration bits into pending registers and sends every lane a copy strobe,
+   on which each lane copies its code into pending registers two edges later. Every segment
+   has copied within three core cycles of the edge that takes the update. The update becomes
+   pending at the fourth edge after it is taken, in every segment or in none (see the ring
+   reset below).
 #. The spine commits pending to active with one strobe that reaches every segment in the
    same core cycle. The commit waits while a frame accumulates (from ``sync_detect`` to the
    last write of its last symbol), and the status shows ``update_pending`` while it waits.
    A commit is issued in a cycle with ``sync_detect`` low, and a frame whose ``sync_detect``
    comes after the commit cycle uses the new values in all four lanes.
-#. Two core cycles after the copy the spine takes a status snapshot and toggles a ready bit.
+#. Five core cycles after its copy the spine takes a status snapshot and toggles a ready bit.
    The ring domain synchronizes the toggle and loads the snapshot into the status bits of the
    spine segment. The snapshot is in the ring within six ring cycles of ``ring_update``
    falling. The ring's clock gates open on ``ring_shift`` or on that load.
@@ -466,8 +469,9 @@ update ignores them and a shift passes them through.
      -
      - frames abandoned since the core reset, saturating at 255
 
-Every status field is zero after a core reset. The snapshot of ``update_pending`` is taken two cycles after the copy of the update that
-triggered it, so it reads 1 exactly when that update is still waiting for its commit.
+Every status field is zero after a core reset. The snapshot of ``update_pending`` is taken one cycle after the earliest commit of the update
+that triggered it, so it reads 1 exactly when that update is still waiting for its commit, and
+0 when it was committed or dropped.
 
 Configuration registers (pending and active, in the core domain) are cleared by the core reset.
 The ring shift registers are cleared by the ring reset and keep their contents through a core
@@ -584,16 +588,26 @@ which covers five ring cycles and every synchronizer and handshake that it clear
    * - ``rst_ring_n``
      - the ring shift registers and the ring side of the status handshake
      - the core ignores ``ring_update`` until the ring domain has left this reset;
-       configuration and frames are kept, and an update that the spine has already taken
-       is taken by every segment
+       configuration and frames are kept, and an update under way is taken by every segment
+       or dropped by every segment (below)
 
-The spine alone synchronizes ``ring_update`` and sends each lane a copy strobe, which the
-lane takes two core edges later. While that strobe is on its way, the ring reset reaches the
-lanes' segments up to two core cycles (15.04 ns) after ``rst_ring_n`` falls, so that every
-segment copies the same image. ``ring_out`` can therefore show the lanes' old bit 0 for that
-long after the reset asserts. One case is not yet covered: a ring reset that falls less than
-about a nanosecond before the core edge that takes an update can still let the update through,
-and every segment then copies and commits a cleared image (*Masthead-CIR design review*, D5).
+The spine alone synchronizes ``ring_update`` and takes the update in one register. At the
+lanes' copy edge, two edges later, the core samples the ring reset for the copy check. A ring
+reset whose assertion the check sees may have cleared part of an image before a copy, so the
+update is dropped in every segment, together with an earlier update that was still waiting
+for its commit, and the old active values stay. A ring reset that asserts after that edge
+leaves the update taken by every segment, since every segment has copied. From the edge that
+takes the update until one cycle after the lanes' copy, the lanes' segments are held, so the
+ring reset reaches them up to three core cycles (22.6 ns) plus the reset path after
+``rst_ring_n`` falls, and ``ring_out`` can show the lanes' old bit 0 for that long.
+
+For example, with the update taken at edge E1, the lanes copy at E3. A ring reset asserted a
+full core cycle before E1 cancels the update before it is taken. One asserted closer to E1,
+within the cancel path (about 4.6 ns from the pin at the slow corner), or anywhere between
+E1 and E3, lets the update be taken and then dropped by the check. One asserted 1 ns after
+E3 leaves every segment with the new values at the commit. Release 1.0 took the update with
+several registers at E1 and had no check, so a reset a few hundred picoseconds before E1
+could commit a cleared image (*Masthead-CIR design review*, D5).
 
 No port accepts a transfer while the logic behind it is in reset: ``sync_*`` strobes and
 ``res_ready`` are ignored during a core reset, samples during a sample reset (no group is

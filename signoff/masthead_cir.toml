@@ -99,6 +99,13 @@ scheme = "reset"
 from = ["u_spine.u_ring_reset.stage2"]
 reason = "the ring domain's released reset asserts the core-side two-flop reset synchronizer at once and is released through it on the core clock"
 
+# The copy check samples the ring domain's released reset on the core clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_ring_reset.stage2"]
+to = ["u_spine.u_ring.u_live_sync.stage1"]
+reason = "the ring reset level, low for at least 200 ns, enters a two-flop cir_sync on the core clock whose output decides whether an update stands"
+
 # The lanes' ring flops take rst_ring_n as their asynchronous reset. Its
 # release comes from the spine's ring reset synchronizer on clk_ring, since
 # the copy hold rises on an update that the core takes while the ring reset
@@ -108,7 +115,7 @@ reason = "the ring domain's released reset asserts the core-side two-flop reset 
 scheme = "other"
 from = ["u_spine.u_ring.lane_copy_pending"]
 to = ["u_lane*.rst_ring_n"]
-reason = "the copy hold, one core register, delays the assertion of the lanes' ring reset while a copy strobe is on its way to them; the reset is asserted asynchronously and released by the spine's ring reset synchronizer on clk_ring, except when the ring reset falls within the update's cancel path before the core edge that takes it (design review D5, open)"
+reason = "the copy hold, one core register, delays the assertion of the lanes' ring reset from the edge that takes an update until one cycle after the lanes' copy; it rises only on an update that the core takes while the ring reset is high, so the reset is asserted asynchronously and released by the spine's ring reset synchronizer on clk_ring, and a ring reset that the copy check sees drops the update in every segment"
 
 # Rounding to four bits adds half a step and drops the two lowest bits, so
 # the lowest bit of each 6-bit sample never reaches the result.

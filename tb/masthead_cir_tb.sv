@@ -595,14 +595,14 @@ module masthead_cir_tb;
 
   // ring_out in every ring cycle in which the ring stands still, reset included: bit 0 of
   // what the ring holds, judged a quarter period after the rising edge. A ring reset reaches
-  // the lanes' segments up to two core cycles late while a copy strobe is on its way. In scan
+  // the lanes' segments up to three core cycles late while an update is copied. In scan
   // capture the lanes' segments move with ring_shift low, and run_scan_capture checks them.
   always @(posedge clk_ring) begin
     bit still;
     still = !ring_shift && !test_mode;
     #(RING_PERIOD_NS / 4.0);
     if (ring_reset_applied && still && ring_out !== ring_expected[0]
-        && $realtime - ring_reset_fall_ns > 2.0 * core_period_ns + 1.0)
+        && $realtime - ring_reset_fall_ns > 3.0 * core_period_ns + 1.0)
       fail($sformatf("ring_out is %b with the ring standing still, where its bit 0 is %b", ring_out,
                      ring_expected[0]));
   end
@@ -1722,7 +1722,7 @@ module masthead_cir_tb;
   localparam int RING_RESET_SHORT = 1;
   localparam int RING_RESET_HELD = 2;
   localparam int RING_RESET_FIRST_STEP = -1;
-  localparam int RING_RESET_LAST_STEP = 4;
+  localparam int RING_RESET_LAST_STEP = 6;
 
   task automatic run_ring_resets(input bit fresh);
     logic [STATUS_FIELD_BITS-1:0] expected;
@@ -1743,9 +1743,9 @@ module masthead_cir_tb;
     ring_update_now();
 
     // A second update while the first waits for a frame's end, with the ring reset stepped
-    // from one core cycle before its rise to four after. The next frame must use one image
-    // in every segment: the first when the reset came before the rise, the second when the
-    // segments had four core cycles to copy it.
+    // from one core cycle before its rise to six after. The next frame must use one image
+    // in every segment: the first when the reset came before the rise, the second when it
+    // came after the lanes' copy, at the fifth or sixth core edge after the rise.
     for (int k = RING_RESET_FIRST_STEP; k <= RING_RESET_LAST_STEP + 1; k++) begin
       replay_number = (k <= RING_RESET_LAST_STEP) ? RING_RESET_LONG : RING_RESET_SHORT;
       if (k <= RING_RESET_LAST_STEP) ring_load(images[0], 2'd1);
@@ -1778,7 +1778,7 @@ module masthead_cir_tb;
         if (k - 1 == RING_RESET_FIRST_STEP && matched_new)
           fail("an update that rose inside a ring reset was taken");
         if (k - 1 == RING_RESET_LAST_STEP && !matched_new)
-          fail("an update four core cycles before a ring reset was not taken");
+          fail($sformatf("an update %0d core cycles before a ring reset was not taken", RING_RESET_LAST_STEP));
       end
     end
     status_read(quiet_status(started_since_core_reset, abandoned_since_core_reset),

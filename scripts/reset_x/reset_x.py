@@ -35,9 +35,18 @@ def drop_reset(root, work, target):
     name, register = target.split(":")
     copy = work / "rtl_copy"
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(root / "rtl", copy / "rtl")
+    design = json.loads((root / "design.json").read_text())
+    for pattern in design["files"]:
+        for source in glob.glob(str(root / pattern)):
+            target = copy / Path(source).relative_to(root)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(source, target)
     shutil.copy(root / "design.json", copy / "design.json")
-    path = copy / "rtl" / name
+    # the file as the design names it, from rtl/ or from the ECO's copy
+    paths = [path for path in copy.rglob(Path(name).name) if path.as_posix().endswith(name)]
+    if len(paths) != 1:
+        raise RuntimeError(f"{len(paths)} files named {name} in the design")
+    path = paths[0]
     lines = path.read_text().splitlines(keepends=True)
     found = []
     for index, line in enumerate(lines):

@@ -1,0 +1,1 @@
+# Timed netlist run of a ring reset against an update
