@@ -69,17 +69,18 @@ ci-top-early:
 	$(MAKE) top-early LANE_VIEWS=$(abspath build/cir_lane/abstract)
 
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners,
-# netlist, parasitics and the constraints of every mode
+# netlist, parasitics and the constraints of every mode. The top's come from
+# its ECO.
 HANDOFF = build/handoff
-handoff: lane-gds lane-views top-gds top-views
+handoff: lane-gds lane-views eco-gds eco-views
 	mkdir -p $(HANDOFF)/cir_lane $(HANDOFF)/masthead_cir
 	cp build/cir_lane/final/6_final.gds $(HANDOFF)/cir_lane/cir_lane.gds
 	cp build/cir_lane/views/cir_lane.lef build/cir_lane/views/cir_lane_*.lib build/cir_lane/views/cir_lane.v \
 	  build/cir_lane/views/cir_lane_*.spef $(HANDOFF)/cir_lane/
 	cp flow/sdc/cir_lane_func.sdc flow/sdc/cir_lane_shift.sdc flow/sdc/cir_lane_bist.sdc flow/sdc/cir_lane_interface.sdc $(HANDOFF)/cir_lane/
-	cp build/masthead_cir/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
-	cp build/masthead_cir/views/masthead_cir.lef build/masthead_cir/views/masthead_cir_*.lib \
-	  build/masthead_cir/views/masthead_cir.v build/masthead_cir/views/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
+	cp build/masthead_cir_eco/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
+	cp build/masthead_cir_eco/views/masthead_cir.lef build/masthead_cir_eco/views/masthead_cir_*.lib \
+	  build/masthead_cir_eco/views/masthead_cir.v build/masthead_cir_eco/views/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
 	cp flow/sdc/masthead_cir_func.sdc flow/sdc/masthead_cir_shift.sdc flow/sdc/masthead_cir_bist.sdc \
 	  flow/sdc/masthead_cir_interface.sdc $(HANDOFF)/masthead_cir/
 
@@ -98,7 +99,8 @@ SIGNOFF_SOURCES := $(call sources,signoff,$(SIGNOFF_INPUTS))
 # The flow's targets are absolute paths, so these are too: make then builds
 # the databases from an empty build folder.
 LANE_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/cir_lane/final/6_final.odb $(CURDIR)/build/cir_lane/final/6_final.gds
-TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/masthead_cir/final/6_final.odb $(CURDIR)/build/masthead_cir/final/6_final.gds \
+TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/masthead_cir_eco/final/6_final.odb $(CURDIR)/build/masthead_cir_eco/final/6_final.gds \
+  $(CURDIR)/build/masthead_cir_eco/synth/1_synth.v \
   $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(CURDIR)/build/cir_lane/views/$(view))
 SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
   build/signoff/masthead_cir/report.json \
@@ -122,7 +124,7 @@ build/signoff/cir_lane-power-%/report.json: $(LANE_SIGNOFF_INPUTS)
 build/signoff/masthead_cir-power-%/report.json: $(TOP_SIGNOFF_INPUTS) | build/signoff/cir_lane/report.json
 	$(call signoff_run,masthead_cir,--only power -D workload=test=$* --out $(@D))
 
-signoff: handoff $(SIGNOFF_REPORTS)
+signoff: handoff top-eco-final $(SIGNOFF_REPORTS)
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-checks || status=1; \

@@ -222,7 +222,7 @@ hunting faults at resets and mode changes. D5 and D6 are its findings. Both stoo
        edge. The update becomes pending two cycles later only if the ring was out of reset
        there, and is otherwise dropped in every segment together with any update still
        waiting. No commit is issued during the copy.
-     - ``make ring-reset-timed``: the final netlist with SDF from sign-off's parasitics at the
+     - ``make ring-reset-timing``: the final netlist with SDF from sign-off's parasitics at the
        slow and fast corners, ``rst_ring_n`` stepped by 50 ps across the edges that take and
        check the update; ``resets`` (case ``ringreset``) for whole cycles; assertions of
        ``ring_reset_checks`` bound into the bench (``make ring-checks``) that the lanes' ring
@@ -236,7 +236,7 @@ hunting faults at resets and mode changes. D5 and D6 are its findings. Both stoo
      - minor
      - The hold lasts until one cycle after the lanes' copy, and the interface gives 22.6 ns
        in place of 15.04 ns.
-     - ``make ring-reset-timed``: the time from the lanes' copy edge to the first lane
+     - ``make ring-reset-timing``: the time from the lanes' copy edge to the first lane
        segment flop that clears, against the pending registers' hold time
 
 The fix of D5 and D6 was given to one more reviewer, with the requirements, the plan, the fixed
@@ -264,12 +264,12 @@ the ring reset's paths in release 1.0's layout. D7 to D11 are its findings.
      - moderate
      - The check samples at the lanes' copy edge, a full cycle after the spine's copy, and
        the decision, the commit and the snapshot move one cycle later.
-     - ``make ring-reset-timed``, steps across the spine's copy edge with an update waiting
+     - ``make ring-reset-timing``, steps across the spine's copy edge with an update waiting
    * - D8
      - The interface gave the edge at which the update becomes pending one edge late.
      - minor
      - With D7's change the text is right: the fourth edge after the update is taken.
-     - ``make ring-reset-timed`` prints the edge of the commit
+     - ``make ring-reset-timing`` prints when ``pending_valid`` rises
    * - D9
      - The interface said a ring reset in the cycle before the edge that takes the update
        cancels it. At the slow corner the cancel path from the pin is about 4.6 ns, so a
@@ -277,7 +277,7 @@ the ring reset's paths in release 1.0's layout. D7 to D11 are its findings.
        waiting.
      - minor
      - The interface states both outcomes and the cancel path.
-     - ``make ring-reset-timed``, steps from one core period before that edge
+     - ``make ring-reset-timing``, steps from one core period before that edge
    * - D10
      - In a layout the hold can still rise after a ring reset that asserted within the
        cancel path, so the lanes' ring reset rises while the synchronized reset is low. The
@@ -286,7 +286,7 @@ the ring reset's paths in release 1.0's layout. D7 to D11 are its findings.
      - minor
      - Reason and comment reworded. In the RTL the cancel is immediate and the bench's
        ring reset checks assert that it never happens.
-     - ``make ring-reset-timed`` counts the steps in which it happens; ``ring_reset_checks``
+     - ``make ring-reset-timing`` counts the steps in which it happens; ``ring_reset_checks``
        in zero-delay RTL (``make ring-checks``)
    * - D11
      - The bench allowed the lanes' old bit 0 on ``ring_out`` for two core cycles and 1 ns

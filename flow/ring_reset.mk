@@ -1,1 +1,39 @@
 # Timed netlist run of a ring reset against an update
+
+# The netlists and parasitics are variables, so the same run can take an
+# ECO's netlist. Each parasitics folder holds CORNER.spef, and the lane's go
+# on every lane instance.
+RING_RESET_BUILD ?= $(PROJECT)/build/checks/ring_reset_timing
+RING_RESET_REPORT ?= $(PROJECT)/build/checks/ring_reset_timing.rpt
+RING_RESET_TOP_NETLIST ?= $(TOP_BUILD)/final/6_final.v
+RING_RESET_LANE_NETLIST ?= $(LANE_BUILD)/final/6_final.v
+RING_RESET_TOP_PARASITICS ?= $(PROJECT)/build/signoff/masthead_cir/parasitics
+RING_RESET_LANE_PARASITICS ?= $(PROJECT)/build/signoff/cir_lane/parasitics
+RING_RESET_CORNERS ?= slow,fast
+RING_RESET_THREADS ?= 4
+# e1: the core period that ends just after E1 reaches the ring control
+# registers; e2: the period after it, where a design that checks the ring
+# reset one edge later takes it
+RING_RESET_RANGE ?= e1
+RING_RESET = $(PYTHON) $(PROJECT)/scripts/ring_reset_timing/ring_reset_timing.py \
+  --top-netlist $(RING_RESET_TOP_NETLIST) --lane-netlist $(RING_RESET_LANE_NETLIST) \
+  --top-parasitics $(RING_RESET_TOP_PARASITICS) --lane-parasitics $(RING_RESET_LANE_PARASITICS) \
+  --threads $(RING_RESET_THREADS)
+
+.PHONY: ring-reset-timing ring-reset-timing-next ring-reset-timing-bad-input
+
+ring-reset-timing:
+	$(RING_RESET) --corners $(RING_RESET_CORNERS) --range $(RING_RESET_RANGE) \
+	  --out $(RING_RESET_BUILD) --report $(RING_RESET_REPORT)
+
+ring-reset-timing-next:
+	$(RING_RESET) --corners $(RING_RESET_CORNERS) --range e2 \
+	  --out $(RING_RESET_BUILD)/next --report $(RING_RESET_BUILD)/next.rpt
+
+# Bad input: lane 2 keeps its old bits in every new image, so each update
+# that commits leaves a mixed image. Four steps after E1, where the update is
+# taken, must fail.
+ring-reset-timing-bad-input:
+	! $(RING_RESET) --corners slow --range e2 --steps 4 --corrupt-lane 2 \
+	  --out $(RING_RESET_BUILD)/bad --report $(RING_RESET_BUILD)/bad_input.rpt
+	grep -q 'lane 2 old' $(RING_RESET_BUILD)/bad_input.rpt

@@ -20,9 +20,9 @@ signoff-checks:
 # Each level's latest database with a built clock tree, or its routed one.
 # The databases are not prerequisites, so a check never starts the flow.
 LANE_TREE_DB ?= $(firstword $(wildcard $(LANE_BUILD)/final/6_final.odb $(LANE_BUILD)/grt.odb) $(LANE_BUILD)/cts.odb)
-TOP_TREE_DB ?= $(firstword $(wildcard $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/grt.odb) $(TOP_BUILD)/cts.odb)
+TOP_TREE_DB ?= $(firstword $(wildcard $(TOP_FINAL)/6_final.odb $(TOP_BUILD)/grt.odb) $(TOP_BUILD)/cts.odb)
 LANE_ROUTED_DB ?= $(LANE_BUILD)/final/6_final.odb
-TOP_ROUTED_DB ?= $(TOP_BUILD)/final/6_final.odb
+TOP_ROUTED_DB ?= $(TOP_FINAL)/6_final.odb
 
 # clock insertion, fanout and gating share
 # The top adds each lane's own latest register arrival, from the lane's

@@ -1,4 +1,4 @@
-# Masthead-CIR top level
+# Masthead-CIR top level: release 1.1, the ECO of release 1.0's routed top
 include = "signoff/masthead_cir.limits.toml"
 design = "design.json"
 # The tools' time-outs at this size. For the mutation proofs of survivors 5, 14, 17, 21 and
@@ -13,10 +13,25 @@ patience = 4
 lane_views = "build/cir_lane/views"
 workload = "test=workload"
 
+# The ECO's netlist is compared with the fixed RTL's synthesis.
 [files]
-synth = "build/masthead_cir/synth/1_synth.v"
-odb = "build/masthead_cir/final/6_final.odb"
-gds = "build/masthead_cir/final/6_final.gds"
+synth = "build/masthead_cir_eco/synth/1_synth.v"
+odb = "build/masthead_cir_eco/final/6_final.odb"
+gds = "build/masthead_cir_eco/final/6_final.gds"
+
+# Release 1.0's routed top, which make rebuilds from rtl/ and the flow. The list of
+# exceptions is the one that flow/masthead_cir/eco_changes.py writes to
+# build/masthead_cir_eco/work/frozen_except.toml: the old cones' gates and one repair buffer
+# that the ring fix removes, and its six new registers, which are new sinks of the tree.
+[frozen]
+start = "build/masthead_cir/final/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_11543_", "_12952_", "_12958_", "_12964_", "_12965_", "_13040_", "_13043_", "_13044_",
+  "_13119_", "_13120_", "_13485_", "_13486_", "_18222_", "load_slew13553",
+  "u_spine.u_ring.copy_delay[2]$_DFF_PN0_", "u_spine.u_ring.copy_delay[3]$_DFF_PN0_",
+  "u_spine.u_ring.copy_delay[4]$_DFF_PN0_", "u_spine.u_ring.copy_take$_DFF_PN0_",
+  "u_spine.u_ring.u_live_sync.q$_DFF_PN0_", "u_spine.u_ring.u_live_sync.stage1$_DFF_PN0_"]
+reason = "the ring copy check (design review D5 and D6) replaces the cones of the ring control's changed registers, so their old gates and a repair buffer on one of them go, and adds copy_take, copy_delay[4:2] and the check's two-flop synchronizer on the spine's core clock"
 
 [[mode]]
 name = "func"
@@ -92,19 +107,20 @@ from = ["u_spine.u_ring.snapshot"]
 to = ["u_spine.u_ring.segment"]
 reason = "the ring loads the status snapshot only when the synchronized ready toggle changes, and the core takes the snapshot on the same edge that launches the toggle and holds it until the next update"
 
+# The copy check samples the ring domain's released reset on the core clock. It comes
+# before the reset entry of the same source, which would otherwise take it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_ring_reset.stage2"]
+to = ["u_spine.u_ring.u_live_sync.stage1"]
+reason = "the ring reset level, low for at least 200 ns, enters a two-flop cir_sync on the core clock whose output decides whether an update stands"
+
 # The core sees the ring reset through the ring domain's own synchronizer, so
 # that it releases only after the ring segments have left the reset.
 [[crossing]]
 scheme = "reset"
 from = ["u_spine.u_ring_reset.stage2"]
 reason = "the ring domain's released reset asserts the core-side two-flop reset synchronizer at once and is released through it on the core clock"
-
-# The copy check samples the ring domain's released reset on the core clock.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_spine.u_ring_reset.stage2"]
-to = ["u_spine.u_ring.u_live_sync.stage1"]
-reason = "the ring reset level, low for at least 200 ns, enters a two-flop cir_sync on the core clock whose output decides whether an update stands"
 
 # The lanes' ring flops take rst_ring_n as their asynchronous reset. Its
 # release comes from the spine's ring reset synchronizer on clk_ring, since
