@@ -1,20 +1,23 @@
 # Timed netlist run of a ring reset against an update
 
-# The netlists and parasitics are variables, so the same run can take an
-# ECO's netlist. Each parasitics folder holds CORNER.spef, and the lane's go
-# on every lane instance.
+# The netlists and parasitics are variables. By default the run takes the
+# final top, the ECO, with the parasitics of its sign-off run. Each
+# parasitics folder holds CORNER.spef, and the lane's go on every lane
+# instance. Release 1.0's top was run with RING_RESET_TOP_NETLIST set to
+# $(TOP_BUILD)/final/6_final.v and the parasitics of its own sign-off run.
 RING_RESET_BUILD ?= $(PROJECT)/build/checks/ring_reset_timing
 RING_RESET_REPORT ?= $(PROJECT)/build/checks/ring_reset_timing.rpt
-RING_RESET_TOP_NETLIST ?= $(TOP_BUILD)/final/6_final.v
+RING_RESET_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 RING_RESET_LANE_NETLIST ?= $(LANE_BUILD)/final/6_final.v
 RING_RESET_TOP_PARASITICS ?= $(PROJECT)/build/signoff/masthead_cir/parasitics
 RING_RESET_LANE_PARASITICS ?= $(PROJECT)/build/signoff/cir_lane/parasitics
 RING_RESET_CORNERS ?= slow,fast
 RING_RESET_THREADS ?= 4
-# e1: the core period that ends just after E1 reaches the ring control
-# registers; e2: the period after it, where a design that checks the ring
-# reset one edge later takes it
-RING_RESET_RANGE ?= e1
+# The ECO takes the update at E1, copies the spine at E2 and checks the ring
+# reset at the lanes' copy at E3, so the run steps from a core period before
+# E1 to past E3's arrival at the registers, in picoseconds from E1 at the pin.
+RING_RESET_FROM_PS ?= -8000
+RING_RESET_TO_PS ?= 19000
 RING_RESET = $(PYTHON) $(PROJECT)/scripts/ring_reset_timing/ring_reset_timing.py \
   --top-netlist $(RING_RESET_TOP_NETLIST) --lane-netlist $(RING_RESET_LANE_NETLIST) \
   --top-parasitics $(RING_RESET_TOP_PARASITICS) --lane-parasitics $(RING_RESET_LANE_PARASITICS) \
@@ -23,7 +26,7 @@ RING_RESET = $(PYTHON) $(PROJECT)/scripts/ring_reset_timing/ring_reset_timing.py
 .PHONY: ring-reset-timing ring-reset-timing-next ring-reset-timing-bad-input
 
 ring-reset-timing:
-	$(RING_RESET) --corners $(RING_RESET_CORNERS) --range $(RING_RESET_RANGE) \
+	$(RING_RESET) --corners $(RING_RESET_CORNERS) --from-ps $(RING_RESET_FROM_PS) --to-ps $(RING_RESET_TO_PS) \
 	  --out $(RING_RESET_BUILD) --report $(RING_RESET_REPORT)
 
 ring-reset-timing-next:
