@@ -87,8 +87,12 @@ reset alone does to the other domains is given in *Masthead-CIR interface*, Rese
 
 A core reset clears the configuration but not the ring, so the host restores it with a bare
 update. A ring reset clears the ring, so the host must shift the whole configuration in again
-before its next update. Until the first commit the code is all zero, and records formed before
-it carry no useful result.
+before its next update. A ring reset that meets an update leaves every segment with the old
+configuration or every segment with the new one, so after a ring reset the host shifts the
+configuration in and updates again. The lanes' ring segments see a ring reset up to three core
+cycles (22.6 ns) plus the reset path after ``rst_ring_n`` falls, while an update is being
+copied. Until the first commit the code is all zero, and records formed before it carry no
+useful result.
 
 A sample or core reset restarts the group count (below), so the ranging unit must set up its
 time base again after either.

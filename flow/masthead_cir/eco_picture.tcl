@@ -40,5 +40,6 @@ set y1 [expr {([tcl::mathfunc::max {*}[lmap b $near { lindex $b 3 }]] + $margin)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area [list $x0 $y0 $x1 $y1] -width 1000 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -area [list $x0 $y0 $x1 $y1] -width $width $::env(PICTURE_PNG)
 exit
