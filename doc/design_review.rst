@@ -83,8 +83,8 @@ the README until its test or run exists and passes.
      - moderate
      - Limits read as derated arrivals; plan 4.6 ns from the block pin, 2.4 ns in a lane,
        spine registers up to 0.3 ns below the lanes.
-     - own insertion script on every routed database: 3.675 ns from the block pin in
-       release 1.0. The spine's latest register ends 0.075 ns after the lanes' latest
+     - own insertion script on every routed database: 3.678 ns from the block pin in
+       release 1.1. The spine's latest register ends 0.078 ns after the lanes' latest
        (3.600 ns), against the plan, and is listed as open
    * - R10
      - Only the spine and the margins carry current north and south at the top, so a 1% top
@@ -224,7 +224,8 @@ hunting faults at resets and mode changes. D5 and D6 are its findings. Both stoo
        waiting. No commit is issued during the copy.
      - ``make ring-reset-timing``: the final netlist with SDF from sign-off's parasitics at the
        slow and fast corners, ``rst_ring_n`` stepped by 50 ps across the edges that take and
-       check the update; ``resets`` (case ``ringreset``) for whole cycles; assertions of
+       check the update, failing in 52 and 18 steps on release 1.0 and in none on release 1.1;
+       ``resets`` (case ``ringreset``) for whole cycles; assertions of
        ``ring_reset_checks`` bound into the bench (``make ring-checks``) that the lanes' ring
        reset never rises while the synchronized ring reset is low and that no image copied
        while its segment's ring reset was low is committed

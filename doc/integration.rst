@@ -21,16 +21,16 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.0 (commit 89b525f) has these latest arrivals at the slow corner,
+The routed block of release 1.1 (commit c55e8f6) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
 ``insertion-top``). The neighbours should be balanced to them.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.675                  3.502 to 3.600           3.675
-``clk_sample``  2.164                  none                     2.164
-``clk_ring``    2.466                  2.250 to 2.329           2.466
+``clk_core``    3.678                  3.503 to 3.600           3.678
+``clk_sample``  2.163                  none                     2.163
+``clk_ring``    2.469                  2.252 to 2.336           2.469
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The packet-sync and
@@ -214,11 +214,14 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views of both levels come from the final databases of release 1.0, which ``make signoff``
-built from a clean checkout of commit 89b525f. Later commits changed only the bench, the SRAM
-model used in simulation and the documents, and on the same views the lane's whole sign-off run
-and its release run end PASS, while the top's whole run ends OPEN on its mutation bar. The top's abstract and Liberty are written from its routed database with the lanes
-inside.
+The views come from the final databases of release 1.1 (commit c55e8f6), which its release run
+made with ``make signoff``. The lane's views are release 1.0's: its netlist, LEF and Liberty are
+byte-identical, and its GDS differs only in the records' dates. The top is release 1.0's routed
+top with the ring control's ECO (26 cells added and 14 removed in the spine, its pins, outline
+and every other cell kept), so its LEF is identical to release 1.0's, and its Liberty,
+netlist, parasitics and GDS are the ECO's. The lane's whole sign-off run and its release run
+end PASS, while the top's whole run ends OPEN on its mutation bar. The top's abstract and
+Liberty are written from its routed database with the lanes inside.
 
 =================  ==============================================  ===========================
 view               files                                           corners
@@ -233,12 +236,12 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ==============================================  ===========================
 
-At full load the block draws 185.7 mW at the typical corner by sign-off's count (each lane at
+At full load the block draws 185.8 mW at the typical corner by sign-off's count (each lane at
 40.4 mW), about 155 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.86% on
 VDD and 0.89% on VSS at that power, and the lane's adds 0.06% on each rail. In the bench's idle
-workload the standard cells draw 11.19% of their full-load power, and in detection 29.18%. The
+workload the standard cells draw 11.21% of their full-load power, and in detection 29.19%. The
 drop maps and the power table are in the project's run records.
 
-What is still open at hand-off (the top's mutation bar, the ring reset cases D5
-and D6 of the design review, and the spine's core-clock arrival, which ends 0.075 ns after the
-lanes' latest where the plan keeps it below) is listed in the README with its figures.
+What is still open at hand-off (the top's mutation bar, and the spine's core-clock arrival,
+which ends 0.078 ns after the lanes' latest where the plan keeps it below) is listed in the
+README with its figures.

@@ -273,8 +273,8 @@ inside a lane.
      - 1.58 ns
 
 Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The
-routed block of release 1.0 misses this by 0.075 ns, with the spine's latest register at
-3.675 ns and the lanes' at 3.600 ns. The 5.1 ns limit that the rule protects still has 1.4 ns
+routed block of release 1.1 misses this by 0.078 ns, with the spine's latest register at
+3.678 ns and the lanes' at 3.600 ns. The 5.1 ns limit that the rule protects still has 1.4 ns
 to spare, and flat timing across the levels passes. The
 macros are clocked 0.7 ns before the lane's registers. Their inputs want about 1.0 ns of hold
 at the slow corner and 0.4 ns at the fast corner, and their setup is about -0.9 ns, so the early

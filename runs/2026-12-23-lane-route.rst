@@ -2,7 +2,7 @@ Lane clock tree and routing
 ===========================
 
 The lane went from its placed database through the clock tree, global and detailed routing to
-GDS in this session, on the RTL with its clock gates open during reset (commit fcd1be3).
+GDS, on the RTL with its clock gates open during reset (commit fcd1be3).
 Timing is read at the slow corner with 5% derates and uncertainty, hold at the fast corner,
 with propagated clocks. Up to global route the parasitics are estimates. After detailed
 routing they come from the flow's extraction rules, which are nominal, so the sign-off figures

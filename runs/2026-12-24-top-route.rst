@@ -50,7 +50,7 @@ rotator drives 0.65 pF with a 9.7 ns slew::
 A second round of electrical repair at global route added 650 more buffers, which the
 legalizer again moved up to 742 um, and the incremental global route then stalled in its
 congestion passes for more than 20 minutes, so that round was dropped. Which cells moved that
-far was not established in this session; the likely cause is that repair puts buffers on the
+far was not established; the likely cause is that repair puts buffers on the
 straight route of long nets over the margins and channels, which have no rows. The first
 round's database went on to detailed routing.
 

@@ -96,6 +96,10 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-25    top         66f67ef     sign-off        +0.148    0.00      +0.039    0       0      30 pass, OPEN, mutants 25
 2026-12-25    cir_lane    87f7d45     sign-off        +0.080    0.00      +0.055    0       0      empty build, 29 pass, PASS
 2026-12-25    top         87f7d45     sign-off        +0.148    0.00      +0.039    0       0      empty build, 30 pass, OPEN
+2026-12-25    top         (working)   functional ECO  -0.593    \-        \-        0       0      BIST gate fed from a port net
+2026-12-25    top         c55e8f6     functional ECO  +0.147    0.00      +0.032    0       0      26 added, 14 removed
+2026-12-25    cir_lane    c55e8f6     sign-off        +0.080    0.00      +0.055    0       0      29 pass, PASS, lane unchanged
+2026-12-25    top         c55e8f6     sign-off        +0.147    0.00      +0.039    0       0      31 pass, OPEN, mutants 25
 2026-12-25    cir_lane    87f7d45     release         +0.080    0.00      +0.055    0       0      30 pass, PASS
 2026-12-25    top         87f7d45     release         +0.148    0.00      +0.039    0       0      31 pass, FAIL, mutants 25
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
@@ -125,6 +129,8 @@ Records:
   time, against the mutation bars of both levels
 * ``2026-12-25-lane-signoff.rst``: the lane's whole run and release run passing, the top's whole
   run open on its mutation bar alone
+* ``2026-12-25-ring-copy-eco.rst``: design review D5 shown by a timed netlist run of release
+  1.0, the ring copy check, the functional ECO on the routed top and its sign-off (release 1.1)
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -135,3 +141,6 @@ Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir
 (placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the lane after its
 ECO in the release run of 89b525f, written by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's
 360 um spine at global route, 2862447) and ``masthead_cir_routed.png`` (the top after its ECO in the release run).
+``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
+the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
+at 400 pixels and reduced to 12 colours.

@@ -18,16 +18,16 @@ cir_lane,wire_length_um,1.06867e+06
 masthead_cir,bench_detect_cycles,230
 masthead_cir,bench_power_from_ns,47089
 masthead_cir,bench_power_to_ns,119713
-masthead_cir,cell_area_um2,511550
+masthead_cir,cell_area_um2,512024
 masthead_cir,core_area_um2,5.77299e+06
 masthead_cir,die_area_um2,5.79197e+06
-masthead_cir,excepted_endpoints,2540
+masthead_cir,excepted_endpoints,2562
 masthead_cir,exceptions,18
-masthead_cir,hold_slack_ns,0.039445
+masthead_cir,hold_slack_ns,0.038965
 masthead_cir,max_delays_ns,7.518
 masthead_cir,period_ns,7.518
-masthead_cir,power_mw,185.712
-masthead_cir,setup_slack_ns,0.147666
-masthead_cir,synth_cells,16923
-masthead_cir,timed_endpoints,24015
-masthead_cir,wire_length_um,2.14257e+06
+masthead_cir,power_mw,185.754
+masthead_cir,setup_slack_ns,0.147397
+masthead_cir,synth_cells,16902
+masthead_cir,timed_endpoints,24070
+masthead_cir,wire_length_um,2.14504e+06
