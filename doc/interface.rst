@@ -603,7 +603,7 @@ ring reset reaches them up to three core cycles (22.6 ns) plus the reset path af
 
 For example, with the update taken at edge E1, the lanes copy at E3. A ring reset asserted a
 full core cycle before E1 cancels the update before it is taken. One asserted closer to E1,
-within the cancel path (about 4.6 ns from the pin at the slow corner), or anywhere between
+within the cancel path (about 4 ns from the pin at the slow corner), or anywhere between
 E1 and E3, lets the update be taken and then dropped by the check. One asserted 1 ns after
 E3 leaves every segment with the new values at the commit. Release 1.0 took the update with
 several registers at E1 and had no check, so a reset a few hundred picoseconds before E1
