@@ -33,8 +33,8 @@ floorplan and scan check, and the top placed on an abstract of the placed lane, 
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
 The top's RTL is release 1.0's with the ECO's patch applied (`make eco-rtl`, below), and CI
 takes it so. A rehearsal on a clean clone of c55e8f6 with an empty HOME passed in 21 minutes,
-beside the release run. The later commits change the documents, `runs/`, the frame-limit run's
-RTL and the ECO picture's width, none of which CI runs.
+beside the release run, and one of 7e4b5bd in 17 minutes. The later commits change the
+documents only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), then the top's functional ECO of release 1.1 on
