@@ -18,11 +18,11 @@ sram-model:
 cases:
 	$(PYTHON) tests/cases/generate.py
 
-lock-check: eco-rtl
+lock-check:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design --out build/signoff/ci-top-design
 	$(SIGNOFF) run signoff/cir_lane.toml --only lock,design --out build/signoff/ci-lane-design
 
-bench-check: eco-rtl
+bench-check:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design,bench --out build/signoff/ci-top-bench
 
 # The bench's resets and ring runs with the ring reset checks bound in, which
@@ -32,20 +32,20 @@ RING_CHECKS_BAD = build/checks/ring_checks/bad
 
 .PHONY: ring-checks ring-checks-bad-inputs
 
-ring-checks: eco-rtl
+ring-checks:
 	$(RING_CHECKS) --out build/checks/ring_checks
 
-# The bad inputs are the ECO's spine with the copy check removed, or with the
+# The bad inputs are the spine with the copy check removed, or with the
 # lanes' hold taken one edge late.
-ring-checks-bad-inputs: eco-rtl
+ring-checks-bad-inputs:
 	rm -rf $(RING_CHECKS_BAD)
 	mkdir -p $(RING_CHECKS_BAD)/no_check $(RING_CHECKS_BAD)/late_hold
-	cp -r $(ECO_RTL)/spine $(RING_CHECKS_BAD)/no_check/
+	cp -r rtl/spine $(RING_CHECKS_BAD)/no_check/
 	sed -i "s/pending_valid <= ring_live;/pending_valid <= 1'b1;/" $(RING_CHECKS_BAD)/no_check/spine/cir_ring_spine.sv
 	grep -q "pending_valid <= 1'b1;" $(RING_CHECKS_BAD)/no_check/spine/cir_ring_spine.sv
 	! $(RING_CHECKS) --out $(RING_CHECKS_BAD)/no_check --spine $(RING_CHECKS_BAD)/no_check/spine --tests resets
 	grep -q 'u_ring_reset_checks.*committed update .*, of which a copy was made in a ring reset' $(RING_CHECKS_BAD)/no_check/resets.log
-	cp -r $(ECO_RTL)/spine $(RING_CHECKS_BAD)/late_hold/
+	cp -r rtl/spine $(RING_CHECKS_BAD)/late_hold/
 	sed -i 's/copy_hold <= update_rise || copy_take || copy_delay\[0\];/copy_hold <= copy_take || copy_delay[0] || copy_delay[1];/' \
 	  $(RING_CHECKS_BAD)/late_hold/spine/cir_ring_spine.sv
 	grep -q 'copy_hold <= copy_take || copy_delay\[0\] || copy_delay\[1\];' $(RING_CHECKS_BAD)/late_hold/spine/cir_ring_spine.sv
@@ -54,13 +54,13 @@ ring-checks-bad-inputs: eco-rtl
 	  $(RING_CHECKS_BAD)/late_hold/resets.log
 
 # from RTL freeze on, 90% of lines and branches
-coverage: eco-rtl
+coverage:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only coverage --out build/signoff/ci-top-coverage
 
-mutants: eco-rtl
+mutants:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only mutants -j $(NUM_CORES) --out build/signoff/ci-top-mutants
 
-faults: eco-rtl
+faults:
 	$(SIGNOFF) run signoff/masthead_cir.toml --only faults -j $(NUM_CORES) --out build/signoff/ci-top-faults
 
 # The top placed early on an abstract of the placed lane, which needs no
@@ -69,18 +69,17 @@ ci-top-early:
 	$(MAKE) top-early LANE_VIEWS=$(abspath build/cir_lane/abstract)
 
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners,
-# netlist, parasitics and the constraints of every mode. The top's come from
-# its ECO.
+# netlist, parasitics and the constraints of every mode.
 HANDOFF = build/handoff
-handoff: lane-gds lane-views eco-gds eco-views
+handoff: lane-gds lane-views top-gds top-views
 	mkdir -p $(HANDOFF)/cir_lane $(HANDOFF)/masthead_cir
 	cp build/cir_lane/final/6_final.gds $(HANDOFF)/cir_lane/cir_lane.gds
 	cp build/cir_lane/views/cir_lane.lef build/cir_lane/views/cir_lane_*.lib build/cir_lane/views/cir_lane.v \
 	  build/cir_lane/views/cir_lane_*.spef $(HANDOFF)/cir_lane/
 	cp flow/sdc/cir_lane_func.sdc flow/sdc/cir_lane_shift.sdc flow/sdc/cir_lane_bist.sdc flow/sdc/cir_lane_interface.sdc $(HANDOFF)/cir_lane/
-	cp build/masthead_cir_eco/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
-	cp build/masthead_cir_eco/views/masthead_cir.lef build/masthead_cir_eco/views/masthead_cir_*.lib \
-	  build/masthead_cir_eco/views/masthead_cir.v build/masthead_cir_eco/views/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
+	cp build/masthead_cir/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
+	cp build/masthead_cir/views/masthead_cir.lef build/masthead_cir/views/masthead_cir_*.lib \
+	  build/masthead_cir/views/masthead_cir.v build/masthead_cir/views/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
 	cp flow/sdc/masthead_cir_func.sdc flow/sdc/masthead_cir_shift.sdc flow/sdc/masthead_cir_bist.sdc \
 	  flow/sdc/masthead_cir_interface.sdc $(HANDOFF)/masthead_cir/
 
@@ -99,8 +98,8 @@ SIGNOFF_SOURCES := $(call sources,signoff,$(SIGNOFF_INPUTS))
 # The flow's targets are absolute paths, so these are too: make then builds
 # the databases from an empty build folder.
 LANE_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/cir_lane/final/6_final.odb $(CURDIR)/build/cir_lane/final/6_final.gds
-TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/masthead_cir_eco/final/6_final.odb $(CURDIR)/build/masthead_cir_eco/final/6_final.gds \
-  $(CURDIR)/build/masthead_cir_eco/synth/1_synth.v \
+TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/masthead_cir/final/6_final.odb $(CURDIR)/build/masthead_cir/final/6_final.gds \
+  $(CURDIR)/build/masthead_cir/synth/1_synth.v \
   $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(CURDIR)/build/cir_lane/views/$(view))
 SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
   build/signoff/masthead_cir/report.json \
@@ -124,7 +123,7 @@ build/signoff/cir_lane-power-%/report.json: $(LANE_SIGNOFF_INPUTS)
 build/signoff/masthead_cir-power-%/report.json: $(TOP_SIGNOFF_INPUTS) | build/signoff/cir_lane/report.json
 	$(call signoff_run,masthead_cir,--only power -D workload=test=$* --out $(@D))
 
-signoff: handoff top-eco-final $(SIGNOFF_REPORTS)
+signoff: handoff $(SIGNOFF_REPORTS)
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-checks || status=1; \
@@ -149,5 +148,4 @@ clean:
 include flow/top.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
-include flow/eco.mk
 include flow/ring_reset.mk

@@ -4,7 +4,7 @@
     "rtl/cir_pkg.sv",
     "rtl/common/*.sv",
     "rtl/lane/*.sv",
-    "build/eco/rtl/spine/*.sv",
+    "rtl/spine/*.sv",
     "rtl/masthead_cir.sv"
   ],
   "inc": [],

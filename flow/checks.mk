@@ -68,13 +68,13 @@ KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FRAME_LIMIT_MODELS = $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PROJECT)/scripts/scan_shift/clock_gate.v
-# the design as the top's sign-off names it, with the ECO's spine
-FRAME_LIMIT_RTL = $(PROJECT)/rtl/cir_pkg.sv $(wildcard $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/lane/*.sv) \
-  $(addprefix $(PROJECT)/build/eco/rtl/spine/,$(notdir $(wildcard $(PROJECT)/rtl/spine/*.sv))) $(PROJECT)/rtl/masthead_cir.sv
+# the design as the top's sign-off names it
+FRAME_LIMIT_RTL = $(PROJECT)/rtl/cir_pkg.sv $(wildcard $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/lane/*.sv \
+  $(PROJECT)/rtl/spine/*.sv) $(PROJECT)/rtl/masthead_cir.sv
 
 .PHONY: frame-limit
 
-frame-limit: eco-rtl
+frame-limit:
 	mkdir -p $(FRAME_LIMIT_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module masthead_cir_tb -o bench --Mdir $(FRAME_LIMIT_BUILD)/obj -j $(FRAME_LIMIT_THREADS) \

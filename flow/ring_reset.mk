@@ -1,10 +1,8 @@
 # Timed netlist run of a ring reset against an update
 
 # The netlists and parasitics are variables. By default the run takes the
-# final top, the ECO, with the parasitics of its sign-off run. Each
-# parasitics folder holds CORNER.spef, and the lane's go on every lane
-# instance. Release 1.0's top was run with RING_RESET_TOP_NETLIST set to
-# $(TOP_BUILD)/final/6_final.v and the parasitics of its own sign-off run.
+# final top with the parasitics of its sign-off run. Each parasitics folder
+# holds CORNER.spef, and the lane's go on every lane instance.
 RING_RESET_BUILD ?= $(PROJECT)/build/checks/ring_reset_timing
 RING_RESET_REPORT ?= $(PROJECT)/build/checks/ring_reset_timing.rpt
 RING_RESET_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
@@ -13,7 +11,7 @@ RING_RESET_TOP_PARASITICS ?= $(PROJECT)/build/signoff/masthead_cir/parasitics
 RING_RESET_LANE_PARASITICS ?= $(PROJECT)/build/signoff/cir_lane/parasitics
 RING_RESET_CORNERS ?= slow,fast
 RING_RESET_THREADS ?= 4
-# The ECO takes the update at E1, copies the spine at E2 and checks the ring
+# The spine takes the update at E1, copies the spine at E2 and checks the ring
 # reset at the lanes' copy at E3, so the run steps from a core period before
 # E1 to past E3's arrival at the registers, in picoseconds from E1 at the pin.
 RING_RESET_FROM_PS ?= -8000

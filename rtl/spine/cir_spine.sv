@@ -202,10 +202,10 @@ module cir_spine
   assign read_rst_n = core_rst_n && sample_seen_n;
   assign lane_rst_core_n = core_release_n;
   // The lanes' ring reset waits while a copy strobe is on its way to them. The hold is one
-  // core register, set by an update that the core takes while the ring reset is high, so the
-  // combined reset falls once, at the later of the two. A ring reset that falls just before
-  // the edge taking an update is a known exception (design review D5). In test mode the pin
-  // drives it directly.
+  // core register, set by an update that the core takes, so the combined reset falls once,
+  // at the later of the two. A ring reset that asserts within the update's cancel path can
+  // still meet a rising hold, and the ring control's copy check then drops the update. In
+  // test mode the pin drives it directly.
   assign lane_rst_ring_n = test_mode ? ring_rst_n_synced : (ring_rst_n_synced || lane_copy_pending);
 
   // sample input and FIFO
