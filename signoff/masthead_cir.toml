@@ -1,4 +1,4 @@
-# Masthead-CIR top level: release 1.1, the ECO of release 1.0's routed top
+# Masthead-CIR top level
 include = "signoff/masthead_cir.limits.toml"
 design = "design.json"
 # The tools' time-outs at this size. For the mutation proofs of survivors 5, 14, 17, 21 and
@@ -13,25 +13,16 @@ patience = 4
 lane_views = "build/cir_lane/views"
 workload = "test=workload"
 
-# The ECO's netlist is compared with the fixed RTL's synthesis.
 [files]
-synth = "build/masthead_cir_eco/synth/1_synth.v"
-odb = "build/masthead_cir_eco/final/6_final.odb"
-gds = "build/masthead_cir_eco/final/6_final.gds"
+synth = "build/masthead_cir/synth/1_synth.v"
+odb = "build/masthead_cir/final/6_final.odb"
+gds = "build/masthead_cir/final/6_final.gds"
 
-# Release 1.0's routed top, which make rebuilds from rtl/ and the flow. The list of
-# exceptions is the one that flow/masthead_cir/eco_changes.py writes to
-# build/masthead_cir_eco/work/frozen_except.toml: the old cones' gates and one repair buffer
-# that the ring fix removes, and its six new registers, which are new sinks of the tree.
-[frozen]
-start = "build/masthead_cir/final/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_11543_", "_12952_", "_12958_", "_12964_", "_12965_", "_13040_", "_13043_", "_13044_",
-  "_13119_", "_13120_", "_13485_", "_13486_", "_18222_", "load_slew13553",
-  "u_spine.u_ring.copy_delay[2]$_DFF_PN0_", "u_spine.u_ring.copy_delay[3]$_DFF_PN0_",
-  "u_spine.u_ring.copy_delay[4]$_DFF_PN0_", "u_spine.u_ring.copy_take$_DFF_PN0_",
-  "u_spine.u_ring.u_live_sync.q$_DFF_PN0_", "u_spine.u_ring.u_live_sync.stage1$_DFF_PN0_"]
-reason = "the ring copy check (design review D5 and D6) replaces the cones of the ring control's changed registers, so their old gates and a repair buffer on one of them go, and adds copy_take, copy_delay[4:2] and the check's two-flop synchronizer on the spine's core clock"
+# Full-load power, a tenth below release 1.1's 173.64 mW of standard cells in
+# the block (156.3 mW), with the 16 SRAMs' 12.12 mW that this figure also counts
+[[goal]]
+figure = "power_mw"
+max = 168.4
 
 [[mode]]
 name = "func"
