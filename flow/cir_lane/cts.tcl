@@ -10,6 +10,9 @@ read_constraints
 # at most 8 sinks and the root is buffered along its length.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUF) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

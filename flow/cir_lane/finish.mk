@@ -4,6 +4,11 @@
 # Fanout 8 at most, as IHP's Liberty limits it on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+# Buffers by their load. Left to choose, the builder took sg13g2_buf_16 for
+# every buffer of the tree, and the trees drew a third of the block's power.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_SINK_BUF = sg13g2_buf_4
 # A clock buffer costs about 0.12 ns at the slow corner, and 250 um of wire
 # after a sg13g2_buf_16 a few ps, so the tree's wires are buffered sparingly.
 # At 100 um the latest register read 2.54 ns on placement estimates, at

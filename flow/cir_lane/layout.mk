@@ -2,10 +2,14 @@
 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
-# The outline holds the routed lane at 54%: 403,626 um2 of cells and
-# 201,957 um2 of macros over a core of 921.6 x 1,220.94 um (323 rows).
+# The outline holds the routed lane at 54% within a point, and its die
+# area within the specification's 1,121,000 to 1,166,000 um2. With the
+# clock tree's smaller buffers a trial lane had 388,784 um2 of cells and
+# 201,957 um2 of macros, 52.5% of the earlier core of 921.6 x 1,220.94 um.
+# 319 rows give a core of 921.6 x 1,198.26 um and 53.5%, on a die of
+# 1,122,860 um2, and one row fewer would leave the die area's window.
 export LANE_WIDTH = 931.2
-export LANE_HEIGHT = 1228.5
+export LANE_HEIGHT = 1205.82
 # Rows between the facing macros of a pair. At 16 the adders' prefix wires and
 # the pin escapes used every sideways track over the upper data bits once hold
 # and timing repair had added their buffers. With one adder per macro a strip

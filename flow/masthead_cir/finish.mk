@@ -5,6 +5,10 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The builder takes sg13g2_buf_16 for every buffer here. With the lane's
+# smaller buffers (sg13g2_buf_4 at the leaves, sg13g2_buf_8 above), the
+# spine's latest register came 0.35 ns later at global route, 0.27 ns after
+# the lanes' latest against 0.13 ns, because the top's branches run up to 2 mm.
 export HOLD_SLACK_MARGIN = 0.08
 # Widest spread, width plus height, of the registers on one clock leaf
 export CLOCK_LEAF_SPAN = 250
