@@ -4,7 +4,9 @@ OWNCHECKS_BUILD = $(PROJECT)/build/ownchecks
 OWNCHECKS_THREADS ?= 3
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(OWNCHECKS_THREADS)
 SIGNOFF_RUNS = $(PROJECT)/build/signoff
-KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Sign-off reads the flow platform's copy of the kit's cell Liberty (revision
+# 0.1.3), not the kit's own (0.1.4, whose tables differ), so these checks do too.
+CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 .PHONY: signoff-checks insertion-lane insertion-top utilization-lane utilization-top flat-timing \
@@ -32,8 +34,8 @@ TOP_ROUTED_DB ?= $(TOP_FINAL)/6_final.odb
 # makes those runs first.
 INSERTION_LANE_SPEF ?= $(wildcard $(SIGNOFF_RUNS)/cir_lane/parasitics/slow_1p08V_125C.spef)
 INSERTION_TOP_SPEF ?= $(wildcard $(SIGNOFF_RUNS)/masthead_cir/parasitics/slow_1p08V_125C.spef)
-INSERTION_LANE_LIBS = $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-INSERTION_TOP_LIBS = $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/cir_lane_slow.lib
+INSERTION_LANE_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+INSERTION_TOP_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/cir_lane_slow.lib
 INSERTION_LANE_REPORT = $(OWNCHECKS_BUILD)/insertion/cir_lane.rpt
 INSERTION = $(OPENROAD_RUN) $(PROJECT)/scripts/insertion/insertion.tcl
 

@@ -9,7 +9,9 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 PROJECT = HERE.parents[1]
-CELLS = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lib")
+# Sign-off reads the flow platform's copy of the kit's cell Liberty (revision
+# 0.1.3), not the kit's own (0.1.4, whose tables differ), so this check does too.
+CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
 SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # Setup is judged at the slow corner and hold at the fast one. The SRAM's fast
