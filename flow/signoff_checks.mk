@@ -173,6 +173,30 @@ ir-map:
 power-table:
 	$(PYTHON) $(PROJECT)/scripts/power_table/power_table.py --runs $(SIGNOFF_RUNS) --table $(OWNCHECKS_BUILD)/power_table.rst
 
+# Cell power of the full-load and idle runs by unit and kind, each level's
+# rows adding up to its run's standard-cell figure
+BREAKDOWN_BUILD = $(OWNCHECKS_BUILD)/power_breakdown
+BREAKDOWN_RUNS = cir_lane:lane cir_lane-power-idle:lane masthead_cir:spine masthead_cir-power-idle:spine
+
+.PHONY: power-breakdown power-breakdown-bad-input
+power-breakdown:
+	mkdir -p $(BREAKDOWN_BUILD)
+	status=0; for entry in $(BREAKDOWN_RUNS); do \
+	  run=$${entry%%:*}; level=$${entry##*:}; \
+	  POWER_RUN=$(SIGNOFF_RUNS)/$$run BREAKDOWN_OUT=$(BREAKDOWN_BUILD)/$$run.tsv \
+	    openroad -exit -no_init -no_splash -threads 1 $(PROJECT)/scripts/power_breakdown/breakdown.tcl \
+	    > $(BREAKDOWN_BUILD)/$$run.log 2>&1 || { tail -3 $(BREAKDOWN_BUILD)/$$run.log; status=1; continue; }; \
+	  echo "$$run"; \
+	  $(PYTHON) $(PROJECT)/scripts/power_breakdown/summary.py --rows $(BREAKDOWN_BUILD)/$$run.tsv --level $$level \
+	    --run $(SIGNOFF_RUNS)/$$run | tee $(BREAKDOWN_BUILD)/$$run.rst || status=1; \
+	done; exit $$status
+
+# The lane's rows against the top's run must fail: they do not add up to it.
+power-breakdown-bad-input:
+	! $(PYTHON) $(PROJECT)/scripts/power_breakdown/summary.py --rows $(BREAKDOWN_BUILD)/cir_lane.tsv --level lane \
+	  --run $(SIGNOFF_RUNS)/masthead_cir > $(BREAKDOWN_BUILD)/bad_input.log
+	grep -q '^BREAKDOWN ERROR: rows add up to' $(BREAKDOWN_BUILD)/bad_input.log
+
 # Both must fail: a voltage file with a line that does not parse, and the
 # hand-made reports of tests/cases/signoff_reports, which give no internal
 # power.
