@@ -13,6 +13,7 @@ LANE_BUILD = $(PROJECT)/build/cir_lane
 LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
   WORK_HOME=$(LANE_BUILD)/orfs BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(FLOW_CORES)
 LANE_NETLIST = $(LANE_BUILD)/orfs/results/ihp-sg13g2/cir_lane/base/1_2_yosys.v
+LANE_CANONICAL = $(LANE_BUILD)/orfs/results/ihp-sg13g2/cir_lane/base/1_1_yosys_canonicalize.rtlil
 LANE_SDC = $(wildcard $(FLOW_ROOT)/sdc/cir_lane_*.sdc)
 FLOW_COMMON = $(FLOW_ROOT)/common/stage.tcl
 
@@ -33,12 +34,14 @@ sources = $(shell $(STAMP) $(STAMPS)/$(1) $(2))$(if $(filter 0,$(.SHELLSTATUS)),
 # lane synthesis
 # ORFS runs up to its netlist. Its own 1_synth step reads a copy of the SDC
 # away from this folder, where the SDC's sourced parts are not found, and our
-# floorplan reads the netlist directly.
+# floorplan reads the netlist directly. The canonical RTLIL is removed too,
+# because ORFS remakes it only when a source file is newer and would keep it
+# after a change of settings.
 lane-synth: $(LANE_BUILD)/synth/1_synth.v
 
 $(LANE_BUILD)/synth/1_synth.v: $(call sources,lane-synth,$(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/common/*.sv \
   $(PROJECT)/rtl/lane/*.sv) $(LANE_CONFIG))
-	rm -f $(LANE_NETLIST)
+	rm -f $(LANE_NETLIST) $(LANE_CANONICAL)
 	$(LANE_ORFS) $(LANE_NETLIST)
 	mkdir -p $(@D)
 	cp $(LANE_NETLIST) $@

@@ -5,6 +5,7 @@ TOP_BUILD = $(PROJECT)/build/masthead_cir
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD)/orfs BUILD_DIR=$(TOP_BUILD) NUM_CORES=$(FLOW_CORES)
 TOP_NETLIST = $(TOP_BUILD)/orfs/results/ihp-sg13g2/masthead_cir/base/1_2_yosys.v
+TOP_CANONICAL = $(TOP_BUILD)/orfs/results/ihp-sg13g2/masthead_cir/base/1_1_yosys_canonicalize.rtlil
 TOP_SDC = $(wildcard $(FLOW_ROOT)/sdc/masthead_cir_*.sdc)
 TOP_SCRIPTS = $(FLOW_ROOT)/masthead_cir
 
@@ -37,12 +38,13 @@ $(LANE_BUILD)/abstract/cir_lane.lef: $(LANE_BUILD)/abstract/cir_lane_slow.lib
 $(LANE_BUILD)/views/cir_lane.lef $(LANE_HANDOFF): $(LANE_BUILD)/views/cir_lane_slow.lib
 
 # top synthesis
-# ORFS runs up to its netlist, with cir_lane as a black box.
+# ORFS runs up to its netlist, with cir_lane as a black box. Its canonical
+# RTLIL is removed first, as in the lane.
 top-synth: $(TOP_BUILD)/synth/1_synth.v
 
 $(TOP_BUILD)/synth/1_synth.v: $(LANE_ABSTRACT) $(call sources,top-synth,$(wildcard $(PROJECT)/rtl/*.sv $(PROJECT)/rtl/common/*.sv \
   $(PROJECT)/rtl/spine/*.sv) $(TOP_CONFIG))
-	rm -f $(TOP_NETLIST)
+	rm -f $(TOP_NETLIST) $(TOP_CANONICAL)
 	$(TOP_ORFS) $(TOP_NETLIST)
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $@

@@ -26,6 +26,9 @@ export ADDITIONAL_FAST_LIBS = $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 # list. The platform appends to the list, hence override.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SYNTH_HDL_FRONTEND = slang
+# Source attributes are dropped because they hold the checkout's path,
+# which made the netlist's text differ from one folder to another.
+export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
