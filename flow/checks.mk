@@ -116,3 +116,16 @@ bist-netlist-bad-input:
 	! $(BIST_NETLIST) --lane-netlist $(BIST_NETLIST_BUILD)/bad/lane_cut_bist_din.v \
 	  --out $(BIST_NETLIST_BUILD)/bad --report $(BIST_NETLIST_BUILD)/bist_netlist_cut_bist_din.rpt
 	grep -q '^BENCH FAIL' $(BIST_NETLIST_BUILD)/bad/run.log
+
+# strict antenna probe
+# The kit's antenna deck without diode credit, which shows what the lanes'
+# abstract hides at the top. It takes about 25 minutes on the top's GDS, so it
+# stands apart from the stages. Any ratio of 200 or more fails it.
+ANTENNA_STRICT_GDS ?= $(TOP_FINAL)/6_final.gds
+ANTENNA_STRICT_OUT ?= $(PROJECT)/build/checks/antenna_strict
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON) $(PROJECT)/scripts/antenna_strict/antenna_strict.py --gds $(ANTENNA_STRICT_GDS) --top masthead_cir \
+	  --decks $(ANTENNA_DECKS) --out $(ANTENNA_STRICT_OUT) --limit 200 --threads 1
