@@ -295,3 +295,56 @@ the ring reset's paths in release 1.0's layout. D7 to D11 are its findings.
      - minor
      - The bench allows three core cycles and 1 ns.
      - ``resets``
+
+The power change of release 1.2 (smaller buffers in the lane's clock tree and a lane outline of
+317 core rows, *Masthead-CIR power recovery* in ``runs/``) was given to one more reviewer, with
+the requirements, the plan, the specification, the flow scripts and the data of a trial lane
+built on release 1.1's placement. The reviewer worked insertion, the SRAMs' early clock, clock
+slew, the outline, the power arithmetic, the top's tree, scan, BIST and the trial's one setup
+miss through the plan. P1 to P4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The trial lane missed setup at sign-off by 0.037 ns from ``A_DOUT[38]`` to
+       ``A_DIN[47]`` of ``u_sram_a_odd``, in ``func`` and ``bist``. The clock tree cancels on
+       this path (required minus launch 8.0258 ns against 8.0254 ns in release 1.1), and the
+       loss is in the accumulate adder, which lost 0.43 ns from the clock tree stage to
+       routing against a repair margin of 0.25 ns. Its slowest gates (``sg13g2_xnor2_1``,
+       ``sg13g2_o21ai_1``) have no larger size, so the ECO's sizing cannot close it.
+     - serious
+     - None beyond the rebuild in the new outline, which places and routes the path again. A
+       larger repair margin on the macros' data inputs and a fanout split for gates without a
+       larger size were proposed and not built.
+     - the lane's whole sign-off run of the release run: setup +0.017 ns in every mode, so
+       the path is met with little to spare
+   * - P2
+     - The top keeps its ``sg13g2_buf_16`` tree because smaller buffers put the spine later,
+       but the kept tree already puts the spine's latest register after the lanes' latest
+       (0.078 ns in release 1.1), and the new lane is about 0.08 ns later inside, so the
+       block was expected to have the spine about 0.10 ns late.
+     - moderate
+     - The lane's views are rebuilt before the top, and the top's tree balances against
+       them. The spine rule stays open with its figure. The reason for keeping the top's
+       buffers includes the sample clock's margin (2.62 ns against 2.7 ns with smaller
+       buffers).
+     - ``insertion-top`` and ``flat-timing`` of the release run
+   * - P3
+     - The plan compared the trial's final cell area with release 1.1's at the clock tree
+       stage. Final against final the saving is 17,091 um², not 13,321 um².
+     - minor
+     - Figures are given final against final.
+     - ``utilization-lane``
+   * - P4
+     - The plan counted die rows (325 to 319). The core goes from 323 to 317 rows, and the
+       specification's outline still gave the old lane.
+     - minor
+     - The specification gives the 317-row core, 53.5% and the new die.
+     - ``utilization-lane``, ``utilization-top`` and sign-off ``goals`` at both levels

@@ -405,10 +405,18 @@ the clock tree then found no room there (run record *Lane clock tree and routing
 routed lanes were 880 x 1,160 um. At RTL freeze the routed lane held 403,626 um² of cells, and
 with the macros it filled that core to 60.56%. The outline is therefore set from the routed
 figures: (403,626 + 201,957) / 0.54 = 1,121,450 um² of core. The core keeps ten sites (4.8 um)
-from the west and east die edges and one row (3.78 um) from the north and south edges. We keep
-the aspect of the first lane and take a die of 931.2 x 1,228.5 um, a whole number of sites
+from the west and east die edges and one row (3.78 um) from the north and south edges. We kept
+the aspect of the first lane and took a die of 931.2 x 1,228.5 um, a whole number of sites
 wide, whose core of 921.6 x 1,220.94 um holds exactly 323 rows (1,125,218 um², 53.8% at the
 freeze figures). The column east of the macros is then 137 um wide.
+
+Release 1.2 builds the lane's clock tree from smaller buffers (Power), which took 17,091 um² of
+cells out of the routed lane, and a trial lane on the old outline came to 52.5%. The lane
+therefore loses six rows of height: a die of 931.2 x 1,205.82 um (1,122,860 um²) and a core of
+921.6 x 1,198.26 um, 317 rows and 1,104,316 um², which the trial's 388,784 um² of cells and the
+macros fill to 53.5%. The die area must stay within 1,121,000 and 1,166,000 um², and one row
+less would give 1,119,340 um², so this is the smallest outline that the window allows. The SRAM
+stack keeps its place at the south end, and the correlator above it loses 23 um.
 
 **Inside the lane.** The macro pins all lie on one long edge, so the macros stand in two facing
 pairs at the south end of the lane, nearest the pin corner. An R0 macro has its pins on its
@@ -420,7 +428,7 @@ The strips are 20 rows (75.6 um) high. At 16 rows the adders' prefix wires and t
 used every sideways track over the upper data bits once hold and timing repair had added their
 buffers, and once each macro had an adder of its own, 18-row strips overflowed sideways in the
 global route after repair. With the halos, the SRAM region is about 405 um high, and the
-correlator fills the remaining 755 um, with its delay line in the order of the tree.
+correlator fills the remaining 732 um, with its delay line in the order of the tree.
 
 **Spine.** The spine runs the full height and holds all of the top's own cells. The first
 estimate of 11,000 cells at the lane's average of 20.6 um² gave 227,000 um², which at 54% over
@@ -568,6 +576,16 @@ few ungated lane registers (the first delay-line stage and the synchronizers). I
 lane opens its root gate only for the read path and one macro per cycle. Absolute figures are
 set after the first power run on the routed database.
 
+Release 1.1 drew 173.64 mW of standard-cell power at full load, and release 1.2 holds the
+block to at most 156.3 mW, a tenth less, counted in the same way (each lane with its own run).
+A third of release 1.1's power went into its clock trees, because the tree builder, given no
+buffer list, made every tree buffer a ``sg13g2_buf_16``, even at leaves of eight flops. The
+lane's trees now take ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8`` above, with
+``sg13g2_buf_16`` only at each root, which cut a lane's tree from 12.48 to 7.01 mW. The top
+keeps ``sg13g2_buf_16``. Its branches run up to 2 mm, and with the smaller buffers a trial put
+the spine's latest register 0.35 ns later and the sample clock's latest at 2.62 ns against its
+2.7 ns limit.
+
 RTL freeze
 ----------
 
@@ -596,5 +614,8 @@ compare in the detector     -0.424 ns from a magnitude register         one adde
 record shift limited to 8   result record setup at global route,        *Lane and top rebuilt on
 when it is loaded at the    -0.04 ns through the limit compare and the  one adder per macro*
 detection start             shifters' select buffers
+ring copy check in the      design review D5 and D6, shown by the       *Ring copy check*, the
+spine's ring control, in    timed ring reset run, which failed in 52    ECO of release 1.1
+rtl/ from release 1.2       and 18 steps on release 1.0
 ==========================  ==========================================  ===========================
 
