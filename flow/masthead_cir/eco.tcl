@@ -111,6 +111,40 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_c
 }
 utl::info FLW 99 "$sized gates on late paths sized up"
 
+# slow gates without a larger size
+# A gate on a failing path that slews more than 0.5 ns into its load and has
+# no larger size gets a sg13g2_buf_4 at its output, which takes over the
+# net's loads and wire. One sg13g2_o21ai_1 in the detector's fit drove 77 fF
+# of wire with a slew of 1.18 ns and a delay of 1.07 ns.
+set weak_slew 0.5
+set buffer_master [$db findMaster sg13g2_buf_4]
+set buffered 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -corner slow] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew < $weak_slew} continue
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+    set stronger [$db findMaster $family[expr {$size * 2}]]
+    if {$stronger ne "NULL" && $stronger ne ""} continue
+    set net [$term getNet]
+    if {[string match eco_drive_* [$net getName]]} continue
+    incr buffered
+    set cell [odb::dbInst_create $block $buffer_master eco_drive_$buffered]
+    set wire [odb::dbNet_create $block eco_drive_net_$buffered]
+    $term disconnect
+    $term connect $wire
+    [$cell findITerm A] connect $wire
+    [$cell findITerm X] connect $net
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    utl::info FLW 103 [format "%s slews %.2f ns with no larger size, buffer added" [$inst getName] $slew]
+  }
+}
+utl::info FLW 104 "$buffered buffers after slow gates"
+
 # electrical
 # The driver of each net over its capacitance or slew limit takes its next
 # size. One buf_1 drove 303 fF of a 793 um net, against 300.
