@@ -102,6 +102,23 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-25    top         c55e8f6     sign-off        +0.147    0.00      +0.039    0       0      31 pass, OPEN, mutants 25
 2026-12-25    cir_lane    87f7d45     release         +0.080    0.00      +0.055    0       0      30 pass, PASS
 2026-12-25    top         87f7d45     release         +0.148    0.00      +0.039    0       0      31 pass, FAIL, mutants 25
+2026-12-25    cir_lane    (working)   clock tree      0.00      0.00      +0.08                    buf_4 leaves, 1.1 placement
+2026-12-25    cir_lane    (working)   detailed route  -0.17     -0.17     +0.03     0       0      590,619, 52.5% of old core
+2026-12-25    cir_lane    (working)   sign-off        -0.037    \-        +0.094                   timing and power, 34.95 mW
+2026-12-25    top         (working)   global route    -0.14     -0.17     +0.05     0              buf_4 tree, spine +0.35 ns
+2026-12-25    cir_lane    8e4c99a     placed          0.00      0.00                               561,112, 317 core rows
+2026-12-25    cir_lane    8e4c99a     clock tree      0.00      0.00      +0.08                    586,025
+2026-12-25    cir_lane    8e4c99a     global route    -0.10     -0.14     +0.08     0              590,265
+2026-12-25    cir_lane    8e4c99a     detailed route  0.00      0.00      +0.02     0       0      590,282
+2026-12-25    cir_lane    8e4c99a     ECO             0.00      0.00      +0.09     0       0      590,325, 3 delay cells
+2026-12-25    cir_lane    8e4c99a     sign-off        +0.017    0.00      +0.085    0       0      29 pass, PASS, 34.87 mW
+2026-12-25    top         8e4c99a     placed          0.00      0.00                               4,908,327
+2026-12-25    top         8e4c99a     clock tree      0.00      0.00      +0.03                    4,992,554
+2026-12-26    top         8e4c99a     global route    -0.19     -0.63     +0.06     0              5,002,836
+2026-12-26    top         8e4c99a     detailed route  -0.21     -0.31     +0.02     0       0      5,003,408
+2026-12-26    top         8e4c99a     ECO             -0.19     -0.27     +0.03     0       0      5,003,482
+2026-12-26    top         8e4c99a     sign-off        -0.191    -0.27     +0.040    0       0      29 pass, FAIL, 163.6 mW
+2026-12-26    top         (working)   sign-off        +0.188    0.00      +0.040    0       0      timing, ECO buffer on fit
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -131,6 +148,9 @@ Records:
   run open on its mutation bar alone
 * ``2026-12-25-ring-copy-eco.rst``: design review D5 shown by a timed netlist run of release
   1.0, the ring copy check, the functional ECO on the routed top and its sign-off (release 1.1)
+* ``2026-12-26-power-recovery.rst``: the power breakdown of release 1.1, the lane's clock tree
+  from smaller buffers and its shorter outline, the review of the change, the top's ECO buffer
+  after a slow gate, and the release run of release 1.2 from an empty build folder
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -138,9 +158,9 @@ Records:
 ``signoff run --record`` wrote them; the tool's ``record`` check compares later runs with it.
 
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
-(placed databases of the b09b3c8 runs), ``cir_lane_routed.png`` (the lane after its
-ECO in the release run of 89b525f, written by ``flow/common/picture.tcl``), ``masthead_cir_global_route.png`` (the top's
-360 um spine at global route, 2862447) and ``masthead_cir_routed.png`` (the top after its ECO in the release run).
+(placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
+at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
+after its ECO in the release run of release 1.2, a3f4a4c, written by ``flow/common/picture.tcl``).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
-at 400 pixels and reduced to 12 colours.
+of c55e8f6 at 400 pixels and reduced to 12 colours.
