@@ -21,16 +21,16 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.1 (commit c55e8f6) has these latest arrivals at the slow corner,
+The routed block of release 1.2 (commit a3f4a4c) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
 ``insertion-top``). The neighbours should be balanced to them.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.678                  3.503 to 3.600           3.678
-``clk_sample``  2.163                  none                     2.163
-``clk_ring``    2.469                  2.252 to 2.336           2.469
+``clk_core``    3.754                  3.535 to 3.669           3.754
+``clk_sample``  2.210                  none                     2.210
+``clk_ring``    2.439                  2.345 to 2.419           2.439
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The packet-sync and
@@ -178,7 +178,7 @@ sample time. Times from then on are invalid until the next sample or core reset.
 Placement and supply
 --------------------
 
-The block measures 2,283 x 2,537 um (5.79 mm²), from four lanes of 931.2 x 1,228.5 um, the
+The block measures 2,283 x 2,492 um (5.69 mm²), from four lanes of 931.2 x 1,205.82 um, the
 360 um spine, channels of 59.64 um and the margins. It is placed in R0, with the RF front end to
 the west, the packet-sync and ranging units to the east near mid-height where the result link
 leaves, and the ring host and test controller to the south. The block uses all layers from Metal1
@@ -214,34 +214,34 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views come from the final databases of release 1.1 (commit c55e8f6), which its release run
-made with ``make signoff``. The lane's views are release 1.0's: its netlist, LEF and Liberty are
-byte-identical, and its GDS differs only in the records' dates. The top is release 1.0's routed
-top with the ring control's ECO (26 cells added and 14 removed in the spine, its pins, outline
-and every other cell kept), so its LEF is identical to release 1.0's, and its Liberty,
-netlist, parasitics and GDS are the ECO's. The lane's whole sign-off run and its release run
-end PASS, while the top's whole run ends OPEN on its mutation bar. The top's abstract and
-Liberty are written from its routed database with the lanes inside.
+The views come from the final databases of release 1.2 (commit a3f4a4c), which its release run
+made with ``make signoff`` from an empty build folder. Both levels are built from RTL. The
+lane's clock tree has smaller buffers than in release 1.1 and its outline is 23 um shorter, so
+its LEF, Liberty (clock-tree latency, pin timing and power) and GDS differ from release 1.1's.
+The lane's whole sign-off run and its release run end PASS, while the top's whole run ends
+OPEN on its mutation bar. The top's abstract and Liberty are written from its routed database
+with the lanes inside.
 
-=================  ==============================================  ===========================
-view               files                                           corners
-=================  ==============================================  ===========================
+=================  ================================================  ===========================
+view               files                                             corners
+=================  ================================================  ===========================
 layout             ``masthead_cir.gds``, ``cir_lane.gds``
 abstract           ``masthead_cir.lef``, ``cir_lane.lef``
-timing             ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``    1.08 V 125 C, 1.20 V 25 C,
-                                                                   1.32 V -40 C
+timing             ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``     1.08 V 125 C, 1.20 V 25 C,
+                                                                     1.32 V -40 C
 netlist            ``masthead_cir.v``, ``cir_lane.v``
 parasitics         ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``  as the Liberty
 constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
-=================  ==============================================  ===========================
+=================  ================================================  ===========================
 
-At full load the block draws 185.8 mW at the typical corner by sign-off's count (each lane at
-40.4 mW), about 155 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.86% on
-VDD and 0.89% on VSS at that power, and the lane's adds 0.06% on each rail. In the bench's idle
-workload the standard cells draw 11.21% of their full-load power, and in detection 29.19%. The
-drop maps and the power table are in the project's run records.
+At full load the block draws 163.6 mW at the typical corner by sign-off's count (each lane at
+34.9 mW), about 136 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.70% on
+VDD and 0.72% on VSS at that power, and the lane's adds 0.07% on VDD and 0.05% on VSS. In the
+bench's idle workload the standard cells draw 12.77% of their full-load power, and in detection
+33.35%. The drop maps and the power table are in the project's run records.
 
-What is still open at hand-off (the top's mutation bar, and the spine's core-clock arrival,
-which ends 0.078 ns after the lanes' latest where the plan keeps it below) is listed in the
-README with its figures.
+What is still open at hand-off (the top's mutation bar, the spine's core-clock arrival, which
+ends 0.085 ns after the lanes' latest where the plan keeps it below, and the lane SRAMs'
+early clock, 0.462 ns where the plan has 0.7 ns within 0.2) is listed in the README with its
+figures.

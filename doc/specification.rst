@@ -272,15 +272,17 @@ inside a lane.
      - 1.5 ns
      - 1.58 ns
 
-Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The
-routed block of release 1.1 misses this by 0.078 ns, with the spine's latest register at
-3.678 ns and the lanes' at 3.600 ns. The 5.1 ns limit that the rule protects still has 1.4 ns
-to spare, and flat timing across the levels passes. The
-macros are clocked 0.7 ns before the lane's registers. Their inputs want about 1.0 ns of hold
-at the slow corner and 0.4 ns at the fast corner, and their setup is about -0.9 ns, so the early
-clock covers the hold without delay cells and gives the read path more time. The
-read-modify-write starts and ends at one macro and neither gains nor loses. No lane port path
-may end at a macro pin (R8), so each BIST input is registered at the lane edge.
+Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The routed
+block of release 1.2 misses this by 0.085 ns, with the spine's latest register at 3.754 ns and
+the lanes' at 3.669 ns (release 1.1: 0.078 ns). The 5.1 ns limit that the rule protects still
+has more than 1.3 ns to spare, and flat timing across the levels passes. The macros are clocked
+0.7 ns before the lane's registers. In release 1.2 two of them are only 0.462 ns early, because
+the tree's smaller sink buffers made their branches slower after routing than the clock tree
+stage estimated, and this is listed as open. Their inputs want about 1.0 ns of hold at the slow
+corner and 0.4 ns at the fast corner, and their setup is about -0.9 ns, so the early clock
+covers the hold without delay cells and gives the read path more time. The read-modify-write
+starts and ends at one macro and neither gains nor loses. No lane port path may end at a macro
+pin (R8), so each BIST input is registered at the lane edge.
 
 Modes
 -----
