@@ -119,6 +119,11 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-26    top         8e4c99a     ECO             -0.19     -0.27     +0.03     0       0      5,003,482
 2026-12-26    top         8e4c99a     sign-off        -0.191    -0.27     +0.040    0       0      29 pass, FAIL, 163.6 mW
 2026-12-26    top         (working)   sign-off        +0.188    0.00      +0.040    0       0      timing, ECO buffer on fit
+2026-12-26    cir_lane    a3f4a4c     sign-off        +0.017    0.00      +0.085    0       0      empty build, 29 pass, PASS
+2026-12-26    top         a3f4a4c     ECO             0.00      0.00      +0.03     0       0      5,003,496, 1 buffer
+2026-12-26    top         a3f4a4c     sign-off        +0.188    0.00      +0.040    0       0      empty build, 30 pass, OPEN
+2026-12-26    cir_lane    a3f4a4c     release         +0.017    0.00      +0.085    0       0      30 pass, PASS
+2026-12-26    top         a3f4a4c     release         +0.188    0.00      +0.040    0       0      31 pass, FAIL, mutants 25
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
