@@ -412,13 +412,14 @@ the aspect of the first lane and took a die of 931.2 x 1,228.5 um, a whole numbe
 wide, whose core of 921.6 x 1,220.94 um holds exactly 323 rows (1,125,218 um², 53.8% at the
 freeze figures). The column east of the macros is then 137 um wide.
 
-Release 1.2 builds the lane's clock tree from smaller buffers (Power), which took 17,091 um² of
-cells out of the routed lane, and a trial lane on the old outline came to 52.5%. The lane
-therefore loses six rows of height: a die of 931.2 x 1,205.82 um (1,122,860 um²) and a core of
-921.6 x 1,198.26 um, 317 rows and 1,104,316 um², which the trial's 388,784 um² of cells and the
-macros fill to 53.5%. The die area must stay within 1,121,000 and 1,166,000 um², and one row
-less would give 1,119,340 um², so this is the smallest outline that the window allows. The SRAM
-stack keeps its place at the south end, and the correlator above it loses 23 um.
+Release 1.2 builds the lane's clock tree from smaller buffers (Power). A trial lane on the old
+outline lost 17,091 um² of cells with them and came to 52.5%. The lane therefore loses six rows
+of height: a die of 931.2 x 1,205.82 um (1,122,860 um²) and a core of 921.6 x 1,198.26 um, 317
+rows and 1,104,316 um², which the trial's 388,784 um² of cells and the macros fill to 53.5%. The
+die area must stay within 1,121,000 and 1,166,000 um², and one row less would give 1,119,340
+um², so this is the smallest outline that the window allows. The SRAM stack keeps its place at
+the south end, and the correlator above it loses 23 um. The routed lane of release 1.2 holds
+388,369 um² of cells, 53.46% with the macros.
 
 **Inside the lane.** The macro pins all lie on one long edge, so the macros stand in two facing
 pairs at the south end of the lane, nearest the pin corner. An R0 macro has its pins on its
