@@ -33,9 +33,9 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-A rehearsal on a clean clone of a3f4a4c with an empty HOME passed in 20 minutes, beside
-the release run. The later commits change documents, `runs/`, `signoff/pending`, the layout picture script and
-the static drop map's default commit only.
+Rehearsals on clean clones with an empty HOME passed: a3f4a4c in 20 minutes, beside the
+release run, and 1658576 in 18 minutes. The commits after a3f4a4c change documents, `runs/`,
+`signoff/pending`, the layout picture script and the static drop map's default commit only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
