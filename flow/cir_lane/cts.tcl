@@ -27,11 +27,13 @@ settle
 # early SRAM clocks
 # Each macro's clock gate moves up its branch of the tree to the net whose
 # arrival puts the macro's clock pin nearest EARLY_MACRO_CLOCK before the mean
-# arrival at the registers. The macros' inputs then meet their hold without
-# delay cells, and the read path gains as much.
+# arrival at the registers, less what routing adds to the moved branch. The
+# macros' inputs then meet their hold without delay cells, and the read path
+# gains as much.
 set registers [mean_clock_arrival clk_core slow]
+set early [expr {$::env(EARLY_MACRO_CLOCK) + $::env(MACRO_CLOCK_ROUTING_DELAY)}]
 foreach unit {u_sram_a_even u_sram_a_odd u_sram_b_even u_sram_b_odd} {
-  move_macro_gate $unit [expr {$registers - $::env(EARLY_MACRO_CLOCK)}]
+  move_macro_gate $unit [expr {$registers - $early}]
 }
 
 estimate_parasitics -placement

@@ -17,6 +17,12 @@ export CTS_BUF_DISTANCE = 250
 export HOLD_SLACK_MARGIN = 0.08
 # The SRAMs are clocked this much before the mean of the lane's registers.
 export EARLY_MACRO_CLOCK = 0.7
+# The moved macro gates hang on a long net from the tree, which routing draws
+# about twice as long as the placement estimate. In release 1.2 the macros'
+# clocks came 0.16 to 0.23 ns later after routing than the clock tree stage
+# estimated, while the registers' mean moved 0.04 ns, so the gates are aimed
+# this much earlier.
+export MACRO_CLOCK_ROUTING_DELAY = 0.2
 
 # routing
 # The stack's zones and column buffers also serve the later stages.

@@ -15,13 +15,15 @@ proc move_macro_gate {unit target} {
   set below [expr {[clock_arrival_ns $unit.u_macro/A_CLK] - [clock_arrival_ns ${unit}_gate.u_cell/CLK]}]
   set best {}
   set net [$clock_pin getNet]
+  # Only nets that a buffer drives are taken. The root gate is a
+  # sg13g2_slgcp_1, too weak for the long net to the macro gates.
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
+    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
     set arrival [clock_arrival_ns [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     set error [expr {abs($arrival + $below - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival] }
-    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
   }
   lassign $best error net arrival
