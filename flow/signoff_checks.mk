@@ -133,6 +133,10 @@ signoff-checks-bad-inputs: flat-timing-lane-views
 	  INSERTION_LIBS="$(INSERTION_TOP_LIBS)" INSERTION_SPEF=$(INSERTION_TOP_SPEF) \
 	  INSERTION_LANE_REPORT=$(PROJECT)/tests/cases/insertion/cir_lane_early.rpt INSERTION_REPORT=$(BAD)/insertion_early_lanes.rpt \
 	  $(INSERTION),$(BAD)/insertion_early_lanes.log,$(BAD)/insertion_early_lanes.rpt,INSERTION FAIL)
+	$(call expect,INSERTION_LEVEL=masthead_cir INSERTION_DB=$(TOP_TREE_DB) INSERTION_SDC=$(FLOW_ROOT)/sdc/masthead_cir_func.sdc \
+	  INSERTION_LIBS="$(INSERTION_TOP_LIBS)" INSERTION_SPEF=$(INSERTION_TOP_SPEF) \
+	  INSERTION_LANE_REPORT=$(PROJECT)/tests/cases/insertion/cir_lane_late.rpt INSERTION_REPORT=$(BAD)/insertion_late_lanes.rpt \
+	  $(INSERTION),$(BAD)/insertion_late_lanes.log,$(BAD)/insertion_late_lanes.rpt,INSERTION FAIL)
 	$(call late_sdc,1.25,$(BAD)/cir_lane_func_late.sdc)
 	$(call expect,INSERTION_LEVEL=cir_lane INSERTION_DB=$(LANE_TREE_DB) INSERTION_SDC=$(BAD)/cir_lane_func_late.sdc \
 	  INSERTION_LIBS="$(INSERTION_LANE_LIBS)" INSERTION_REPORT=$(BAD)/insertion_late.rpt $(INSERTION),$(BAD)/insertion_late.log,$(BAD)/insertion_late.rpt,INSERTION FAIL)

@@ -243,12 +243,12 @@ if {$level eq "masthead_cir"} {
     set lanes_shown [if {$lanes_value eq ""} { string cat - } { format %.3f $lanes_value }]
     say [format "  %-11s %9.3f %9s %9.3f %9s" $clock $spine $lanes_shown $value $limit]
     if {$limit ne "-" && $value > $limit} { miss [format "%s insertion %.3f ns over the specification's %s ns" $clock $value $limit] }
-    # The plan puts the spine's latest core register between 0.1 ns after
-    # and 0.3 ns before the lanes' latest.
+    # The plan keeps the spine's latest core register up to 0.3 ns below the
+    # lanes' latest, and never above it.
     if {$clock eq "clk_core" && $lanes_value ne ""} {
-      set after [expr {$spine - $lanes_value}]
-      say [format "  %-11s spine's latest %.3f ns after the lanes' latest (plan -0.3 to 0.1)" $clock $after]
-      if {$after < -0.3 || $after > 0.1} { miss [format "spine's latest core register %.3f ns after the lanes' latest, not -0.3 to 0.1" $after] }
+      set below [expr {$lanes_value - $spine}]
+      say [format "  %-11s spine's latest %.3f ns below the lanes' latest (plan 0 to 0.3)" $clock $below]
+      if {$below < 0 || $below > 0.3} { miss [format "spine's latest core register %.3f ns below the lanes' latest, not 0 to 0.3" $below] }
     }
   }
 }
