@@ -19,9 +19,10 @@ export HOLD_SLACK_MARGIN = 0.08
 export EARLY_MACRO_CLOCK = 0.7
 # The moved macro gates hang on a long net from the tree, which routing draws
 # about twice as long as the placement estimate. In release 1.2 the macros'
-# clocks came 0.16 to 0.23 ns later after routing than the clock tree stage
-# estimated, while the registers' mean moved 0.04 ns, so the gates are aimed
-# this much earlier.
+# lead over the registers came out 0.12 to 0.19 ns short of this stage's
+# estimate after routing, so the gates are aimed this much earlier. The walk
+# up the tree then ends at the root gate's first buffer, the earliest net
+# that a buffer drives.
 export MACRO_CLOCK_ROUTING_DELAY = 0.2
 
 # routing

@@ -34,6 +34,7 @@ proc move_macro_gate {unit target} {
     remove_idle_branch $old
   }
   utl::info FLW 70 [format "%s clock gate on %s, macro clock %.2f ns for %.2f" $unit [$net getName] [expr {$arrival + $below}] $target]
+  if {$error > 0.1} { utl::warn FLW 71 [format "%s macro clock misses its aim by %.2f ns" $unit $error] }
 }
 
 # the buffers that fed only the moved gate, from the gate back up the tree
