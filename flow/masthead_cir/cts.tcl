@@ -21,8 +21,9 @@ estimate_parasitics -placement
 # The builder can hang registers far apart on one leaf (one FIFO entry's
 # gated leaf spanned 120 x 933 um, and its clock slew at the typical corner
 # read 195 ps against 150). Each leaf wider than CLOCK_LEAF_SPAN is cut in
-# two halves along its longer side, each behind a buffer like its driver at
-# the half's centre, so that all its registers stay at the same depth.
+# two halves along its longer side. Each half gets a buffer like the leaf's
+# driver at its centre, and the two take the driver's place on its input
+# net, so the registers keep the depth that the builder balanced.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
@@ -50,9 +51,15 @@ foreach net [$block getNets] {
   if {[$box dx] + [$box dy] > $span_limit} { lappend leaves $net }
 }
 set split 0
+set deeper 0
 foreach net $leaves {
   set driver [$net getFirstOutput]
   set master [[$driver getInst] getMaster]
+  set input [[[$driver getInst] findITerm A] getNet]
+  # A parent net at the fanout limit keeps the driver, and the halves then
+  # sit one buffer deeper, which the insertion check sees.
+  set replace [expr {[llength [$input getITerms]] <= $::env(CTS_CLUSTER_SIZE)}]
+  if {!$replace} { incr deeper }
   set box [$net getTermBBox]
   set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
   set sinks [lmap term [$net getITerms] { if {$term eq $driver} continue; set term }]
@@ -65,7 +72,7 @@ foreach net $leaves {
     set buffer [odb::dbInst_create $block $master clock_leaf_$split]
     set leaf [odb::dbNet_create $block clock_leaf_net_$split]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [expr {$replace ? $input : $net}]
     [$buffer findITerm X] connect $leaf
     set x 0
     set y 0
@@ -79,8 +86,12 @@ foreach net $leaves {
     $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
     $buffer setPlacementStatus PLACED
   }
+  if {$replace} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
 }
-utl::info FLW 44 "[llength $leaves] clock leaves wider than $::env(CLOCK_LEAF_SPAN) um split in two"
+utl::info FLW 44 "[llength $leaves] clock leaves wider than $::env(CLOCK_LEAF_SPAN) um split in two, $deeper of them one buffer deeper"
 global_connect
 detailed_placement
 estimate_parasitics -placement
