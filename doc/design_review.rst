@@ -348,3 +348,61 @@ miss through the plan. P1 to P4 are its findings.
      - minor
      - The specification gives the 317-row core, 53.5% and the new die.
      - ``utilization-lane``, ``utilization-top`` and sign-off ``goals`` at both levels
+
+Two clock fixes after release 1.2 were given to one more reviewer, with the requirements, the
+plan, the specification, the flow scripts and the data of release 1.2 and of a trial lane: the
+SRAMs' gates aimed earlier in the lane's tree, and the spine's rule against the lanes' latest
+register. The reviewer ran its own timing queries on both databases. P5 to P9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P5
+     - The two fixes had not been built together. With the trial lane's views on release
+       1.2's top, the lanes' latest register is 0.072 ns earlier (2.306 against 2.378 ns
+       inside a lane), the spine ends 0.157 ns after the lanes, and lane-to-spine hold at the
+       fast corner drops from 0.086 to 0.043 ns (``rd_data_i[11]`` into the detector).
+     - moderate
+     - The top is rebuilt on the new lane's views in the release run.
+     - ``insertion-top``, ``flat-timing`` and the top's sign-off hold of the release run of
+       release 1.2.1
+   * - P6
+     - The spine's excess came from the top's long-leaf split, not from the tree. Every spine
+       core register later than the lanes' latest sat behind a ``clock_leaf_*`` buffer, which
+       the split hung below the leaf's driver after the tree was balanced, one
+       ``sg13g2_buf_16`` deeper (0.12 to 0.27 ns). The 283 registers on split leaves ended at
+       3.754 ns, the other 2,433 at 3.589 ns.
+     - moderate
+     - The two halves of a split leaf take the driver's place on its input net, unless that
+       net would pass fanout 8. On the new lane's placement the clock tree stage then reads
+       the spine 0.097 ns after the lanes, against 0.179 ns with the old split.
+     - ``insertion-top`` of the release run; the rule stays open (below)
+   * - P7
+     - The check's new bound (0.1 ns after to 0.3 ns before the lanes) was fitted to release
+       1.2's 0.085 ns, and the specification, R9, the integration notes and the README still
+       gave the old rule.
+     - moderate
+     - The plan's rule stays, and ``insertion-top`` asserts it (up to 0.3 ns below the
+       lanes' latest, never above).
+     - ``insertion-top``; release 1.2's top fails it
+   * - P8
+     - The first bad input covered only the upper bound of the rule.
+     - minor
+     - A second hand-made lane report puts the spine 0.437 ns below the lanes, which fails.
+     - ``signoff-checks-bad-inputs``
+   * - P9
+     - The lane's aim of 0.2 ns earlier cannot be met: the walk up the tree ends at the root
+       gate's first buffer (``clknet_0_clk_lane``), 0.10 to 0.15 ns short of the target, so
+       any value above about 0.02 ns gives the same tree, and the stage gave no warning. The
+       comment compared midway estimates with derated routed arrivals.
+     - minor
+     - The comment gives the shortfall like for like, and the stage warns (FLW-0071) when a
+       macro misses its aim by more than 0.1 ns. A buffer of the macros' own on the root
+       gate's output was proposed and not built, since the routed macros sit inside the band.
+     - ``insertion-lane`` of the release run: 0.644 to 0.657 ns early

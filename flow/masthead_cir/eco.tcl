@@ -174,7 +174,11 @@ utl::info FLW 102 "$strengthened drivers over an electrical limit sized up"
 # for the cell's slow delay. These parasitics are sign-off's, so the margin
 # is smaller than the stages' 0.08 ns, which on the top of b3b1e8c would
 # have added 50 cells where none missed.
-set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
+# The cell is the shortest that covers the miss. Each is listed with the
+# hold that it gives at the fast corner, about 0.8 times its delay into a
+# light load, since one sg13g2_dlygate4sd1_1 took a miss of 0.129 ns to
+# 0.034 ns at sign-off.
+set delay_cells {sg13g2_dlygate4sd1_1 0.095 sg13g2_dlygate4sd2_1 0.125 sg13g2_dlygate4sd3_1 0.23}
 set hold_margin 0.03
 set setup_room 1.5
 set delayed 0
@@ -185,6 +189,11 @@ foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]]
   set term [sta::sta_to_db_pin $pin]
   set inst [$term getInst]
   set net [$term getNet]
+  foreach {delay_name gain} $delay_cells {
+    if {$hold + $gain >= $hold_margin} break
+  }
+  if {$hold + $gain < $hold_margin} { utl::warn FLW 105 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, more than $delay_name covers" }
+  set delay_master [$db findMaster $delay_name]
   incr delayed
   set cell [odb::dbInst_create $block $delay_master eco_hold_$delayed]
   set wire [odb::dbNet_create $block eco_hold_net_$delayed]
@@ -194,7 +203,7 @@ foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]]
   $term connect $wire
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
-  utl::info FLW 100 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, delay cell added"
+  utl::info FLW 100 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, $delay_name added"
 }
 
 # touched cells
