@@ -2,7 +2,7 @@ Static drop maps
 ================
 
 The four pictures show the static drop on each rail from the ``ir`` check of each level's
-whole sign-off run in the release run of release 1.2, a3f4a4c (``runs/2026-12-26-power-recovery.rst``).
+whole sign-off run in the release run of release 1.2.1, 9fe3923 (``runs/2026-12-26-clock-fixes.rst``).
 ``make ir-map`` draws them from the solver's voltage at every supply pin (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the run). Each bin of
 15.12 um, two cell rows, shows the worst drop of the pins in it, on a scale from zero to the
 rail's worst drop, in mV and in percent of the 1.20 V supply of the typical corner at which
@@ -13,10 +13,10 @@ the top), read from the run's own copy of its database.
 ===========================  ==========================================  =======  ==================  =================
 picture                      run                                         commit   worst drop          at (x, y) um
 ===========================  ==========================================  =======  ==================  =================
-``cir_lane_ir_VDD.png``      lane, ``build/signoff/cir_lane``, PASS      a3f4a4c  0.785 mV, 0.0654%   (871.20, 355.32)
-``cir_lane_ir_VSS.png``      lane, ``build/signoff/cir_lane``, PASS      a3f4a4c  0.593 mV, 0.0494%   (898.32, 480.45)
-``masthead_cir_ir_VDD.png``  top, ``build/signoff/masthead_cir``, OPEN   a3f4a4c  8.357 mV, 0.6964%   (1313.52, 1307.37)
-``masthead_cir_ir_VSS.png``  top, ``build/signoff/masthead_cir``, OPEN   a3f4a4c  8.693 mV, 0.7244%   (963.60, 1198.26)
+``cir_lane_ir_VDD.png``      lane, ``build/signoff/cir_lane``, PASS      9fe3923  0.729 mV, 0.0607%   (861.36, 355.83)
+``cir_lane_ir_VSS.png``      lane, ``build/signoff/cir_lane``, PASS      9fe3923  0.583 mV, 0.0486%   (898.32, 480.45)
+``masthead_cir_ir_VDD.png``  top, ``build/signoff/masthead_cir``, OPEN   9fe3923  8.630 mV, 0.7192%   (1299.36, 1323.00)
+``masthead_cir_ir_VSS.png``  top, ``build/signoff/masthead_cir``, OPEN   9fe3923  8.843 mV, 0.7369%   (968.16, 1190.70)
 ===========================  ==========================================  =======  ==================  =================
 
 The commit is the one whose project files the run read, and the script fails unless every
