@@ -370,8 +370,9 @@ register. The reviewer ran its own timing queries on both databases. P5 to P9 ar
        fast corner drops from 0.086 to 0.043 ns (``rd_data_i[11]`` into the detector).
      - moderate
      - The top is rebuilt on the new lane's views in the release run.
-     - ``insertion-top``, ``flat-timing`` and the top's sign-off hold of the release run of
-       release 1.2.1
+     - the release run of release 1.2.1: top hold +0.030 ns after the ECO's delay cell at
+       ``read_q[43]``, flat timing hold +0.029 ns, and ``insertion-top`` with the spine
+       0.116 ns after the lanes (open)
    * - P6
      - The spine's excess came from the top's long-leaf split, not from the tree. Every spine
        core register later than the lanes' latest sat behind a ``clock_leaf_*`` buffer, which
@@ -382,7 +383,8 @@ register. The reviewer ran its own timing queries on both databases. P5 to P9 ar
      - The two halves of a split leaf take the driver's place on its input net, unless that
        net would pass fanout 8. On the new lane's placement the clock tree stage then reads
        the spine 0.097 ns after the lanes, against 0.179 ns with the old split.
-     - ``insertion-top`` of the release run; the rule stays open (below)
+     - ``insertion-top`` of the release run: 0.116 ns after the lanes, with the whole top
+       tree 0.39 ns later than release 1.2's (open)
    * - P7
      - The check's new bound (0.1 ns after to 0.3 ns before the lanes) was fitted to release
        1.2's 0.085 ns, and the specification, R9, the integration notes and the README still

@@ -21,16 +21,16 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.2 (commit a3f4a4c) has these latest arrivals at the slow corner,
+The routed block of release 1.2.1 (commit 9fe3923) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
 ``insertion-top``). The neighbours should be balanced to them.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.754                  3.535 to 3.669           3.754
-``clk_sample``  2.210                  none                     2.210
-``clk_ring``    2.439                  2.345 to 2.419           2.439
+``clk_core``    4.137                  3.756 to 4.022           4.137
+``clk_sample``  2.299                  none                     2.299
+``clk_ring``    2.418                  2.380 to 2.465           2.465
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The packet-sync and
@@ -214,10 +214,14 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views come from the final databases of release 1.2 (commit a3f4a4c), which its release run
-made with ``make signoff`` from an empty build folder. Both levels are built from RTL. The
+The views come from the final databases of release 1.2.1 (commit 9fe3923), which its release
+run made with ``make signoff`` from an empty build folder. Both levels are built from RTL. The
 lane's clock tree has smaller buffers than in release 1.1 and its outline is 23 um shorter, so
 its LEF, Liberty (clock-tree latency, pin timing and power) and GDS differ from release 1.1's.
+In release 1.2.1 its SRAMs are clocked earlier, so its Liberty's clock-tree latency is 0.07 to
+0.08 ns shorter than release 1.2's (2.044 ns the longest path at the slow corner) and its GDS
+differs. Its LEF differs only in the obstruction's west edge, 3.695 um from the lane's edge in
+place of 4.175 um.
 The lane's whole sign-off run and its release run end PASS, while the top's whole run ends
 OPEN on its mutation bar. The top's abstract and Liberty are written from its routed database
 with the lanes inside.
@@ -235,13 +239,12 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ================================================  ===========================
 
-At full load the block draws 163.6 mW at the typical corner by sign-off's count (each lane at
-34.9 mW), about 136 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.70% on
-VDD and 0.72% on VSS at that power, and the lane's adds 0.07% on VDD and 0.05% on VSS. In the
-bench's idle workload the standard cells draw 12.77% of their full-load power, and in detection
-33.35%. The drop maps and the power table are in the project's run records.
+At full load the block draws 162.9 mW at the typical corner by sign-off's count (each lane at
+34.9 mW), about 136 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.72% on
+VDD and 0.74% on VSS at that power, and the lane's adds 0.06% on VDD and 0.05% on VSS. In the
+bench's idle workload the standard cells draw 12.55% of their full-load power, and in detection
+33.58%. The drop maps and the power table are in the project's run records.
 
 What is still open at hand-off (the top's mutation bar, the spine's core-clock arrival, which
-ends 0.085 ns after the lanes' latest where the plan keeps it below, and the lane SRAMs'
-early clock, 0.462 ns where the plan has 0.7 ns within 0.2) is listed in the README with its
-figures.
+ends 0.116 ns after the lanes' latest where the plan keeps it below, and two nets at lane pins
+that the strict antenna probe finds) is listed in the README with its figures.

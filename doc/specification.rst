@@ -272,15 +272,25 @@ inside a lane.
      - 1.5 ns
      - 1.58 ns
 
-Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The routed
-block of release 1.2 misses this by 0.085 ns, with the spine's latest register at 3.754 ns and
-the lanes' at 3.669 ns (release 1.1: 0.078 ns). The 5.1 ns limit that the rule protects still
-has more than 1.3 ns to spare, and flat timing across the levels passes. The macros are clocked
-0.7 ns before the lane's registers. In release 1.2 two of them are only 0.462 ns early, because
-the tree's smaller sink buffers made their branches slower after routing than the clock tree
-stage estimated, and this is listed as open. Their inputs want about 1.0 ns of hold at the slow
-corner and 0.4 ns at the fast corner, and their setup is about -0.9 ns, so the early clock
-covers the hold without delay cells and gives the read path more time. The read-modify-write
+Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The top's
+tree does not yet hold this. Its builder balances each lane's clock pin by the clock-tree paths
+of the lane's view, and the spine's deepest gated branches still end after the lanes. In release
+1.2 the split of the top's long clock leaves added one buffer below the balanced tree, and the
+spine's latest register came 0.085 ns after the lanes' latest. The halves of a split leaf now
+take the leaf driver's place, which moved the spine 0.08 ns earlier against the lanes at the
+clock tree stage, but the rebuilt block still misses the rule (the README gives the figure). The
+5.1 ns limit that the rule protects has more than 0.9 ns to spare, and flat timing across the
+levels passes. Delay buffers ahead of the lanes' clock pins would meet the rule, but they run in
+idle at about 21 uW each, and the idle target leaves no room for the four or five a lane that a
+trial needed on the two lanes it reached.
+
+The macros are clocked 0.7 ns before the lane's registers. The clock tree stage moves each
+macro's gate up the built tree and aims it 0.2 ns earlier than that, because routing lengthens
+the net from the tree to the moved gates beyond the placement estimate (release 1.2 came out
+0.462 to 0.541 ns early without it). The walk ends at the root gate's first buffer, and the
+routed lane has its macros 0.644 to 0.657 ns early. Their inputs want about 1.0 ns of hold at
+the slow corner and 0.4 ns at the fast corner, and their setup is about -0.9 ns, so the early
+clock covers the hold without delay cells and gives the read path more time. The read-modify-write
 starts and ends at one macro and neither gains nor loses. No lane port path may end at a macro
 pin (R8), so each BIST input is registered at the lane edge.
 
@@ -419,7 +429,8 @@ rows and 1,104,316 um², which the trial's 388,784 um² of cells and the macros 
 die area must stay within 1,121,000 and 1,166,000 um², and one row less would give 1,119,340
 um², so this is the smallest outline that the window allows. The SRAM stack keeps its place at
 the south end, and the correlator above it loses 23 um. The routed lane of release 1.2 holds
-388,369 um² of cells, 53.46% with the macros.
+388,369 um² of cells, 53.46% with the macros, and that of release 1.2.1 holds 390,116 um²,
+53.61%.
 
 **Inside the lane.** The macro pins all lie on one long edge, so the macros stand in two facing
 pairs at the south end of the lane, nearest the pin corner. An R0 macro has its pins on its

@@ -124,6 +124,16 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-26    top         a3f4a4c     sign-off        +0.188    0.00      +0.040    0       0      empty build, 30 pass, OPEN
 2026-12-26    cir_lane    a3f4a4c     release         +0.017    0.00      +0.085    0       0      30 pass, PASS
 2026-12-26    top         a3f4a4c     release         +0.188    0.00      +0.040    0       0      31 pass, FAIL, mutants 25
+2026-12-26    cir_lane    (working)   sign-off        +0.017    0.00      +0.084    0       0      timing, SRAMs 0.644 to 0.657 ns early
+2026-12-26    top         (working)   clock tree      \-        \-        \-                         lane delay buffers, stopped
+2026-12-26    top         (working)   clock tree      \-        \-        \-                         split in driver's place, spine -0.097
+2026-12-26    cir_lane    46c576d     sign-off        +0.017    0.00      +0.084    0       0      empty build, 29 pass, PASS
+2026-12-26    top         46c576d     sign-off        +0.154    0.00      -0.034    0       0      slack fails at read_q[43], stopped
+2026-12-26    top         (working)   sign-off        +0.154    0.00      +0.030    0       0      timing, ECO sd3_1 at read_q[43]
+2026-12-26    cir_lane    9fe3923     ECO             0.00      0.00      +0.09     0       0      592,072
+2026-12-26    cir_lane    9fe3923     sign-off        +0.017    0.00      +0.084    0       0      empty build, 29 pass, PASS
+2026-12-26    top         9fe3923     ECO             0.00      0.00      +0.03     0       0      4,999,134, 3 delay cells
+2026-12-26    top         9fe3923     sign-off        +0.154    0.00      +0.030    0       0      empty build, 30 pass, OPEN
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -156,6 +166,9 @@ Records:
 * ``2026-12-26-power-recovery.rst``: the power breakdown of release 1.1, the lane's clock tree
   from smaller buffers and its shorter outline, the review of the change, the top's ECO buffer
   after a slow gate, and the release run of release 1.2 from an empty build folder
+* ``2026-12-26-clock-fixes.rst``: the lane's SRAM clocks aimed earlier, the top's clock leaves
+  split in their driver's place, the spine's rule in ``insertion-top``, their review, the top
+  ECO's hold cells by the miss, and the release run of release 1.2.1 from an empty build folder
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -165,7 +178,7 @@ Records:
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
 at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
-after its ECO in the release run of release 1.2, a3f4a4c, written by ``flow/common/picture.tcl``).
+after its ECO in the release run of release 1.2.1, 9fe3923, written by ``flow/common/picture.tcl``).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
 of c55e8f6 at 400 pixels and reduced to 12 colours.

@@ -2,32 +2,32 @@ name,figure,value
 cir_lane,bench_detect_cycles,230
 cir_lane,bench_power_from_ns,47089
 cir_lane,bench_power_to_ns,119713
-cir_lane,cell_area_um2,388369
+cir_lane,cell_area_um2,390116
 cir_lane,core_area_um2,1.10432e+06
 cir_lane,die_area_um2,1.12286e+06
 cir_lane,excepted_endpoints,4228
 cir_lane,exceptions,12
-cir_lane,hold_slack_ns,0.084831
+cir_lane,hold_slack_ns,0.084329
 cir_lane,max_delays_ns,11.018
 cir_lane,period_ns,7.518
-cir_lane,power_mw,34.8719
-cir_lane,setup_slack_ns,0.017118
+cir_lane,power_mw,34.8542
+cir_lane,setup_slack_ns,0.016843
 cir_lane,synth_cells,16966
 cir_lane,timed_endpoints,19403
-cir_lane,wire_length_um,1.06579e+06
+cir_lane,wire_length_um,1.06488e+06
 masthead_cir,bench_detect_cycles,230
 masthead_cir,bench_power_from_ns,47089
 masthead_cir,bench_power_to_ns,119713
-masthead_cir,cell_area_um2,512058
+masthead_cir,cell_area_um2,507696
 masthead_cir,core_area_um2,5.66944e+06
 masthead_cir,die_area_um2,5.68924e+06
-masthead_cir,excepted_endpoints,2556
+masthead_cir,excepted_endpoints,2554
 masthead_cir,exceptions,18
-masthead_cir,hold_slack_ns,0.040442
+masthead_cir,hold_slack_ns,0.029715
 masthead_cir,max_delays_ns,7.518
 masthead_cir,period_ns,7.518
-masthead_cir,power_mw,163.624
-masthead_cir,setup_slack_ns,0.187682
+masthead_cir,power_mw,162.92
+masthead_cir,setup_slack_ns,0.153524
 masthead_cir,synth_cells,16902
-masthead_cir,timed_endpoints,24067
-masthead_cir,wire_length_um,2.11663e+06
+masthead_cir,timed_endpoints,24066
+masthead_cir,wire_length_um,2.11201e+06
