@@ -273,10 +273,9 @@ inside a lane.
      - 1.58 ns
 
 Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The top's
-tree does not yet hold this. Its builder balances each lane's clock pin by the clock-tree paths
-of the lane's view, and the spine's deepest gated branches still end after the lanes. In release
-1.2 the split of the top's long clock leaves added one buffer below the balanced tree, and the
-spine's latest register came 0.085 ns after the lanes' latest. The halves of a split leaf now
+tree does not yet hold this, since the spine's deepest gated branches still end after the
+lanes. In release 1.2 the split of the top's long clock leaves added one buffer below the
+balanced tree, and the spine's latest register came 0.085 ns after the lanes' latest. The halves of a split leaf now
 take the leaf driver's place, which moved the spine 0.08 ns earlier against the lanes at the
 clock tree stage, but the rebuilt block still misses the rule (the README gives the figure). The
 5.1 ns limit that the rule protects has more than 0.9 ns to spare, and flat timing across the
