@@ -134,6 +134,8 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-26    cir_lane    9fe3923     sign-off        +0.017    0.00      +0.084    0       0      empty build, 29 pass, PASS
 2026-12-26    top         9fe3923     ECO             0.00      0.00      +0.03     0       0      4,999,134, 3 delay cells
 2026-12-26    top         9fe3923     sign-off        +0.154    0.00      +0.030    0       0      empty build, 30 pass, OPEN
+2026-12-26    cir_lane    9fe3923     release         +0.017    0.00      +0.084    0       0      30 pass, PASS
+2026-12-26    top         9fe3923     release         +0.154    0.00      +0.030    0       0      31 pass, FAIL, mutants 25
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:

@@ -8,14 +8,17 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz.
 
-Release 1.2 is commit a3f4a4c: release 1.1 with the ring copy check in the RTL, so that both
-levels are built from RTL alone, and with the lane's clock trees built from smaller buffers,
-which take the block's full-load power from 173.64 to 151.50 mW of standard cells. The lane
-partition is signed off: its whole `signoff run` and `signoff run --release` end SIGNOFF PASS.
-**The block is not signed off**: the top misses its mutation bar by one mutant, as before, and
-the lane's SRAMs are clocked less early than the plan has it (see Closed and open).
+Release 1.2.1 is commit 9fe3923. It is release 1.2 (a3f4a4c, the ring copy check in the RTL
+and the lane's clock trees built from smaller buffers, which took the block's full-load power
+from 173.64 to 151.50 mW of standard cells) with the lane's SRAMs clocked as early as the plan
+has them, the top's long clock leaves split without an extra buffer, and a finer hold step in
+the top's ECO. Its full-load power is 150.80 mW. The lane partition is signed off: its whole
+`signoff run` and `signoff run --release` end SIGNOFF PASS. **The block is not signed off**:
+the top misses its mutation bar by one mutant, as before, the spine's latest core register ends
+after the lanes' latest, and the strict antenna probe finds two nets at lane pins (see Closed
+and open).
 
-![routed top level of release 1.2, from its release run](runs/masthead_cir_routed.png)
+![routed top level of release 1.2.1, from its release run](runs/masthead_cir_routed.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), the RTL in `rtl/`, the reference model in `model/`, the testbench in
@@ -33,9 +36,9 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-Rehearsals on clean clones with an empty HOME passed: a3f4a4c in 20 minutes, beside the
-release run, and 1658576 in 18 minutes. The commits after a3f4a4c change documents, `runs/`,
-`signoff/pending`, the layout picture script and the static drop map's default commit only.
+Rehearsals on clean clones with an empty HOME passed: b55dfbc in 23 minutes and 9fe3923 in 18
+minutes, each beside a release run. The commits after 9fe3923 change documents, `runs/`,
+`signoff/pending` and the static drop map's default commit only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -50,24 +53,23 @@ with its build folder restored redoes only the stages whose sources changed. Not
 `make -n` writes those stamps too. The whole runs write their figures to `runs/signoff.csv`
 (`--record`).
 
-The release run of release 1.2 is `make -j2 signoff NUM_CORES=8` on a clean clone of a3f4a4c
-beside the locked limits, with an empty build folder: 1 h 42 min, exit 2, because one own check
-(`insertion-lane`) misses the SRAMs' early clock (`runs/2026-12-26-power-recovery.rst`). Every
-sign-off verdict was PASS or OPEN. `make release` then ran
-`signoff run --release` at both levels, each into a folder of its own, in 35 min: the
-lane PASS (30 passed) and the top FAIL on its mutation bar alone (31 passed), so it failed,
-exit 2, as it must.
+The release run of release 1.2.1 is `make -j2 signoff NUM_CORES=8` on a clean clone of 9fe3923
+beside the locked limits, with an empty build folder: 1 h 46 min, exit 2, because one own check
+(`insertion-top`) finds the spine's latest register after the lanes' (`runs/2026-12-26-clock-fixes.rst`).
+Every sign-off verdict was PASS or OPEN. `make release` then ran `signoff run --release` at both
+levels, each into a folder of its own, in 28 min: the lane PASS (30 passed) and the top
+FAIL on its mutation bar alone (31 passed), so it failed, exit 2, as it must.
 
 The flow repeats: synthesis drops the source paths from the netlist (`SYNTH_REPEATABLE_BUILD`),
 so two checkouts in different folders give byte-identical netlists of both levels. The release
 candidates 8e4c99a and a3f4a4c, each built from an empty build folder in a folder of its own at
 8 threads, gave byte-identical lane databases from synthesis to the final lane and a
-byte-identical routed top (their top ECOs differ by design). 568bac8, without that setting,
-gave the same lane reports through detailed routing.
+byte-identical routed top (their top ECOs differ by design). So did 46c576d and 9fe3923, whose
+lane is also byte-identical to a trial lane built from release 1.2's placement.
 
-Release 1.1 (c55e8f6) stays buildable from its commit: `git checkout c55e8f6` and
-`make signoff` build release 1.0's base from its RTL and then the functional ECO of its top
-(`make top-eco-final` there).
+Release 1.2 (a3f4a4c) and release 1.1 (c55e8f6) stay buildable from their commits. For
+release 1.1, `git checkout c55e8f6` and `make signoff` build release 1.0's base from its RTL
+and then the functional ECO of its top (`make top-eco-final` there).
 
 The bench, the gate-level runs and the mutants simulate the SRAMs with the project's own model
 (`tb/sram/`), written from the macro's datasheet, in which a plusarg plants a stuck-at,
@@ -106,15 +108,15 @@ wait for the core reset (aff1ece, a gate-level failure from a random start).
 
 The ring copy check (design review D5 and D6, shown by the timed ring reset run failing on
 release 1.0) was release 1.1's functional ECO on the routed top. From release 1.2 it is in the
-spine's RTL (a095c3e), and the top is built from it. The power change of release 1.2 changes
-no RTL.
+spine's RTL (a095c3e), and the top is built from it. The power change of release 1.2 and the
+clock fixes of release 1.2.1 change no RTL.
 
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and uncertainty, hold at the fast corner. The figures come from the release run of
-release 1.2, `make -j2 signoff NUM_CORES=8` on a clean clone of a3f4a4c with an empty build
-folder (`runs/2026-12-26-power-recovery.rst`). There the lane's whole run ends SIGNOFF PASS
+release 1.2.1, `make -j2 signoff NUM_CORES=8` on a clean clone of 9fe3923 with an empty build
+folder (`runs/2026-12-26-clock-fixes.rst`). There the lane's whole run ends SIGNOFF PASS
 with 29 passed, and the top's SIGNOFF OPEN with 30 passed and only the mutation bar open.
 "Own" means the project's own check, run by that `make signoff` on its databases and runs unless
 the row says otherwise.
@@ -129,56 +131,66 @@ the row says otherwise.
 | mutants, control logic | 14 of 20 | lane 16, top 17 | same runs |
 | gate-level bench, synthesized and final netlists | pass | pass at both levels | sign-off `gatesim`, both runs |
 | equivalence, final netlist against synthesis | pass | pass at both levels | sign-off `equiv`, both runs |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps of 50 ps at each corner, no image cleared or mixed; the lanes' ring reset rose while the synchronized one was low in 46 (slow) and 17 (fast) steps (D10); D6 margin 10,595 and 8,776 ps | own `ring-reset-timing`, after the release run |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps of 50 ps at each corner, no image cleared or mixed; the lanes' ring reset rose while the synchronized one was low in 46 (slow) and 16 (fast) steps (D10); D6 margin 10,765 and 8,841 ps | own `ring-reset-timing`, after the release run |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,902 of its own | sign-off `size`, both runs |
 | lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | sign-off `goals` |
 | block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | sign-off `goals` |
-| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 163.62 mW | sign-off `goals`, top run |
-| setup, all modes | 0 ns | lane +0.017 ns, top +0.188 ns | both runs |
-| hold, all modes | 0 ns | lane +0.085 ns, top +0.040 ns | both runs |
-| flat timing across the hierarchy | 0 ns | setup +0.017 ns, hold +0.041 ns in every mode, pass | own `flat-timing` |
-| clock slew | 150 ps | lane 122.9 ps, top 80.7 ps | sign-off `clocks`, both runs |
+| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 162.92 mW | sign-off `goals`, top run |
+| setup, all modes | 0 ns | lane +0.017 ns, top +0.154 ns | both runs |
+| hold, all modes | 0 ns | lane +0.084 ns, top +0.030 ns | both runs |
+| flat timing across the hierarchy | 0 ns | setup +0.017 ns, hold +0.029 ns in every mode, pass | own `flat-timing` |
+| clock slew | 150 ps | lane 91.8 ps, top 85.1 ps | sign-off `clocks`, both runs |
 | slew, capacitance, port buffers | kit limits | met at both levels | sign-off `electrical`, both runs |
 | port budgets, constraints, crossings | pass | pass at both levels | sign-off `sdc`, `crossings`, both runs |
-| core insertion inside a lane | 2.7 ns | 2.378 ns | own `insertion-lane`, sign-off's parasitics of the lane |
-| SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.462 to 0.542 ns; two macros miss (open) | same check |
-| core insertion from the block pin | 5.1 ns | 3.754 ns (spine), 3.535 to 3.669 ns (through the lanes); the plan keeps the spine below the lanes (open) | own `insertion-top`, sign-off's parasitics of the routed top |
-| sample insertion | 2.7 ns | 2.210 ns | same check |
+| core insertion inside a lane | 2.7 ns | 2.306 ns | own `insertion-lane`, sign-off's parasitics of the lane |
+| SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.644 to 0.657 ns | same check |
+| core insertion from the block pin | 5.1 ns | 4.137 ns (spine), 3.756 to 4.022 ns (through the lanes) | own `insertion-top`, sign-off's parasitics of the routed top |
+| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.116 ns after (open) | same check |
+| sample insertion | 2.7 ns | 2.299 ns | same check |
 | flops behind clock gates | 90% | lane 97.4%, spine 93.3%, block 96.3% | own `insertion-*` |
-| lane utilization, routed, no fill | 54% within 1 | 53.46% | own `utilization-lane` |
+| lane utilization, routed, no fill | 54% within 1 | 53.61% | own `utilization-lane` |
 | plain channels between lanes | at most 60 um | 59.64 um | own `utilization-top` |
-| static IR drop at full load | lane 0.4%, top 1.2% | lane VDD 0.065%, VSS 0.049%; top VDD 0.696%, VSS 0.724% (lanes' current counted) | sign-off `ir`, both runs |
-| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.952%, VSS 0.967% | own `ir-split` |
-| idle and detection standard-cell power against full load | 15% and 35% | idle 12.77%, detection 33.35% | own `power-ratios` |
+| static IR drop at full load | lane 0.4%, top 1.2% | lane VDD 0.061%, VSS 0.049%; top VDD 0.719%, VSS 0.737% (lanes' current counted) | sign-off `ir`, both runs |
+| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.975%, VSS 0.982% | own `ir-split` |
+| idle and detection standard-cell power against full load | 15% and 35% | idle 12.55%, detection 33.58% | own `power-ratios` |
 | scan shift through every chain, and the test-mode exit order | pass | pass on the lane's and the top's final netlists | own `scan-shift-*` |
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
 | memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | own `bist-netlist` |
 | SRAM model against the kit's, its start fill and faults | pass | pass, 18 checks | own `sram-model` (CI) |
 | DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
-| antennas in the GDS, kit deck without diode credit | ratio 200 | one net at 200.57 (open) | own `antenna-strict` on the release run's GDS |
+| antennas in the GDS, kit deck without diode credit | ratio 200 | two nets at lane pins, 651.05 and 371.34 (open) | own `antenna-strict` on the release run's GDS |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
 counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table`):
 
 | workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.1 (mW) | 16 SRAMs (mW) | against full load |
 |---|---|---|---|---|---|---|
-| full load (`workload`) | 24.14 | 127.37 | 151.50 | 173.64 | 12.12 | 100% |
-| idle (`idle`) | 13.88 | 5.46 | 19.34 | 19.47 | 0.00 | 12.77% |
-| detection (`detection`) | 34.60 | 15.92 | 50.53 | 50.69 | 3.46 | 33.35% |
+| full load (`workload`) | 23.50 | 127.30 | 150.80 | 173.64 | 12.12 | 100% |
+| idle (`idle`) | 13.46 | 5.46 | 18.92 | 19.47 | 0.00 | 12.55% |
+| detection (`detection`) | 34.09 | 16.55 | 50.64 | 50.69 | 3.46 | 33.58% |
 
 The target of release 1.2 was a full load of at most 156.3 mW, a tenth below release 1.1's,
-with idle and detection no higher than release 1.1's. A lane went from 37.38 to 31.84 mW, its
-clock tree from 12.48 to 7.01 mW. The SRAM figures rest on the kit's SRAM Liberty at the
-typical corner and are estimates.
+with idle and detection no higher than release 1.1's (release 1.2 itself: 151.50, 19.34 and
+50.53 mW). A lane went from 37.38 to 31.82 mW, its clock tree from 12.48 to 7.00 mW. In release
+1.2.1 the top lost 148 clock buffers with the new leaf split, and its cells draw 0.63 mW less
+at full load; detection rose by 0.11 mW and is 0.05 mW under its target. The SRAM figures rest
+on the kit's SRAM Liberty at the typical corner and are estimates.
 
 ## Closed and open
 
-**The block is not signed off.** The lane partition is: in the release run of release 1.2 its
-whole run ends SIGNOFF PASS (29 passed) and so does `signoff run --release` (30 passed).
+**The block is not signed off.** The lane partition is: in the release run of release 1.2.1
+its whole run ends SIGNOFF PASS (29 passed) and so does `signoff run --release` (30 passed).
 The top's whole run ends SIGNOFF OPEN on its mutation bar alone, with timing in every mode, DRC,
-LVS, antennas, crossings, power and `levels` passing. One own check misses a figure of the plan
-(the SRAMs' early clock), so `make signoff` exits with an error, and `make release` fails at the
-top for the mutation bar. Release 1.1 is commit c55e8f6 and release 1.0 commit 89b525f.
+LVS, antennas, crossings, power and `levels` passing. One own check misses a rule of the plan
+(the spine's latest register after the lanes'), so `make signoff` exits with an error, and
+`make release` fails at the top for the mutation bar. Release 1.2 is commit a3f4a4c, release
+1.1 commit c55e8f6 and release 1.0 commit 89b525f.
+
+Closed in release 1.2.1 (`runs/2026-12-26-clock-fixes.rst`): the lane's SRAMs are clocked
+0.644 to 0.657 ns before the registers, within the plan's 0.7 ns and 0.2; the top's split clock
+leaves keep the depth that the tree builder balanced; the top's ECO covers a hold miss with a
+delay cell sized to it; `insertion-top` asserts the plan's rule for the spine against the
+lanes, with two bad inputs; the review of these fixes (design review P5 to P9).
 
 Closed in release 1.2 (`runs/2026-12-26-power-recovery.rst`): the full-load power, 151.50 mW
 against at most 156.3 mW, with idle and detection below release 1.1's and within their ratios;
@@ -198,21 +210,26 @@ Open (the first three stand in `signoff/pending` with their figures, the rest in
 - The top's mutation bar over all modules: 25 of 30 against 26, after three attempts at the
   survivors (scan capture at the ports, planted SRAM faults, more patience for the proofs). The
   five survivors change no port under the specification (`runs/2026-12-25-mutants-faults.rst`).
-- The strict antenna probe (`make antenna-strict`, the kit's deck without diode credit) finds
-  one net of the spine at a ratio of 200.57 against 200, at (1156.9, 2115.4) um, on Metal2 and
-  Metal3 with no diode. Release 1.1 had cleared the same kind of net with a diode in its ECO.
-  Sign-off's `antenna` check passes at both levels.
-- The SRAMs' early clock in the lane: two macros are clocked 0.462 ns before the lane registers'
-  mean, against the plan's 0.7 ns within 0.2. The smaller sink buffers made the macro branches
-  slower after routing than the clock tree stage estimated (0.69 to 0.74 ns early there). Sign-off
-  hold and setup at the macros pass. The next lane build should aim the macro gates about
-  0.2 ns earlier.
-- The spine's latest core-clock register ends 0.085 ns after the lanes' latest, where the
-  plan keeps the spine below the lanes (0.078 ns in release 1.1, design review P2). The 5.1 ns
-  limit holds, and flat timing passes.
+- The spine's latest core-clock register ends 0.116 ns after the lanes' latest (4.137 against
+  4.022 ns), where the plan keeps it up to 0.3 ns below (0.085 ns after in release 1.2). The new
+  lane's latest register is 0.072 ns earlier (design review P5), and the rebuilt top's tree put
+  the spine and the lanes later than release 1.2's (4.137 against 3.754 ns from the block pin),
+  with the spine's deepest gated branches still ending after the lanes. The 5.1 ns limit holds
+  and flat timing passes. Delay buffers ahead of the lanes' clock pins would meet the rule, but a trial
+  needed four or five `sg13g2_buf_16` on each of the two lanes it reached, at about 21 uW each
+  in idle, more than the idle target leaves.
+- The strict antenna probe (`make antenna-strict`, the kit's deck without diode credit) finds two
+  nets from the spine into lane pins, `u_lane3` `bist_addr[1]` at a ratio of 651.05 and `u_lane1`
+  `acc_i[10]` at 371.34 (release 1.2: one spine net at 200.57). On each, the deck counts no
+  diode on the part of the net up to Metal3, although a diode stands beside each lane pin, so
+  the diode joins the net only through a higher layer. The lanes alone pass the probe, and
+  sign-off's `antenna` check passes at both levels.
 - The lane's read-modify-write path meets setup by only 0.017 ns (design review P1). Its
   slowest gates have no larger size, so the lane's ECO cannot help it; a larger repair margin on
   the macros' data inputs was proposed and not built.
+- The macros' clock gates hang on the root gate's first buffer, the earliest net the stage
+  takes, so the aim of the clock tree stage is 0.10 to 0.15 ns out of reach (FLW-0071, design
+  review P9); the routed result is inside the plan's band.
 - In a layout the lanes' ring reset can still rise for up to three core cycles while the
   spine's synchronized ring reset is low, when the ring reset falls within the update's cancel
   path (design review D10). The copy check drops the update each time, so no image is lost.
