@@ -11,8 +11,8 @@ The block is built in IHP SG13G2 at 133 MHz.
 Release 1.2.1 is commit 9fe3923. It is release 1.2 (a3f4a4c, the ring copy check in the RTL
 and the lane's clock trees built from smaller buffers, which took the block's full-load power
 from 173.64 to 151.50 mW of standard cells) with the lane's SRAMs clocked as early as the plan
-has them, the top's long clock leaves split without an extra buffer, and a finer hold step in
-the top's ECO. Its full-load power is 150.80 mW. The lane partition is signed off: its whole
+has them, the top's long clock leaves split without an extra buffer stage, and a finer hold
+step in the top's ECO. Its full-load standard-cell power is 150.80 mW. The lane partition is signed off: its whole
 `signoff run` and `signoff run --release` end SIGNOFF PASS. **The block is not signed off**:
 the top misses its mutation bar by one mutant, as before, the spine's latest core register ends
 after the lanes' latest, and the strict antenna probe finds two nets at lane pins (see Closed
