@@ -15,14 +15,17 @@ The lane's clock tree stage moves each macro's clock gate up the built tree to t
 arrival puts the macro's clock pin nearest 0.7 ns before the registers' mean. In release 1.2 it
 hung three gates on ``delaynet_8_clk_core``, whose driver stands at (632, 431) um while the
 gates stand at x = 391 um, 75 to 287 um up the lane. Routing drew that net much longer than the
-placement estimate, and the gates' clock slew and delay grew with it. Sign-off's view of
-``u_sram_a_even``'s clock path::
+placement estimate, and the gates' clock slew and delay grew with it. Our query of
+``u_sram_a_even``'s clock path (the func constraints, placement estimates at the clock tree
+stage, sign-off's parasitics after routing)::
 
     stage            delaybuf_8 load   gate CLK slew   gate CLK to GCLK   macro A_CLK
     clock tree       0.116 pF          0.048 ns        0.336 ns           1.487 ns
     routed           0.253 pF          0.085 ns        0.432 ns           1.558 ns
 
-Against the stage's own estimate, the four macros' lead came out 0.12 to 0.19 ns short. The
+Against the stage's own estimate, the four macros' lead came out 0.15 to 0.21 ns short, like
+for like without the derate: the macros 0.09 to 0.15 ns later and the registers' mean 0.056 ns
+earlier. The
 stage now aims the gates 0.2 ns earlier (``MACRO_CLOCK_ROUTING_DELAY``) and takes only nets
 that a buffer drives, since the root gate (``sg13g2_slgcp_1``) is too weak for the long net.
 The walk then ends at the root gate's first buffer, ``clknet_0_clk_lane``, for all four macros,
@@ -56,8 +59,9 @@ Two other trials on the same placement were dropped. Delay buffers ahead of each
 pin met the rule with five ``sg13g2_buf_16`` for lane 0 and four for lane 1 on placement
 estimates, and we stopped the trial there. In release 1.1's idle run the spine's 119 root delay
 buffers drew 2.50 mW, about 21 uW each, so 16 to 20 of them for four lanes would cost 0.34 to
-0.42 mW of idle power, where release 1.2 was 0.13 mW under its idle target. A buffer distance of 250 um in the top's tree, in place of 100 um, put the lanes
-earlier still (the spine 0.333 ns after them).
+0.42 mW of idle power, where release 1.2 was 0.13 mW under its idle target. A buffer distance
+of 250 um in the top's tree, in place of 100 um, put the lanes earlier still (the spine
+0.333 ns after them).
 
 The own ``insertion-top`` check did not test the rule before, and it passed release 1.2. It
 now asserts it, and release 1.2's top fails it at 0.085 ns above. Its bad inputs are two
@@ -69,7 +73,7 @@ Review
 
 The two fixes went to one more reviewer, with the requirements, the plan, the specification,
 the scripts and the data of release 1.2 and of the trial lane (``doc/design_review.rst``, P5 to
-P9). P6 found the cause of the spine's excess, which we then built. P5 warned that the new lane
+P9). P6 found the cause of the spine's excess, and we built its fix. P5 warned that the new lane
 alone puts the spine later, because its latest register is 0.072 ns earlier, and that
 lane-to-spine hold at the fast corner drops to 0.043 ns. P7 turned down a wider bound for the
 rule that had been fitted to release 1.2's 0.085 ns, so the plan's rule stands. P8 asked for

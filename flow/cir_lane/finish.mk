@@ -19,7 +19,7 @@ export HOLD_SLACK_MARGIN = 0.08
 export EARLY_MACRO_CLOCK = 0.7
 # The moved macro gates hang on a long net from the tree, which routing draws
 # about twice as long as the placement estimate. In release 1.2 the macros'
-# lead over the registers came out 0.12 to 0.19 ns short of this stage's
+# lead over the registers came out 0.15 to 0.21 ns short of this stage's
 # estimate after routing, so the gates are aimed this much earlier. The walk
 # up the tree then ends at the root gate's first buffer, the earliest net
 # that a buffer drives.
