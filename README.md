@@ -37,9 +37,9 @@ fault of review R7, the mutation check, the lane from synthesis through placemen
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
 Rehearsals on clean clones with an empty HOME passed: b55dfbc in 23 minutes and 9fe3923 in 18
-minutes, each beside a release run. The commits after 9fe3923 change documents, `runs/`,
-`signoff/pending`, the static drop map's default commit and one comment in the lane's flow
-settings only.
+minutes, each beside a release run, and da0c258 in 18 minutes. The commits after 9fe3923
+change documents, `runs/`, `signoff/pending`, the static drop map's default commit and one
+comment in the lane's flow settings only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
