@@ -34,3 +34,66 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   write_verilog $views/$name.v
 }
+
+# antenna figures of the pins
+# write_abstract_lef gives a pin no gate or diffusion area, so the parent's
+# antenna repair and check could not see the gates behind an input pin, and
+# two of the top's wires into lane pins broke the kit's ratio. Each signal
+# pin takes the gate and diffusion areas of the cell pins on its net inside
+# the level, from the cells' LEF.
+proc cell_antenna_areas {lef} {
+  set areas {}
+  set stream [open $lef]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+      set key [list $master $pin [string tolower $kind]]
+      dict set areas $key [expr {[dict exists $areas $key] ? [dict get $areas $key] + $value : $value}]
+    }
+  }
+  close $stream
+  return $areas
+}
+
+if {$corner eq "slow"} {
+  set areas {}
+  foreach lef $::env(SC_LEF) { set areas [dict merge $areas [cell_antenna_areas $lef]] }
+  set pin_areas {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getNet] eq "NULL"} continue
+    set gate 0.0
+    set diffusion 0.0
+    foreach term [[$port getNet] getITerms] {
+      set key [list [[[$term getInst] getMaster] getName] [[$term getMTerm] getName]]
+      if {[dict exists $areas [list {*}$key gate]]} { set gate [expr {$gate + [dict get $areas [list {*}$key gate]]}] }
+      if {[dict exists $areas [list {*}$key diff]]} { set diffusion [expr {$diffusion + [dict get $areas [list {*}$key diff]]}] }
+    }
+    dict set pin_areas [$port getName] [list $gate $diffusion]
+  }
+
+  set stream [open $views/$name.lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set written {}
+  set pin ""
+  set marked 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { set marked 0 }
+    if {$pin ne "" && !$marked && [regexp {^\s*PORT\s*$} $line] && [dict exists $pin_areas $pin]} {
+      lassign [dict get $pin_areas $pin] gate diffusion
+      if {$gate > 0} {
+        lappend written "    ANTENNAMODEL OXIDE1 ;"
+        lappend written [format "    ANTENNAGATEAREA %.4f ;" $gate]
+      }
+      if {$diffusion > 0} { lappend written [format "    ANTENNADIFFAREA %.4f ;" $diffusion] }
+      dict unset pin_areas $pin
+      set marked 1
+    }
+    lappend written $line
+  }
+  set stream [open $views/$name.lef w]
+  puts -nonewline $stream [join $written \n]
+  close $stream
+  if {[dict size $pin_areas]} { utl::error FLW 81 "the abstract has no PORT for the pins [dict keys $pin_areas]" }
+}

@@ -14,6 +14,111 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets
+
+# spine clock lead
+# The builder aims the spine's registers at the lanes' pins plus the insertion
+# in the lanes' views, and the spine's own spread then took its latest register
+# 0.12 ns past the lanes' latest, where the plan keeps it up to 0.3 ns below.
+# Every path to a spine register therefore loses SPINE_CLOCK_CUT of the delay
+# buffers that the builder put below its last branch point shared with a
+# lane, which moves the spine's registers together and leaves the lanes alone.
+set block [ord::get_db_block]
+set ::lane_nets {}
+proc reaches_lane {net} {
+  if {[dict exists $::lane_nets [$net getName]]} { return [dict get $::lane_nets [$net getName]] }
+  set found 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} { set found 1; break }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[reaches_lane [$output getNet]]} { set found 1; break }
+  }
+  dict set ::lane_nets [$net getName] $found
+  return $found
+}
+proc single_load {net} {
+  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+  expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}
+}
+
+# Each queue entry is a clock net and the cut still owed on the paths below
+# it. A chain of delay buffers owes nothing while a lane hangs below it.
+set cut $::env(SPINE_CLOCK_CUT)
+set cuts {}
+set owing 0
+set queue [list [list [[$block findBTerm clk_core] getNet] $cut]]
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net owed
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set output [$inst getFirstOutput]
+    if {[[$inst getMaster] isBlock]} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      if {$owed > 0} { incr owing }
+      continue
+    }
+    if {![string match delaybuf_* [$inst getName]]} {
+      lappend queue [list [$output getNet] $owed]
+      continue
+    }
+    set chain [list $inst]
+    while 1 {
+      set next [single_load [[[lindex $chain end] getFirstOutput] getNet]]
+      if {$next eq "" || ![string match delaybuf_* [$next getName]]} break
+      lappend chain $next
+    }
+    set end [[[lindex $chain end] getFirstOutput] getNet]
+    if {$owed == $cut && [reaches_lane $end]} {
+      lappend queue [list $end $owed]
+      continue
+    }
+    set count [expr {min($owed, [llength $chain])}]
+    if {$count > 0} { lappend cuts [list $chain $count] }
+    if {$owed > $count} { lappend queue [list $end [expr {$owed - $count}]] }
+  }
+}
+
+# Within a chain the cut takes the run of buffers whose neighbours stand
+# closest, so that the wire that replaces them is short.
+set removed 0
+foreach entry $cuts {
+  lassign $entry chain count
+  set first 0
+  if {$count < [llength $chain]} {
+    set best ""
+    for {set index 0} {$index + $count < [llength $chain]} {incr index} {
+      set driver [[[[lindex $chain $index] findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] x1 y1
+      lassign [[lindex $chain [expr {$index + $count}]] getLocation] x2 y2
+      set span [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+      if {$best eq "" || $span < $best} {
+        set best $span
+        set first $index
+      }
+    }
+  }
+  set input [[[lindex $chain $first] findITerm A] getNet]
+  set output [[[lindex $chain [expr {$first + $count - 1}]] getFirstOutput] getNet]
+  foreach term [$output getITerms] {
+    if {![$term isInputSignal]} continue
+    $term disconnect
+    $term connect $input
+  }
+  foreach buffer [lrange $chain $first [expr {$first + $count - 1}]] {
+    set net [[$buffer getFirstOutput] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  incr removed $count
+}
+utl::info FLW 72 "spine clock paths lose $cut delay buffers each, $removed in [llength $cuts] chains"
+if {$owing} { utl::warn FLW 73 "$owing spine clock sinks keep some of the $cut delay buffers, for want of them on their paths" }
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -24,7 +129,6 @@ estimate_parasitics -placement
 # two halves along its longer side. Each half gets a buffer like the leaf's
 # driver at its centre, and the two take the driver's place on its input
 # net, so the registers keep the depth that the builder balanced.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
 set leaves {}

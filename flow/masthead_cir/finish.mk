@@ -5,6 +5,11 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# Delay buffers taken off every path to a spine register, below its last
+# branch point shared with a lane. On release 1.2.1's placement, three took
+# the spine's latest register at the clock tree stage from 0.10 ns after the
+# lanes' latest to 0.21 ns below it, and four to 0.30 ns below.
+export SPINE_CLOCK_CUT = 3
 # The builder takes sg13g2_buf_16 for every buffer here. With the lane's
 # smaller buffers (sg13g2_buf_4 at the leaves, sg13g2_buf_8 above), the
 # spine's latest register came 0.35 ns later at global route, 0.27 ns after

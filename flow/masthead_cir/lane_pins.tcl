@@ -1,8 +1,9 @@
 # Antenna diodes at the lanes' pins
-# The lanes' abstract states no gate or diffusion area, so the router and the
-# antenna check cannot see what a wire into or out of a lane collects. Each
-# lane input gets a diode beside its pin, and each gate that a lane output
-# drives gets one beside it.
+# Each lane input gets a diode beside its pin, and each gate that a lane
+# output drives gets one beside it, so that few wires at the lanes need a
+# repair round. The repair and the check see the gates behind a lane pin
+# through the gate areas in the lanes' abstract. The router can still join
+# such a diode through a higher metal only, which the repair rounds catch.
 proc protect_macro_pins {} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
