@@ -48,8 +48,9 @@ proc cell_antenna_areas {lef} {
     if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} continue
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
     if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+      # A cell pin may list its area once for each layer, so the largest counts.
       set key [list $master $pin [string tolower $kind]]
-      dict set areas $key [expr {[dict exists $areas $key] ? [dict get $areas $key] + $value : $value}]
+      dict set areas $key [expr {[dict exists $areas $key] ? max([dict get $areas $key], $value) : $value}]
     }
   }
   close $stream

@@ -19,9 +19,9 @@ clock_tree_synthesis -sink_clustering_enable \
 # The builder aims the spine's registers at the lanes' pins plus the insertion
 # in the lanes' views, and the spine's own spread then took its latest register
 # 0.12 ns past the lanes' latest, where the plan keeps it up to 0.3 ns below.
-# Every path to a spine register therefore loses SPINE_CLOCK_CUT of the delay
-# buffers that the builder put below its last branch point shared with a
-# lane, which moves the spine's registers together and leaves the lanes alone.
+# Every path to a spine register therefore loses SPINE_CLOCK_CUT delay buffer
+# stages below its last branch point shared with a lane, which moves the
+# spine's registers together and leaves the lanes alone.
 set block [ord::get_db_block]
 set ::lane_nets {}
 proc reaches_lane {net} {
@@ -31,56 +31,113 @@ proc reaches_lane {net} {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     if {[[$inst getMaster] isBlock]} { set found 1; break }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-    if {[reaches_lane [$output getNet]]} { set found 1; break }
+    set output [clock_output $inst]
+    if {$output ne "" && [reaches_lane $output]} { set found 1; break }
   }
   dict set ::lane_nets [$net getName] $found
   return $found
 }
-proc single_load {net} {
-  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
-  expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}
+proc clock_output {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { return "" }
+  return [$output getNet]
+}
+proc is_delay_buffer {inst} { string match delaybuf_* [$inst getName] }
+proc is_dummy_load {inst} { string match clkload* [$inst getName] }
+
+# fewest delay buffers on any path from an instance down to a register
+set ::depths {}
+proc delay_depth {inst} {
+  if {[dict exists $::depths [$inst getName]]} { return [dict get $::depths [$inst getName]] }
+  set output [clock_output $inst]
+  set depth 0
+  if {$output ne ""} {
+    set depth ""
+    foreach term [$output getITerms] {
+      if {![$term isInputSignal] || [is_dummy_load [$term getInst]]} continue
+      set below [delay_depth [$term getInst]]
+      if {$depth eq "" || $below < $depth} { set depth $below }
+    }
+    if {$depth eq ""} { set depth 0 }
+  }
+  incr depth [is_delay_buffer $inst]
+  dict set ::depths [$inst getName] $depth
+  return $depth
 }
 
-# Each queue entry is a clock net and the cut still owed on the paths below
-# it. A chain of delay buffers owes nothing while a lane hangs below it.
+# Walk the part of the tree that reaches a lane. Each spine branch that hangs
+# on it owes the whole cut. Where the branch holds fewer delay buffers than
+# that on some path, it is moved up the shared chain of delay buffers above
+# by the difference, and the rest is cut from its own chains.
 set cut $::env(SPINE_CLOCK_CUT)
-set cuts {}
-set owing 0
-set queue [list [list [[$block findBTerm clk_core] getNet] $cut]]
+set branches {}
+set lost 0
+set queue [list [[$block findBTerm clk_core] getNet]]
 while {[llength $queue]} {
-  set queue [lassign $queue entry]
-  lassign $entry net owed
+  set queue [lassign $queue net]
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
-    set output [$inst getFirstOutput]
-    if {[[$inst getMaster] isBlock]} continue
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-      if {$owed > 0} { incr owing }
-      continue
+    if {[[$inst getMaster] isBlock] || [is_dummy_load $inst]} continue
+    set output [clock_output $inst]
+    if {$output eq ""} {
+      incr lost
+    } elseif {[reaches_lane $output]} {
+      lappend queue $output
+    } else {
+      lappend branches $term
     }
-    if {![string match delaybuf_* [$inst getName]]} {
-      lappend queue [list [$output getNet] $owed]
-      continue
-    }
-    set chain [list $inst]
-    while 1 {
-      set next [single_load [[[lindex $chain end] getFirstOutput] getNet]]
-      if {$next eq "" || ![string match delaybuf_* [$next getName]]} break
-      lappend chain $next
-    }
-    set end [[[lindex $chain end] getFirstOutput] getNet]
-    if {$owed == $cut && [reaches_lane $end]} {
-      lappend queue [list $end $owed]
-      continue
-    }
-    set count [expr {min($owed, [llength $chain])}]
-    if {$count > 0} { lappend cuts [list $chain $count] }
-    if {$owed > $count} { lappend queue [list $end [expr {$owed - $count}]] }
   }
 }
+set raised 0
+set cuts {}
+foreach term $branches {
+  set inst [$term getInst]
+  set owed [expr {min($cut, [delay_depth $inst])}]
+  set steps [expr {$cut - $owed}]
+  if {$steps > 0} {
+    set tap [$term getNet]
+    for {set step 0} {$step < $steps} {incr step} {
+      set driver [$tap getFirstOutput]
+      if {$driver eq "NULL" || ![is_delay_buffer [$driver getInst]]} break
+      set tap [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$step < $steps} {
+      utl::error FLW 73 "the spine branch at [$inst getName] has $owed delay buffers below it and [expr {$step}] in the shared chain above, not $cut"
+    }
+    $term disconnect
+    $term connect $tap
+    incr raised
+  }
+
+  # cut the rest from the branch's own chains, path by path
+  set pending [list [list $term $owed]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry load owed
+    if {$owed == 0} continue
+    set head [$load getInst]
+    if {[is_dummy_load $head]} continue
+    if {![is_delay_buffer $head]} {
+      set output [clock_output $head]
+      if {$output eq ""} { utl::error FLW 74 "[$head getName] keeps $owed delay buffers that its path does not hold" }
+      foreach next [$output getITerms] { if {[$next isInputSignal]} { lappend pending [list $next $owed] } }
+      continue
+    }
+    set chain [list $head]
+    while 1 {
+      set loads [lmap next [[clock_output [lindex $chain end]] getITerms] { if {![$next isInputSignal]} continue; set next }]
+      if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    set count [expr {min($owed, [llength $chain])}]
+    lappend cuts [list $chain $count]
+    foreach next [[clock_output [lindex $chain end]] getITerms] {
+      if {[$next isInputSignal]} { lappend pending [list $next [expr {$owed - $count}]] }
+    }
+  }
+}
+if {$lost} { utl::error FLW 75 "$lost clock sinks hang on the part of the tree shared with the lanes" }
 
 # Within a chain the cut takes the run of buffers whose neighbours stand
 # closest, so that the wire that replaces them is short.
@@ -102,22 +159,20 @@ foreach entry $cuts {
       }
     }
   }
-  set input [[[lindex $chain $first] findITerm A] getNet]
-  set output [[[lindex $chain [expr {$first + $count - 1}]] getFirstOutput] getNet]
+  set run [lrange $chain $first [expr {$first + $count - 1}]]
+  set input [[[lindex $run 0] findITerm A] getNet]
+  set output [clock_output [lindex $run end]]
   foreach term [$output getITerms] {
     if {![$term isInputSignal]} continue
     $term disconnect
     $term connect $input
   }
-  foreach buffer [lrange $chain $first [expr {$first + $count - 1}]] {
-    set net [[$buffer getFirstOutput] getNet]
-    odb::dbInst_destroy $buffer
-    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-  }
+  set nets [lmap buffer $run { clock_output $buffer }]
+  foreach buffer $run { odb::dbInst_destroy $buffer }
+  foreach net $nets { odb::dbNet_destroy $net }
   incr removed $count
 }
-utl::info FLW 72 "spine clock paths lose $cut delay buffers each, $removed in [llength $cuts] chains"
-if {$owing} { utl::warn FLW 73 "$owing spine clock sinks keep some of the $cut delay buffers, for want of them on their paths" }
+utl::info FLW 72 "spine clock paths lose $cut delay buffer stages each: [llength $branches] branches, $raised of them moved up the shared chain, $removed buffers removed"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
