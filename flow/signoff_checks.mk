@@ -160,8 +160,8 @@ signoff-checks-bad-inputs: flat-timing-lane-views
 # that commit's, so set these after a new run.
 .PHONY: ir-map power-table ir-map-bad-input power-table-bad-input
 IR_MAP_BUILD = $(OWNCHECKS_BUILD)/ir_map
-IR_MAP_LANE_COMMIT ?= 9fe3923
-IR_MAP_TOP_COMMIT ?= 9fe3923
+IR_MAP_LANE_COMMIT ?= 12d9ae2
+IR_MAP_TOP_COMMIT ?= 12d9ae2
 IR_MAP = $(PYTHON) $(PROJECT)/scripts/ir_map/ir_map.py
 IR_MAP_OUTLINES = openroad -python -no_splash -exit $(PROJECT)/scripts/ir_map/outlines.py
 

@@ -18,16 +18,16 @@ cir_lane,wire_length_um,1.06488e+06
 masthead_cir,bench_detect_cycles,230
 masthead_cir,bench_power_from_ns,47089
 masthead_cir,bench_power_to_ns,119713
-masthead_cir,cell_area_um2,507696
+masthead_cir,cell_area_um2,503287
 masthead_cir,core_area_um2,5.66944e+06
 masthead_cir,die_area_um2,5.68924e+06
-masthead_cir,excepted_endpoints,2554
+masthead_cir,excepted_endpoints,2556
 masthead_cir,exceptions,18
-masthead_cir,hold_slack_ns,0.029715
+masthead_cir,hold_slack_ns,0.040446
 masthead_cir,max_delays_ns,7.518
 masthead_cir,period_ns,7.518
-masthead_cir,power_mw,162.92
-masthead_cir,setup_slack_ns,0.153524
+masthead_cir,power_mw,162.205
+masthead_cir,setup_slack_ns,0.060291
 masthead_cir,synth_cells,16902
-masthead_cir,timed_endpoints,24066
-masthead_cir,wire_length_um,2.11201e+06
+masthead_cir,timed_endpoints,24067
+masthead_cir,wire_length_um,2.08806e+06
