@@ -372,7 +372,7 @@ register. The reviewer ran its own timing queries on both databases. P5 to P9 ar
      - The top is rebuilt on the new lane's views in the release run.
      - the release run of release 1.2.1: top hold +0.030 ns after the ECO's delay cell at
        ``read_q[43]``, flat timing hold +0.029 ns, and ``insertion-top`` with the spine
-       0.116 ns after the lanes (open)
+       0.116 ns after the lanes; in release 1.2.2, after the cut of P10, 0.197 ns below
    * - P6
      - The spine's excess came from the top's long-leaf split, not from the tree. Every spine
        core register later than the lanes' latest sat behind a ``clock_leaf_*`` buffer, which
@@ -384,7 +384,7 @@ register. The reviewer ran its own timing queries on both databases. P5 to P9 ar
        net would pass fanout 8. On the new lane's placement the clock tree stage then reads
        the spine 0.097 ns after the lanes, against 0.179 ns with the old split.
      - ``insertion-top`` of the release run: 0.116 ns after the lanes, with the whole top
-       tree 0.39 ns later than release 1.2's (open)
+       tree 0.39 ns later than release 1.2's; closed in release 1.2.2 by the cut of P10
    * - P7
      - The check's new bound (0.1 ns after to 0.3 ns before the lanes) was fitted to release
        1.2's 0.085 ns, and the specification, R9, the integration notes and the README still
@@ -408,3 +408,47 @@ register. The reviewer ran its own timing queries on both databases. P5 to P9 ar
        macro misses its aim by more than 0.1 ns. A buffer of the macros' own on the root
        gate's output was proposed and not built, since the routed macros sit inside the band.
      - ``insertion-lane`` of the release run: 0.644 to 0.657 ns early
+
+The spine's clock cut and the antenna areas in the abstract (release 1.2.2) went to one more
+reviewer, with the requirements, the plan, the flow scripts and the data of release 1.2.1. The
+reviewer replayed the cut read-only on release 1.2.1's clock tree database and ran its own
+timing and antenna queries. P10 to P12 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P10
+     - The spine did not move together. The detector's 1,561 registers (57% of the spine)
+       hang on the net that also drives ``u_lane0/clk_core`` and have only two delay buffers
+       of their own below it, so the first cut took two from them and three from the other
+       1,155. The detector moved 0.169 ns and the rest 0.267 to 0.307 ns. Fast hold from
+       ``u_rotator.lane_acc_q[40]`` into ``u_detector.first_position[7]`` fell from 0.083 to
+       0.027 ns before repair, and ``sync_detect`` setup into the BIST gate's enable from
+       0.334 to 0.111 ns, because the port budgets follow the registers' mean.
+     - moderate
+     - A branch with fewer delay buffers of its own than the cut is connected that many
+       stages higher on the chain that it shares with a lane, and the stage stops if any
+       register would keep part of the cut. At the clock tree stage every spine core
+       register then moves 0.295 to 0.321 ns.
+     - the release run of release 1.2.2: the clock tree stage (FLW-0072), ``insertion-top``
+       and sign-off timing
+   * - P11
+     - The cut left nine clock nets without terminals (``delaynet_7_clk_core`` and others),
+       since each removed buffer's net was tested while the next buffer of the run still held
+       it.
+     - minor
+     - The nets of a removed run are destroyed after its buffers.
+     - the release run's routing and sign-off ``routing`` check
+   * - P12
+     - The abstract summed every gate-area line of a cell pin. The kit lists the ``D`` pin of
+       ``sg13g2_sdfbbp_1`` on Metal1 and on Metal2 (0.1378 um² each), so a lane pin on that
+       cell would read twice its gate and half its ratio. No lane pin reaches it today.
+     - minor
+     - The largest entry of a cell pin counts.
+     - the reviewer's own sum over the lane database, which matches all 165 pins of the LEF

@@ -272,16 +272,20 @@ inside a lane.
      - 1.5 ns
      - 1.58 ns
 
-Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The top's
-tree does not yet hold this, since the spine's deepest gated branches still end after the
-lanes. In release 1.2 the split of the top's long clock leaves added one buffer below the
-balanced tree, and the spine's latest register came 0.085 ns after the lanes' latest. The halves of a split leaf now
-take the leaf driver's place, which moved the spine 0.08 ns earlier against the lanes at the
-clock tree stage, but the rebuilt block still misses the rule (the README gives the figure). The
-5.1 ns limit that the rule protects has more than 0.9 ns to spare, and flat timing across the
-levels passes. Delay buffers ahead of the lanes' clock pins would meet the rule, but they run in
-idle at about 21 uW each, and the idle target leaves no room for the four or five a lane that a
-trial needed on the two lanes it reached.
+Spine registers sit up to 0.3 ns below the lanes' latest register and never above it. The
+builder of the top's tree aims the spine's registers at each lane's clock pin plus the
+clock-tree insertion in the lane's view (2.04 to 2.07 ns at the slow corner, which ends before
+the lane's latest register), and balances with chains of delay buffers. The spine's own spread
+then put its latest register 0.116 ns after the lanes' latest in release 1.2.1. The clock tree
+stage therefore takes three delay-buffer stages off every path to a spine register, below the
+last branch point that the path shares with a lane (``SPINE_CLOCK_CUT``). It removes buffers
+from the spine's own chains, and a branch with fewer of its own, such as the detector's, is
+connected that many stages higher on the chain that it shares with a lane. Each stage is about
+0.1 ns, so every spine core register moves 0.30 to 0.32 ns earlier at the clock tree stage and
+no lane moves. In release 1.2.2 the spine's latest core register ends 0.197 ns below the
+lanes' latest (3.775 against 3.972 ns). Delay buffers ahead of the lanes' clock pins would
+also meet the rule, but they run in idle at about 21 uW each, while the cut removes 14 buffers
+that ran in idle.
 
 The macros are clocked 0.7 ns before the lane's registers. The clock tree stage moves each
 macro's gate up the built tree and aims it 0.2 ns earlier than that, because routing lengthens
@@ -612,23 +616,25 @@ outline of about 931 x 1,228 um.
 
 Changes after the freeze:
 
-==========================  ==========================================  ===========================
-change                      reason                                      record
-==========================  ==========================================  ===========================
-core release stage in       flat timing of the core reset release into  *Lane rebuilt at the 54%
-each level, ring updates    the lanes' root gates (-0.996 ns)           outline*
-decided by the spine
-one adder per macro in the  read-modify-write setup at sign-off,        *Lane and top rebuilt on
-accumulate unit, no select  -0.324 ns on 48 endpoints through the       one adder per macro*
-between the buffers         buffers' select and the shared adder
-registered threshold        the top's last setup miss at sign-off,      *Lane and top rebuilt on
-compare in the detector     -0.424 ns from a magnitude register         one adder per macro*
-                            through the compare to the first hit
-record shift limited to 8   result record setup at global route,        *Lane and top rebuilt on
-when it is loaded at the    -0.04 ns through the limit compare and the  one adder per macro*
-detection start             shifters' select buffers
-ring copy check in the      design review D5 and D6, shown by the       *Ring copy check*, the
-spine's ring control, in    timed ring reset run, which failed in 52    ECO of release 1.1
-rtl/ from release 1.2       and 18 steps on release 1.0
-==========================  ==========================================  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - record
+   * - core release stage in each level, ring updates decided by the spine
+     - flat timing of the core reset release into the lanes' root gates (-0.996 ns)
+     - *Lane rebuilt at the 54% outline*
+   * - one adder per macro in the accumulate unit, no select between the buffers
+     - read-modify-write setup at sign-off, -0.324 ns on 48 endpoints through the buffers' select and the shared adder
+     - *Lane and top rebuilt on one adder per macro*
+   * - registered threshold compare in the detector
+     - the top's last setup miss at sign-off, -0.424 ns from a magnitude register through the compare to the first hit
+     - *Lane and top rebuilt on one adder per macro*
+   * - record shift limited to 8 when it is loaded at the detection start
+     - result record setup at global route, -0.04 ns through the limit compare and the shifters' select buffers
+     - *Lane and top rebuilt on one adder per macro*
+   * - ring copy check in the spine's ring control, in rtl/ from release 1.2
+     - design review D5 and D6, shown by the timed ring reset run, which failed in 52 and 18 steps on release 1.0
+     - *Ring copy check*, the ECO of release 1.1
 

@@ -134,6 +134,14 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-26    cir_lane    9fe3923     sign-off        +0.017    0.00      +0.084    0       0      empty build, 29 pass, PASS
 2026-12-26    top         9fe3923     ECO             0.00      0.00      +0.03     0       0      4,999,134, 3 delay cells
 2026-12-26    top         9fe3923     sign-off        +0.154    0.00      +0.030    0       0      empty build, 30 pass, OPEN
+2026-12-26    top         (working)   clock tree      \-        \-        \-                         3 stages cut, spine 0.208 below
+2026-12-26    top         (working)   detailed route  \-        \-        \-        0       0      lane LEF antenna areas, strict 0
+2026-12-26    cir_lane    12d9ae2     sign-off        +0.017    0.00      +0.084    0       0      empty build, 29 pass, PASS
+2026-12-26    top         12d9ae2     clock tree      0.00      0.00      +0.08                    14 delay buffers cut, 467 hold
+2026-12-26    top         12d9ae2     ECO             0.00      0.00      +0.04     0       0      4,994,726, 4 delay cells
+2026-12-26    top         12d9ae2     sign-off        +0.060    0.00      +0.040    0       0      empty build, 30 pass, OPEN
+2026-12-26    cir_lane    12d9ae2     release         +0.017    0.00      +0.084    0       0      30 pass, PASS
+2026-12-26    top         12d9ae2     release         +0.060    0.00      +0.040    0       0      31 pass, FAIL, mutants 25
 2026-12-26    cir_lane    9fe3923     release         +0.017    0.00      +0.084    0       0      30 pass, PASS
 2026-12-26    top         9fe3923     release         +0.154    0.00      +0.030    0       0      31 pass, FAIL, mutants 25
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
@@ -171,6 +179,9 @@ Records:
 * ``2026-12-26-clock-fixes.rst``: the lane's SRAM clocks aimed earlier, the top's clock leaves
   split in their driver's place, the spine's rule in ``insertion-top``, their review, the top
   ECO's hold cells by the miss, and the release run of release 1.2.1 from an empty build folder
+* ``2026-12-26-spine-cut.rst``: three delay-buffer stages off every clock path to a spine
+  register, antenna areas on the pins of the hand-off LEF, their review, and the release run of
+  release 1.2.2 from an empty build folder
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 

@@ -8,17 +8,17 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz.
 
-Release 1.2.1 is commit 9fe3923. It is release 1.2 (a3f4a4c, the ring copy check in the RTL
+Release 1.2.2 is commit 12d9ae2. It is release 1.2 (a3f4a4c, the ring copy check in the RTL
 and the lane's clock trees built from smaller buffers, which took the block's full-load power
 from 173.64 to 151.50 mW of standard cells) with the lane's SRAMs clocked as early as the plan
-has them, the top's long clock leaves split without an extra buffer stage, and a finer hold
-step in the top's ECO. Its full-load standard-cell power is 150.80 mW. The lane partition is signed off: its whole
-`signoff run` and `signoff run --release` end SIGNOFF PASS. **The block is not signed off**:
-the top misses its mutation bar by one mutant, as before, the spine's latest core register ends
-after the lanes' latest, and the strict antenna probe finds two nets at lane pins (see Closed
-and open).
+has them and the top's long clock leaves split without an extra buffer stage (release 1.2.1,
+9fe3923), and now three delay-buffer stages taken off every clock path to a spine register and
+antenna areas on the pins of the hand-off LEF. Its full-load standard-cell power is 150.09 mW.
+The lane partition is signed off: its whole `signoff run` and `signoff run --release` end
+SIGNOFF PASS. **The block is not signed off**: the top misses its mutation bar by one mutant, as
+before. Every other target, the project's own checks among them, is met (see Closed and open).
 
-![routed top level of release 1.2.1, from its release run](runs/masthead_cir_routed.png)
+![routed top level of release 1.2.2, from its release run](runs/masthead_cir_routed.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), the RTL in `rtl/`, the reference model in `model/`, the testbench in
@@ -37,9 +37,8 @@ fault of review R7, the mutation check, the lane from synthesis through placemen
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
 Rehearsals on clean clones with an empty HOME passed: b55dfbc in 23 minutes and 9fe3923 in 18
-minutes, each beside a release run, and da0c258 in 18 minutes. The commits after 9fe3923
-change documents, `runs/`, `signoff/pending`, the static drop map's default commit and one
-comment in the lane's flow settings only.
+minutes, each beside a release run, da0c258 in 18 minutes, and 144ccaf in 19 minutes beside
+release 1.2.2's extra runs. The commits after 144ccaf change documents and `runs/` only.
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
@@ -54,21 +53,23 @@ with its build folder restored redoes only the stages whose sources changed. Not
 `make -n` writes those stamps too. The whole runs write their figures to `runs/signoff.csv`
 (`--record`).
 
-The release run of release 1.2.1 is `make -j2 signoff NUM_CORES=8` on a clean clone of 9fe3923
-beside the locked limits, with an empty build folder: 1 h 46 min, exit 2, because one own check
-(`insertion-top`) finds the spine's latest register after the lanes' (`runs/2026-12-26-clock-fixes.rst`).
-Every sign-off verdict was PASS or OPEN. `make release` then ran `signoff run --release` at both
-levels, each into a folder of its own, in 28 min: the lane PASS (30 passed) and the top
-FAIL on its mutation bar alone (31 passed), so it failed, exit 2, as it must.
+The release run of release 1.2.2 is `make -j2 signoff NUM_CORES=8` on a clean clone of 12d9ae2
+beside the locked limits, with an empty build folder: 1 h 52 min, exit 0, every sign-off verdict
+PASS or OPEN and every own check passing (`runs/2026-12-26-spine-cut.rst`). `make release`
+then ran `signoff run --release` at both levels, each into a folder of its own, in 32 min: the
+lane PASS (30 passed) and the top FAIL on its mutation bar alone (31 passed), so it failed,
+exit 2, as it must. `make antenna-strict` (12 min) and `make ring-reset-timing` (29 min) on the
+same build passed.
 
 The flow repeats: synthesis drops the source paths from the netlist (`SYNTH_REPEATABLE_BUILD`),
 so two checkouts in different folders give byte-identical netlists of both levels. The release
 candidates 8e4c99a and a3f4a4c, each built from an empty build folder in a folder of its own at
 8 threads, gave byte-identical lane databases from synthesis to the final lane and a
 byte-identical routed top (their top ECOs differ by design). So did 46c576d and 9fe3923, whose
-lane is also byte-identical to a trial lane built from release 1.2's placement.
+lane is also byte-identical to a trial lane built from release 1.2's placement, and the lane of
+12d9ae2 is byte-identical to 9fe3923's.
 
-Release 1.2 (a3f4a4c) and release 1.1 (c55e8f6) stay buildable from their commits. For
+Releases 1.2.1 (9fe3923), 1.2 (a3f4a4c) and 1.1 (c55e8f6) stay buildable from their commits. For
 release 1.1, `git checkout c55e8f6` and `make signoff` build release 1.0's base from its RTL
 and then the functional ECO of its top (`make top-eco-final` there).
 
@@ -110,14 +111,14 @@ wait for the core reset (aff1ece, a gate-level failure from a random start).
 The ring copy check (design review D5 and D6, shown by the timed ring reset run failing on
 release 1.0) was release 1.1's functional ECO on the routed top. From release 1.2 it is in the
 spine's RTL (a095c3e), and the top is built from it. The power change of release 1.2 and the
-clock fixes of release 1.2.1 change no RTL.
+clock and antenna fixes of releases 1.2.1 and 1.2.2 change no RTL.
 
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and uncertainty, hold at the fast corner. The figures come from the release run of
-release 1.2.1, `make -j2 signoff NUM_CORES=8` on a clean clone of 9fe3923 with an empty build
-folder (`runs/2026-12-26-clock-fixes.rst`). There the lane's whole run ends SIGNOFF PASS
+release 1.2.2, `make -j2 signoff NUM_CORES=8` on a clean clone of 12d9ae2 with an empty build
+folder (`runs/2026-12-26-spine-cut.rst`). There the lane's whole run ends SIGNOFF PASS
 with 29 passed, and the top's SIGNOFF OPEN with 30 passed and only the mutation bar open.
 "Own" means the project's own check, run by that `make signoff` on its databases and runs unless
 the row says otherwise.
@@ -132,60 +133,69 @@ the row says otherwise.
 | mutants, control logic | 14 of 20 | lane 16, top 17 | same runs |
 | gate-level bench, synthesized and final netlists | pass | pass at both levels | sign-off `gatesim`, both runs |
 | equivalence, final netlist against synthesis | pass | pass at both levels | sign-off `equiv`, both runs |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps of 50 ps at each corner, no image cleared or mixed; the lanes' ring reset rose while the synchronized one was low in 46 (slow) and 16 (fast) steps (D10); D6 margin 10,765 and 8,841 ps | own `ring-reset-timing`, after the release run |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps of 50 ps at each corner, no image cleared or mixed; the lanes' ring reset rose while the synchronized one was low in 47 (slow) and 17 (fast) steps (D10); D6 margin 10,371 and 8,648 ps | own `ring-reset-timing`, after the release run |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,902 of its own | sign-off `size`, both runs |
 | lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | sign-off `goals` |
 | block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | sign-off `goals` |
-| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 162.92 mW | sign-off `goals`, top run |
-| setup, all modes | 0 ns | lane +0.017 ns, top +0.154 ns | both runs |
-| hold, all modes | 0 ns | lane +0.084 ns, top +0.030 ns | both runs |
-| flat timing across the hierarchy | 0 ns | setup +0.017 ns, hold +0.029 ns in every mode, pass | own `flat-timing` |
-| clock slew | 150 ps | lane 91.8 ps, top 85.1 ps | sign-off `clocks`, both runs |
+| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 162.21 mW | sign-off `goals`, top run |
+| setup, all modes | 0 ns | lane +0.017 ns, top +0.060 ns | both runs |
+| hold, all modes | 0 ns | lane +0.084 ns, top +0.040 ns | both runs |
+| flat timing across the hierarchy | 0 ns | setup +0.017 ns, hold +0.042 ns in every mode, pass | own `flat-timing` |
+| clock slew | 150 ps | lane 91.8 ps, top 77.1 ps | sign-off `clocks`, both runs |
 | slew, capacitance, port buffers | kit limits | met at both levels | sign-off `electrical`, both runs |
 | port budgets, constraints, crossings | pass | pass at both levels | sign-off `sdc`, `crossings`, both runs |
 | core insertion inside a lane | 2.7 ns | 2.306 ns | own `insertion-lane`, sign-off's parasitics of the lane |
 | SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.644 to 0.657 ns | same check |
-| core insertion from the block pin | 5.1 ns | 4.137 ns (spine), 3.756 to 4.022 ns (through the lanes) | own `insertion-top`, sign-off's parasitics of the routed top |
-| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.116 ns after (open) | same check |
-| sample insertion | 2.7 ns | 2.299 ns | same check |
+| core insertion from the block pin | 5.1 ns | 3.775 ns (spine), 3.650 to 3.972 ns (through the lanes) | own `insertion-top`, sign-off's parasitics of the routed top |
+| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.197 ns below | same check |
+| sample insertion | 2.7 ns | 2.221 ns | same check |
 | flops behind clock gates | 90% | lane 97.4%, spine 93.3%, block 96.3% | own `insertion-*` |
 | lane utilization, routed, no fill | 54% within 1 | 53.61% | own `utilization-lane` |
 | plain channels between lanes | at most 60 um | 59.64 um | own `utilization-top` |
-| static IR drop at full load | lane 0.4%, top 1.2% | lane VDD 0.061%, VSS 0.049%; top VDD 0.719%, VSS 0.737% (lanes' current counted) | sign-off `ir`, both runs |
-| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.975%, VSS 0.982% | own `ir-split` |
-| idle and detection standard-cell power against full load | 15% and 35% | idle 12.55%, detection 33.58% | own `power-ratios` |
+| static IR drop at full load | lane 0.4%, top 1.2% | lane VDD 0.061%, VSS 0.049%; top VDD 0.717%, VSS 0.725% (lanes' current counted) | sign-off `ir`, both runs |
+| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.972%, VSS 0.967% | own `ir-split` |
+| idle and detection standard-cell power against full load | 15% and 35% | idle 12.35%, detection 33.40% | own `power-ratios` |
 | scan shift through every chain, and the test-mode exit order | pass | pass on the lane's and the top's final netlists | own `scan-shift-*` |
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
 | memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | own `bist-netlist` |
 | SRAM model against the kit's, its start fill and faults | pass | pass, 18 checks | own `sram-model` (CI) |
 | DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
-| antennas in the GDS, kit deck without diode credit | ratio 200 | two nets at lane pins, 651.05 and 371.34 (open) | own `antenna-strict` on the release run's GDS |
+| antennas in the GDS, kit deck without diode credit | ratio 200 | no marker | own `antenna-strict` on the release run's GDS |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
 counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table`):
 
 | workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.1 (mW) | 16 SRAMs (mW) | against full load |
 |---|---|---|---|---|---|---|
-| full load (`workload`) | 23.50 | 127.30 | 150.80 | 173.64 | 12.12 | 100% |
-| idle (`idle`) | 13.46 | 5.46 | 18.92 | 19.47 | 0.00 | 12.55% |
-| detection (`detection`) | 34.09 | 16.55 | 50.64 | 50.69 | 3.46 | 33.58% |
+| full load (`workload`) | 22.79 | 127.30 | 150.09 | 173.64 | 12.12 | 100% |
+| idle (`idle`) | 13.07 | 5.46 | 18.53 | 19.47 | 0.00 | 12.35% |
+| detection (`detection`) | 33.57 | 16.55 | 50.12 | 50.69 | 3.46 | 33.40% |
 
 The target of release 1.2 was a full load of at most 156.3 mW, a tenth below release 1.1's,
 with idle and detection no higher than release 1.1's (release 1.2 itself: 151.50, 19.34 and
 50.53 mW). A lane went from 37.38 to 31.82 mW, its clock tree from 12.48 to 7.00 mW. In release
-1.2.1 the top lost 148 clock buffers with the new leaf split, and its cells draw 0.63 mW less
-at full load; detection rose by 0.11 mW and is 0.05 mW under its target. The SRAM figures rest
+1.2.1 the top lost 148 clock buffers with the new leaf split, and its cells drew 0.63 mW less
+at full load. In release 1.2.2, with 14 of the spine's delay buffers cut and 115 fewer hold
+buffers at the clock tree stage, the top's cells draw 0.71 mW less at full load, 0.40 mW less
+in idle and 0.51 mW less in detection, which is now 0.57 mW under its target. The SRAM figures rest
 on the kit's SRAM Liberty at the typical corner and are estimates.
 
 ## Closed and open
 
-**The block is not signed off.** The lane partition is: in the release run of release 1.2.1
+**The block is not signed off.** The lane partition is: in the release run of release 1.2.2
 its whole run ends SIGNOFF PASS (29 passed) and so does `signoff run --release` (30 passed).
 The top's whole run ends SIGNOFF OPEN on its mutation bar alone, with timing in every mode, DRC,
-LVS, antennas, crossings, power and `levels` passing. One own check misses a rule of the plan
-(the spine's latest register after the lanes'), so `make signoff` exits with an error, and
-`make release` fails at the top for the mutation bar. Release 1.2 is commit a3f4a4c, release
-1.1 commit c55e8f6 and release 1.0 commit 89b525f.
+LVS, antennas, crossings, power and `levels` passing. Every own check passes, so `make signoff`
+ends with exit 0, while `make release` fails at the top for the mutation bar. Release 1.2.1 is
+commit 9fe3923, release 1.2 commit a3f4a4c, release 1.1 commit c55e8f6 and release 1.0 commit
+89b525f.
+
+Closed in release 1.2.2 (`runs/2026-12-26-spine-cut.rst`): the spine's latest core register
+0.197 ns below the lanes' latest, as the plan has it, by three delay-buffer stages taken off
+every clock path to a spine register; the strict antenna probe with no marker, since the
+hand-off LEF gives each signal pin its gate and diffusion areas and the top's antenna repair
+sees the gates behind the lane pins; the review of both changes (design review P10 to P12).
+With these, every target of release 1.2's list is met except the top's mutation bar.
 
 Closed in release 1.2.1 (`runs/2026-12-26-clock-fixes.rst`): the lane's SRAMs are clocked
 0.644 to 0.657 ns before the registers, within the plan's 0.7 ns and 0.2; the top's split clock
@@ -206,25 +216,14 @@ Closed before: everything listed for releases 1.0 and 1.1 in their run records
 specification with the review findings R1 to R11, C1 to C5 and D1 to D11, both levels routed
 clean, the hand-off views and the static drop maps.
 
-Open (the first three stand in `signoff/pending` with their figures, the rest in `runs/` and `doc/`):
+Open (the first stands in `signoff/pending` with its figure, the rest in `runs/` and `doc/`):
 
 - The top's mutation bar over all modules: 25 of 30 against 26, after three attempts at the
   survivors (scan capture at the ports, planted SRAM faults, more patience for the proofs). The
   five survivors change no port under the specification (`runs/2026-12-25-mutants-faults.rst`).
-- The spine's latest core-clock register ends 0.116 ns after the lanes' latest (4.137 against
-  4.022 ns), where the plan keeps it up to 0.3 ns below (0.085 ns after in release 1.2). The new
-  lane's latest register is 0.072 ns earlier (design review P5), and the rebuilt top's tree put
-  the spine and the lanes later than release 1.2's (4.137 against 3.754 ns from the block pin),
-  with the spine's deepest gated branches still ending after the lanes. The 5.1 ns limit holds
-  and flat timing passes. Delay buffers ahead of the lanes' clock pins would meet the rule, but a trial
-  needed four or five `sg13g2_buf_16` on each of the two lanes it reached, at about 21 uW each
-  in idle, more than the idle target leaves.
-- The strict antenna probe (`make antenna-strict`, the kit's deck without diode credit) finds two
-  nets from the spine into lane pins, `u_lane3` `bist_addr[1]` at a ratio of 651.05 and `u_lane1`
-  `acc_i[10]` at 371.34 (release 1.2: one spine net at 200.57). On each, the deck counts no
-  diode on the part of the net up to Metal3, although a diode stands beside each lane pin, so
-  the diode joins the net only through a higher layer. The lanes alone pass the probe, and
-  sign-off's `antenna` check passes at both levels.
+- The top's thinnest setup path, +0.060 ns, runs inside the detector from
+  `g_magnitude[3].u_magnitude.magnitude[15]`, whose `sg13g2_sdfrbpq_1` drives 245 fF at a
+  1.55 ns slew. Sign-off's electrical check passes it.
 - The lane's read-modify-write path meets setup by only 0.017 ns (design review P1). Its
   slowest gates have no larger size, so the lane's ECO cannot help it; a larger repair margin on
   the macros' data inputs was proposed and not built.
