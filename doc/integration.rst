@@ -215,9 +215,9 @@ one: 32 clusters in each lane and 41 in the spine. A cluster holds two ``sg13g2_
 ``sg13g2_buf_8``, a scan flop with reset (``sg13g2_sdfrbpq_1``) and two antenna diodes
 (``sg13g2_antennanp``). Their inputs are tied low through the cluster's own tie cells, the
 flop's reset is tied high, and their outputs are open. ``make signoff`` writes a map of every
-spare of each level, with its cell, place and orientation, as ``cir_lane_spares.csv`` and
-``masthead_cir_spares.csv`` in the hand-off folders, and the project's ``spares`` check reports
-each cluster and its reach.
+spare of each level, with its cell, place, orientation and whether a change has taken it into
+use, as ``cir_lane_spares.csv`` and ``masthead_cir_spares.csv`` in the hand-off folders, and
+the project's ``spares`` check reports each cluster and its reach.
 
 A spare is named ``spare_NN_FUNCTION_K`` (``spare_07_nand2_1``), its tie nets
 ``spare_NN_low_K`` and ``spare_NN_high``. Gates, diodes, tie cells and tie nets are marked

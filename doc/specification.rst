@@ -740,12 +740,21 @@ A spare flop taken into use needs more than its tied inputs: its clock moves fro
 to a functional clock net and its ``RESET_B`` from the tie to a reset, while its scan input,
 scan enable and place on its chain stay as they are. Every spare flop sits on a ``clk_core``
 chain, so it may serve only ``clk_core`` logic. Moved to another clock it would mix domains on
-a chain. The spare check then counts spares in use apart from free ones.
+a chain.
 
-The stage writes its own database, DEF, GDS and netlist beside the release's. Sign-off runs on
-them with its own configuration, whose ``[frozen]`` table keeps ``base_layers``, ``pins`` and
-``outline`` against the release's final database, and ``equiv`` proves the new netlist against
-the synthesis of the changed RTL, which stands as a patch in ``eco/`` and is applied to a copy.
+A spare is in use when its output drives a pin or port, a flop's beyond its scan chain, and a
+diode when it sits on a net other than a tie net. The stage lists every spare that it takes, one
+line each with the nets that it gave the pins (``spare_07_nand2_1 A=_1234_ B=_1240_ Y=eco_1``).
+The spare check counts spares in use apart from free ones and holds them to that list. It fails
+on a spare in use that the list leaves out, on a listed spare that is not in use and on a pin
+that is on another net than listed, and without a list on any spare in use. An input of a spare
+in use may stay on its tie net only where the list puts it there.
+
+The stage writes its own database, DEF, GDS, netlist and list of spares beside the release's.
+Sign-off runs on them with its own configuration, whose ``[frozen]`` table keeps
+``base_layers``, ``pins`` and ``outline`` against the release's final database, and ``equiv``
+proves the new netlist against the synthesis of the changed RTL, which stands as a patch in
+``eco/`` and is applied to a copy.
 ``make signoff`` builds the release's base from its RTL first and then the ECO stages.
 
 RTL freeze

@@ -11,7 +11,7 @@ SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 .PHONY: signoff-checks insertion-lane insertion-top utilization-lane utilization-top spares-lane spares-top flat-timing \
   power-ratios ir-split flat-timing-lane-views flat-timing-top-views flat-timing-lane-test flat-timing-top-test \
-  signoff-checks-bad-inputs spares-bad-input
+  signoff-checks-bad-inputs spares-bad-input spares-used-bad-input
 
 # Every check runs to its verdict, one after another, and the target fails
 # if any of them failed.
@@ -95,6 +95,41 @@ spares-bad-input:
 	  > $(OWNCHECKS_BUILD)/spares/bad_input.log 2>&1
 	cat $(OWNCHECKS_BUILD)/spares/bad_input.rpt
 	grep -q '^SPARES FAIL' $(OWNCHECKS_BUILD)/spares/bad_input.rpt
+
+# Spares in use, as a metal-only ECO leaves them, are held to the ECO's list
+# (SPARES_USED_LIST). A copy of the routed lane with spare_00_nand2_0 in use
+# fails without a list, with a list that leaves it out and with one that
+# also names a free spare, and passes with its own list. A second copy adds
+# spare_00_nand2_1 with an input tied and one open, and spare_00_flop_0 on
+# the spare clock and its tie, with Q off its chain. A list that is missing
+# or does not parse stops the check.
+SPARES_USED = $(OWNCHECKS_BUILD)/spares/used
+SPARES_MISUSED_LINES = 'pins on another net than the ECO list gives' 'inputs of spares in use left on a tie net' \
+  'inputs of spares in use left open' 'spare flops in use not clocked from port clk_core' \
+  'spare flops in use with RESET_B on a tie' 'spare flops in use whose Q leaves the scan chain'
+
+# $(call spares_used,database,list,name,status,line)
+spares_used = SPARES_LEVEL=cir_lane SPARES_DB=$(SPARES_USED)/$(1).odb SPARES_USED_LIST=$(2) \
+  SPARES_REPORT=$(SPARES_USED)/$(3).rpt $(SPARES) > $(SPARES_USED)/$(3).log 2>&1; status=$$?; \
+  echo "$(3): exit $$status"; grep -E '^(  MISS|  spare_|SPARES|cannot run|figure spare_used)' $(SPARES_USED)/$(3).rpt; \
+  test $$status -eq $(4) && grep -q '$(5)' $(SPARES_USED)/$(3).rpt
+
+spares-used-bad-input:
+	mkdir -p $(SPARES_USED)
+	SPARES_DB=$(LANE_ROUTED_DB) SPARES_COPY_DIR=$(SPARES_USED) $(OPENROAD_RUN) $(PROJECT)/scripts/spares/reconnect_spares.tcl \
+	  > $(SPARES_USED)/reconnect.log 2>&1
+	printf '# no spares used\n' > $(SPARES_USED)/omitted.list
+	{ cat $(SPARES_USED)/used_nand2.list; echo 'spare_01_inv_0 A=spare_01_low_0'; } > $(SPARES_USED)/free_listed.list
+	printf 'spare_00_nand2_0 A\n' > $(SPARES_USED)/unparsed.list
+	rm -f $(SPARES_USED)/no_such.list
+	$(call spares_used,used_nand2,,no_list,1,MISS spares in use with no ECO list)
+	$(call spares_used,used_nand2,$(SPARES_USED)/omitted.list,omitted,1,MISS spares in use that the ECO list does not name)
+	$(call spares_used,used_nand2,$(SPARES_USED)/used_nand2.list,listed,0,^SPARES PASS)
+	$(call spares_used,used_nand2,$(SPARES_USED)/free_listed.list,free_listed,1,MISS spares on the ECO list that are not in use)
+	$(call spares_used,misused,$(SPARES_USED)/misused.list,misused,1,^SPARES FAIL)
+	for line in $(SPARES_MISUSED_LINES); do grep -q "MISS $$line" $(SPARES_USED)/misused.rpt || { echo "misused: no MISS $$line"; exit 1; }; done
+	$(call spares_used,used_nand2,$(SPARES_USED)/no_such.list,missing,2,^SPARES ERROR)
+	$(call spares_used,used_nand2,$(SPARES_USED)/unparsed.list,unparsed,2,^SPARES ERROR)
 
 # flat setup and hold in every mode, from both levels' sign-off runs
 FLAT_TIMING = $(PYTHON) $(PROJECT)/scripts/flat_timing/flat_timing.py --threads $(OWNCHECKS_THREADS)

@@ -66,6 +66,37 @@ proc fault {rule name} { dict lappend ::faults $rule $name }
 
 if {$level ni {cir_lane masthead_cir}} { cannot_run "SPARES_LEVEL is $level, not cir_lane or masthead_cir" }
 if {![file isfile $::env(SPARES_DB)]} { cannot_run "$::env(SPARES_DB) does not exist" }
+
+# spares that the metal-only ECO used, one line each: instance pin=net ...
+set listed {}
+set list_given [expr {[info exists ::env(SPARES_USED_LIST)] && $::env(SPARES_USED_LIST) ne ""}]
+if {$list_given} {
+  set list_path $::env(SPARES_USED_LIST)
+  if {![file isfile $list_path]} { cannot_run "the ECO list $list_path does not exist" }
+  set stream [open $list_path]
+  set list_text [read $stream]
+  close $stream
+  set number 0
+  foreach line [split $list_text \n] {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string match #* [lindex $words 0]]} continue
+    set instance [lindex $words 0]
+    set pins {}
+    foreach word [lrange $words 1 end] {
+      if {![regexp {^([^=]+)=(.+)$} $word -> pin net] || [dict exists $pins $pin]} {
+        set pins {}
+        break
+      }
+      dict set pins $pin $net
+    }
+    if {![dict size $pins] || [dict exists $listed $instance]} {
+      cannot_run "line $number of the ECO list $list_path does not parse: [string trim $line]"
+    }
+    dict set listed $instance $pins
+  }
+}
+
 if {[catch {read_db $::env(SPARES_DB)} message]} { cannot_run "the database does not read: $message" }
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -118,6 +149,7 @@ if {![dict size $spares]} {
   say [format "figure spare_share_pct %.3f" $share]
   say "figure spare_clusters 0"
   say "figure spare_cells 0"
+  say "figure spare_used 0"
   finish done
 }
 if {$share < $share_low || $share > $share_high} {
@@ -329,6 +361,122 @@ proc tie_of {inst} {
   return [list $function $cluster]
 }
 
+proc on_tie_net {net} {
+  set found [drivers $net]
+  foreach entry $found {
+    lassign $entry kind driver
+    if {$kind ne "pin" || ![llength [tie_of [$driver getInst]]]} { return 0 }
+  }
+  expr {[llength $found] > 0}
+}
+
+# spares in use
+# A gate is in use when its output drives a pin or port, a flop when its Q
+# reaches more than its scan chain, a diode when it is off the tie nets.
+set used {}
+set used_clusters {}
+set function_counts {}
+dict for {cluster members} $clusters {
+  foreach inst $members {
+    regexp {^spare_[0-9]+_([a-z0-9]+)_} [$inst getName] -> function
+    dict incr function_counts $function
+    switch $function {
+      tielo - tiehi { continue }
+      diode {
+        set net [[$inst findITerm A] getNet]
+        set active [expr {$net ne "NULL" && ![on_tie_net $net]}]
+      }
+      flop {
+        set active 0
+        set q [[$inst findITerm Q] getNet]
+        if {$q ne "NULL"} {
+          foreach end [reached $q] {
+            if {![string match */SCD $end] && ![string match "port scan_out*" $end]} { set active 1 }
+          }
+        }
+      }
+      default {
+        set net [[$inst getFirstOutput] getNet]
+        set active [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])}]
+      }
+    }
+    if {$active} {
+      dict set used [$inst getName] $function
+      dict set used_clusters $cluster 1
+    }
+  }
+}
+
+set used_area 0.0
+set used_counts {}
+say "spares in use [dict size $used]"
+foreach name [lsort [dict keys $used]] {
+  set inst [dict get $spares $name]
+  set used_area [expr {$used_area + [area_um2 [$inst getBBox]]}]
+  dict incr used_counts [dict get $used $name]
+  set pins {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$term getNet]
+    lappend pins "[[$term getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+  }
+  say "  $name [[$inst getMaster] getName] [join $pins { }]"
+}
+set listing {}
+foreach {function master count} $mix {
+  if {$function in {tielo tiehi}} continue
+  set found [expr {[dict exists $used_counts $function] ? [dict get $used_counts $function] : 0}]
+  lappend listing "$function $found of [expr {[dict exists $function_counts $function] ? [dict get $function_counts $function] : 0}]"
+}
+say "in use by function: [join $listing {, }]"
+set free_count [expr {[dict size $spares] - [dict size $used]}]
+set free_share [expr {100.0 * ($spare_area - $used_area) / $cell_area}]
+say [format "free spare cells %d, %.0f um2: %.2f%% of the standard cells" $free_count [expr {$spare_area - $used_area}] $free_share]
+
+# spares in use against the ECO list
+dict for {name function} $used {
+  if {!$list_given} {
+    fault "spares in use with no ECO list" $name
+  } elseif {![dict exists $listed $name]} {
+    fault "spares in use that the ECO list does not name" $name
+  }
+}
+dict for {name pins} $listed {
+  if {![dict exists $used $name]} {
+    fault "spares on the ECO list that are not in use" $name
+    continue
+  }
+  set inst [dict get $spares $name]
+  dict for {pin net} $pins {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      set actual "no such pin"
+    } elseif {[$term getNet] eq "NULL"} {
+      set actual open
+    } else {
+      set actual [[$term getNet] getName]
+    }
+    if {$actual ne $net} { fault "pins on another net than the ECO list gives" "$name/$pin on $actual, listed $net" }
+  }
+}
+
+# inputs of spares in use
+# An input stays on a tie net only where the ECO list puts it. A gate with
+# its output open is free, so the rules of free spares catch it.
+dict for {name function} $used {
+  if {$function eq "diode"} continue
+  foreach term [[dict get $spares $name] getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {![$term isInputSignal] || ($function eq "flop" && $pin ne "D")} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      fault "inputs of spares in use left open" $name/$pin
+    } elseif {[on_tie_net $net] && !([dict exists $listed $name $pin] && [dict get $listed $name $pin] eq [$net getName])} {
+      fault "inputs of spares in use left on a tie net" $name/$pin
+    }
+  }
+}
+
 # tie nets: driven by spare tie cells alone, feeding spare pins alone
 set tie_nets {}
 dict for {name inst} $spares {
@@ -357,7 +505,10 @@ dict for {name inst} $spares {
   if {$loads > $tie_loads_limit * $ties} {
     fault "tie nets with more than $tie_loads_limit pins per tie cell" "[$net getName] ($loads pins on $ties)"
   }
-  if {![$net isDoNotTouch]} { fault "tie nets that are not don't-touch" [$net getName] }
+  # The ECO clears the mark on the tie nets of a cluster whose spares it takes.
+  if {![$net isDoNotTouch] && ![dict exists $used_clusters [lindex [tie_of $inst] 1]]} {
+    fault "tie nets that are not don't-touch" [$net getName]
+  }
 }
 
 # An input on a tie net of its own cluster, low except the flop's reset.
@@ -383,7 +534,7 @@ proc check_tied {term cluster function} {
   }
 }
 
-# gates, diodes and ties
+# free gates, diodes and ties
 set flops {}
 dict for {cluster members} $clusters {
   foreach inst $members {
@@ -393,15 +544,9 @@ dict for {cluster members} $clusters {
       lappend flops $inst
       continue
     }
+    if {[dict exists $used $name]} continue
     foreach term [$inst getITerms] {
-      if {[$term isInputSignal]} {
-        check_tied $term $cluster tielo
-      } elseif {[$term isOutputSignal] && $function ni {tielo tiehi}} {
-        set net [$term getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-          fault "spare outputs that are not open" "$name/[[$term getMTerm] getName]"
-        }
-      }
+      if {[$term isInputSignal]} { check_tied $term $cluster tielo }
     }
   }
 }
@@ -412,10 +557,11 @@ set enable [expr {[dict exists $spares spare_clock_enable] ? [dict get $spares s
 if {$gate eq "NULL" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
   miss "the level has no spare_clock_gate of sg13g2_slgcp_1"
 } else {
-  lassign [source [$gate findITerm CLK] 1] net found
+  lassign [source [$gate findITerm CLK]] net found
   say "spare_clock_gate/CLK from [describe $found]"
   # In a lane below the root gate, which is closed in idle, so that the spare
   # clock's tree draws no power there. The spine's stays on the free clock.
+  # The trace stops at the first clock gate above.
   set parent [dict get {cir_lane u_root_gate.u_cell/GCLK masthead_cir {port clk_core}} $level]
   if {[describe $found] ne $parent} { miss "spare_clock_gate/CLK is not below $parent" }
 
@@ -460,12 +606,10 @@ if {$enable eq "NULL" || [[$enable getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
   }
 }
 
-# spare flops: tied data and reset, the scan chain and the spare clock
+# spare flops on the scan chain
 foreach inst $flops {
   set name [$inst getName]
   regexp {^spare_([0-9]+)_} $name -> cluster
-  check_tied [$inst findITerm D] $cluster tielo
-  check_tied [$inst findITerm RESET_B] $cluster tiehi
 
   lassign [source [$inst findITerm SCE]] net found
   if {$net eq "NULL" || [$net getName] ne $port_net(scan_en)} { fault "spare flops off the scan enable" "$name ([describe $found])" }
@@ -476,17 +620,35 @@ foreach inst $flops {
     fault "spare flops whose SCD is not on a scan chain" "$name ($driver)"
   }
 
-  lassign [source [$inst findITerm CLK]] net found
-  if {[describe $found] ne "spare_clock_gate/GCLK"} { fault "spare flop clocks off spare_clock_gate/GCLK" "$name ([describe $found])" }
+  # free: tied, on the spare clock
+  if {![dict exists $used $name]} {
+    check_tied [$inst findITerm D] $cluster tielo
+    check_tied [$inst findITerm RESET_B] $cluster tiehi
+    lassign [source [$inst findITerm CLK]] net found
+    if {[describe $found] ne "spare_clock_gate/GCLK"} { fault "spare flop clocks off spare_clock_gate/GCLK" "$name ([describe $found])" }
+    continue
+  }
+
+  # in use: core clock tree, a reset, Q still on the chain
+  lassign [source [$inst findITerm CLK] 1] net found
+  if {[describe $found] ne "port clk_core"} {
+    fault "spare flops in use not clocked from port clk_core through the tree" "$name ([describe $found])"
+  }
+
+  lassign [source [$inst findITerm RESET_B]] net found
+  lassign [lindex $found 0] kind driver
+  if {[llength $found] != 1 || ($kind eq "pin" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} {
+    fault "spare flops in use with RESET_B on a tie or undriven" "$name ([describe $found])"
+  }
 
   set q [[$inst findITerm Q] getNet]
-  set ends {}
-  if {$q ne "NULL"} { set ends [reached $q] }
-  foreach end $ends {
-    if {![string match */SCD $end] && ![string match "port scan_out*" $end]} {
-      fault "spare flop outputs that reach other than a scan chain" "$name to $end"
+  set chained 0
+  if {$q ne "NULL"} {
+    foreach end [reached $q] {
+      if {[string match */SCD $end] || [string match "port scan_out*" $end]} { set chained 1 }
     }
   }
+  if {!$chained} { fault "spare flops in use whose Q leaves the scan chain" $name }
 }
 
 # don't-touch
@@ -494,7 +656,7 @@ foreach inst $flops {
 # load stops the resizer, so the flow leaves them free. Their cells are
 # checked above.
 dict for {name inst} $spares {
-  if {[regexp {^spare_(\d+_flop_\d+|clock_gate|clock_enable)$} $name]} continue
+  if {[regexp {^spare_(\d+_flop_\d+|clock_gate|clock_enable)$} $name] || [dict exists $used $name]} continue
   if {![$inst isDoNotTouch]} { fault "spares that are not don't-touch" $name }
 }
 
@@ -507,11 +669,12 @@ dict for {rule names} $::faults {
 if {[info exists ::env(SPARES_MAP)] && $::env(SPARES_MAP) ne ""} {
   file mkdir [file dirname $::env(SPARES_MAP)]
   set stream [open $::env(SPARES_MAP) w]
-  puts $stream "instance,cell,x_um,y_um,orientation"
+  puts $stream "instance,cell,x_um,y_um,orientation,used"
   foreach name [lsort [dict keys $spares]] {
     set inst [dict get $spares $name]
     set box [$inst getBBox]
-    puts $stream [format "%s,%s,%.2f,%.2f,%s" $name [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
+    puts $stream [format "%s,%s,%.2f,%.2f,%s,%s" $name [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient] \
+      [expr {[dict exists $used $name] ? "yes" : "no"}]]
   }
   close $stream
   say "spare map written to $::env(SPARES_MAP)"
@@ -522,4 +685,7 @@ say [format "figure spare_share_pct %.3f" $share]
 if {[dict size $centres] && [llength $registers]} { say [format "figure spare_max_distance_um %.2f" $worst_distance] }
 say "figure spare_clusters [dict size $clusters]"
 say "figure spare_cells [dict size $spares]"
+say "figure spare_used [dict size $used]"
+say "figure spare_free $free_count"
+say [format "figure spare_free_share_pct %.3f" $free_share]
 finish done

@@ -95,9 +95,11 @@ alone (`tests/sram_model/README.rst`).
 `make spares-lane` and `make spares-top` measure each level's spares from its routed database
 (their share of the cell area, the farthest register from a cluster, the mix, the ties and the
 spare clock) and write the spare maps into the hand-off folders, and `make spares-bad-input`
-shows the check failing on a lane with its spares taken out. Both checks are part of
-`make signoff-checks`. `make decap-capacitance` measures the decap cells' capacitance and
-leakage in ngspice with the kit's models, the figures that the levels' decap settings carry.
+shows the check failing on a lane with its spares taken out. `make spares-used-bad-input` takes
+spares of a lane copy into use as a metal-only ECO would and holds them to the ECO's list of
+used spares (`SPARES_USED_LIST`). Both checks are part of `make signoff-checks`.
+`make decap-capacitance` measures the decap cells' capacitance and leakage in ngspice with the
+kit's models, the figures that the levels' decap settings carry.
 
 `make ring-reset-timing` steps a ring reset across a ring update in the final netlist with SDF
 from sign-off's parasitics at the slow and fast corners (about 25 minutes on eight processes),
