@@ -157,8 +157,15 @@ utl::teeStringBegin
 report_check_types -max_capacitance -max_slew -violators
 set violators [utl::teeStringEnd]
 set drivers [dict create]
+# A violator is a pin or one of the top's ports, whose driver inside
+# takes the change.
 foreach {line name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL"} {
+    set net [$port getNet]
+  } else {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $driver eq ""} continue
   dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
