@@ -23,11 +23,11 @@ cases:
 decap-capacitance:
 	$(PYTHON) scripts/decap/decap_capacitance.py --out build/decap
 
-lock-check:
+lock-check: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design --out build/signoff/ci-top-design
 	$(SIGNOFF) run signoff/cir_lane.toml --only lock,design --out build/signoff/ci-lane-design
 
-bench-check:
+bench-check: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only lock,design,bench --out build/signoff/ci-top-bench
 
 # The bench's resets and ring runs with the ring reset checks bound in, which
@@ -37,35 +37,39 @@ RING_CHECKS_BAD = build/checks/ring_checks/bad
 
 .PHONY: ring-checks ring-checks-bad-inputs
 
-ring-checks:
+ring-checks: eco-rtl
 	$(RING_CHECKS) --out build/checks/ring_checks
 
 # The bad inputs are the spine with the copy check removed, or with the
-# lanes' hold taken one edge late.
-ring-checks-bad-inputs:
+# lanes' hold taken one edge late. The hold latch would keep the late hold
+# from raising the lanes' ring reset, so that input also passes the combined
+# reset through the latch by feeding it to both of its inputs.
+ring-checks-bad-inputs: eco-rtl
 	rm -rf $(RING_CHECKS_BAD)
 	mkdir -p $(RING_CHECKS_BAD)/no_check $(RING_CHECKS_BAD)/late_hold
-	cp -r rtl/spine $(RING_CHECKS_BAD)/no_check/
+	cp -r build/eco/rtl/spine $(RING_CHECKS_BAD)/no_check/
 	sed -i "s/pending_valid <= ring_live;/pending_valid <= 1'b1;/" $(RING_CHECKS_BAD)/no_check/spine/cir_ring_spine.sv
 	grep -q "pending_valid <= 1'b1;" $(RING_CHECKS_BAD)/no_check/spine/cir_ring_spine.sv
 	! $(RING_CHECKS) --out $(RING_CHECKS_BAD)/no_check --spine $(RING_CHECKS_BAD)/no_check/spine --tests resets
 	grep -q 'u_ring_reset_checks.*committed update .*, of which a copy was made in a ring reset' $(RING_CHECKS_BAD)/no_check/resets.log
-	cp -r rtl/spine $(RING_CHECKS_BAD)/late_hold/
+	cp -r build/eco/rtl/spine $(RING_CHECKS_BAD)/late_hold/
 	sed -i 's/copy_hold <= update_rise || copy_take || copy_delay\[0\];/copy_hold <= copy_take || copy_delay[0] || copy_delay[1];/' \
 	  $(RING_CHECKS_BAD)/late_hold/spine/cir_ring_spine.sv
 	grep -q 'copy_hold <= copy_take || copy_delay\[0\] || copy_delay\[1\];' $(RING_CHECKS_BAD)/late_hold/spine/cir_ring_spine.sv
+	sed -i 's/\.rst_in_n(ring_rst_n_synced)/.rst_in_n(lane_ring_hold_n)/' $(RING_CHECKS_BAD)/late_hold/spine/cir_spine.sv
+	grep -q '\.rst_in_n(lane_ring_hold_n)' $(RING_CHECKS_BAD)/late_hold/spine/cir_spine.sv
 	! $(RING_CHECKS) --out $(RING_CHECKS_BAD)/late_hold --spine $(RING_CHECKS_BAD)/late_hold/spine --tests resets
 	grep -q "u_ring_reset_checks: the lanes' ring reset rose while the spine's synchronized ring reset was low" \
 	  $(RING_CHECKS_BAD)/late_hold/resets.log
 
 # from RTL freeze on, 90% of lines and branches
-coverage:
+coverage: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only coverage --out build/signoff/ci-top-coverage
 
-mutants:
+mutants: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only mutants -j $(NUM_CORES) --out build/signoff/ci-top-mutants
 
-faults:
+faults: eco-rtl
 	$(SIGNOFF) run signoff/masthead_cir.toml --only faults -j $(NUM_CORES) --out build/signoff/ci-top-faults
 
 # The top placed early on an abstract of the placed lane, which needs no
@@ -73,23 +77,26 @@ faults:
 ci-top-early:
 	$(MAKE) top-early LANE_VIEWS=$(abspath build/cir_lane/abstract)
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners,
-# netlist, parasitics and the constraints of every mode.
+# Hand-off views of both levels as released: GDS, LEF, Liberty at three
+# corners, netlist, parasitics and the constraints of every mode.
 HANDOFF = build/handoff
-handoff: lane-gds lane-views top-gds top-views
+handoff: lane-eco-gds lane-eco-views top-eco-gds top-eco-views
 	mkdir -p $(HANDOFF)/cir_lane $(HANDOFF)/masthead_cir
-	cp build/cir_lane/final/6_final.gds $(HANDOFF)/cir_lane/cir_lane.gds
-	cp build/cir_lane/views/cir_lane.lef build/cir_lane/views/cir_lane_*.lib build/cir_lane/views/cir_lane.v \
-	  build/cir_lane/views/cir_lane_*.spef $(HANDOFF)/cir_lane/
+	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/cir_lane/cir_lane.gds
+	cp $(LANE_RELEASE_VIEWS)/cir_lane.lef $(LANE_RELEASE_VIEWS)/cir_lane_*.lib $(LANE_RELEASE_VIEWS)/cir_lane.v \
+	  $(LANE_RELEASE_VIEWS)/cir_lane_*.spef $(HANDOFF)/cir_lane/
 	cp flow/sdc/cir_lane_func.sdc flow/sdc/cir_lane_shift.sdc flow/sdc/cir_lane_bist.sdc flow/sdc/cir_lane_interface.sdc $(HANDOFF)/cir_lane/
-	cp build/masthead_cir/final/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
-	cp build/masthead_cir/views/masthead_cir.lef build/masthead_cir/views/masthead_cir_*.lib \
-	  build/masthead_cir/views/masthead_cir.v build/masthead_cir/views/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/masthead_cir/masthead_cir.gds
+	cp $(TOP_RELEASE_VIEWS)/masthead_cir.lef $(TOP_RELEASE_VIEWS)/masthead_cir_*.lib \
+	  $(TOP_RELEASE_VIEWS)/masthead_cir.v $(TOP_RELEASE_VIEWS)/masthead_cir_*.spef $(HANDOFF)/masthead_cir/
 	cp flow/sdc/masthead_cir_func.sdc flow/sdc/masthead_cir_shift.sdc flow/sdc/masthead_cir_bist.sdc \
 	  flow/sdc/masthead_cir_interface.sdc $(HANDOFF)/masthead_cir/
+	cp flow/masthead_cir/eco_ring_hold.sdc $(HANDOFF)/masthead_cir/masthead_cir_ring_hold.sdc
 
 # the flow first, as the sign-off runs key their inputs with its sources
 include flow/flow.mk
+include flow/top.mk
+include flow/eco.mk
 
 # Sign-off: both levels rebuilt to GDS, the whole sign-off run of each level,
 # the power check on the idle and detection workloads, then the project's
@@ -98,14 +105,15 @@ include flow/flow.mk
 # The pending list only sorts a run's misses into open and failed, so a new
 # row does not make the run again.
 SIGNOFF_INPUTS = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv design.json designs/*.json signoff/*.toml \
-  tests/cases/*/* tests/faults/* flow/sdc/*.sdc)
+  tests/cases/*/* tests/faults/* flow/sdc/*.sdc eco/*.patch flow/masthead_cir/eco_ring_hold.sdc)
 SIGNOFF_SOURCES := $(call sources,signoff,$(SIGNOFF_INPUTS))
 # The flow's targets are absolute paths, so these are too: make then builds
-# the databases from an empty build folder.
-LANE_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/cir_lane/final/6_final.odb $(CURDIR)/build/cir_lane/final/6_final.gds
-TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(CURDIR)/build/masthead_cir/final/6_final.odb $(CURDIR)/build/masthead_cir/final/6_final.gds \
-  $(CURDIR)/build/masthead_cir/synth/1_synth.v \
-  $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(CURDIR)/build/cir_lane/views/$(view))
+# the databases from an empty build folder. The top's design names the ECO's
+# RTL, which the bench reads.
+LANE_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(LANE_FINAL)/6_final.odb $(LANE_FINAL)/6_final.gds
+TOP_SIGNOFF_INPUTS = $(SIGNOFF_SOURCES) $(ECO_RTL)/.patched $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds \
+  $(TOP_ECO_BUILD)/synth/1_synth.v $(LANE_FINAL)/6_final.gds \
+  $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(LANE_RELEASE_VIEWS)/$(view))
 SIGNOFF_REPORTS = build/signoff/cir_lane/report.json \
   build/signoff/masthead_cir/report.json \
   $(foreach level,cir_lane masthead_cir,$(foreach workload,idle detection,build/signoff/$(level)-power-$(workload)/report.json))
@@ -150,7 +158,6 @@ release: $(RELEASE_REPORTS)
 clean:
 	rm -rf build/*
 
-include flow/top.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/ring_reset.mk

@@ -1,11 +1,11 @@
 {
   "top": "masthead_cir",
   "files": [
-    "rtl/cir_pkg.sv",
-    "rtl/common/*.sv",
-    "rtl/lane/*.sv",
-    "rtl/spine/*.sv",
-    "rtl/masthead_cir.sv"
+    "build/eco/rtl/cir_pkg.sv",
+    "build/eco/rtl/common/*.sv",
+    "build/eco/rtl/lane/*.sv",
+    "build/eco/rtl/spine/*.sv",
+    "build/eco/rtl/masthead_cir.sv"
   ],
   "inc": [],
   "clocks": [

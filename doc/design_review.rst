@@ -542,3 +542,63 @@ Also confirmed by the reviewer without a fault: scan shift through every chain o
 with its 33 spare flops; no four-state unknown past a spare flop on its chain; ``equiv`` with
 the spares; the decap's 20 uW of leakage in a lane; 54.5% utilization with the spares; no
 Metal1 spacing fault next to decap (nearest 0.235 um).
+
+The fix of D10 for release 1.3.1 (a latch of two spare cells after the copy hold, so that the
+lanes' ring reset rises only with the spine's synchronized ring reset) went to one more reviewer,
+with the requirements, the plan, the specification, the RTL, the patch and the mapping script,
+hunting faults at resets and mode changes. The reviewer worked D1 and D4 to D6 with the latch,
+a ring reset at every 50 ps step around an update, power-up and the four-state reset run in
+every order of the resets, scan entry and exit, BIST and a waiting update, the loop in static
+timing and in sign-off's checks, and simpler fixes, on RTL models, a timed gate model of the
+latch and release 1.3's routed top. L1 to L5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The project's ring checks build the bench with their own cell models, which lacked the
+       latch's ``sg13g2_a21oi_1`` and ``sg13g2_inv_1``, so ``make ring-checks`` stopped at the
+       Verilator build on the fixed RTL.
+     - moderate
+     - Models of the two cells from their Liberty functions (``scripts/ring_checks/cells.v``).
+       The reviewer's runs with them gave the same counts as without the fix.
+     - ``ring-checks`` in CI
+   * - L2
+     - The late-hold bad input of the ring checks raised the lanes' ring reset through the
+       hold, which the latch now stops, so the bad input passed and the target failed.
+     - moderate
+     - The bad input also feeds the combined reset to both inputs of the latch, which then
+       passes it through as before.
+     - ``ring-checks-bad-inputs``
+   * - L3
+     - The mapping script traced the gate's inputs back through buffers only, and stopped at
+       the ring reset synchronizer's test mux, so it found no synchronized reset (FLW-0146).
+     - moderate
+     - The trace passes the mux by its functional input, and the latch's ``B1`` takes the
+       mux's output, so that in test mode the lanes still follow the pin.
+     - the ECO stage of release 1.3.1
+   * - L4
+     - The loop needs sign-off entries that the plan lacked: a netlist rule allowing it, and a
+       cut for timing, without which the timing audit finds an uncovered loop break. A cut at
+       the inverter or on the net would drop the lanes' recovery and removal checks.
+     - moderate
+     - ``[[allow]]`` for the loop at ``lane_rst_ring_n``, and an ECO constraint file that
+       disables only the a21oi's arc from ``A2``, read in every mode.
+     - ``logic``, ``timing`` and ``constrained`` of the top's sign-off run
+   * - L5
+     - The latch narrows D10 and does not remove it. When the synchronized reset reaches the
+       gate in a window of about 0.17 ns (slow) or 0.08 ns (fast) around the hold's rise, the
+       combined reset dips for less than the loop's delay, and the lanes' reset net carries a
+       runt or the latch goes metastable and may resolve high. The copy check drops the update
+       in every case. The timed run cannot show it, since the written SDF gives the cut arc no
+       delay and the simulator never goes metastable.
+     - minor
+     - The specification states the latch's window. The timed run gives the cut arc the delay
+       of the a21oi's ``A1`` arc from the same SDF.
+     - ``make ring-reset-timing`` counts the rises outside that window

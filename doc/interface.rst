@@ -601,6 +601,14 @@ takes the update until one cycle after the lanes' copy, the lanes' segments are 
 ring reset reaches them up to three core cycles (22.6 ns) plus the reset path after
 ``rst_ring_n`` falls, and ``ring_out`` can show the lanes' old bit 0 for that long.
 
+The hold only keeps off a reset that asserts after it has risen. A latch after the hold lets
+the lanes' ring reset rise only with the spine's synchronized ring reset, so a ring reset that
+asserts within the cancel path before the edge that takes the update, as the hold rises, keeps
+the lanes in reset throughout. Where the two meet within about 0.2 ns, the lanes' reset can
+carry a short pulse. The check drops the update in every such case (*Masthead-CIR design
+review*, D10 and L5). Releases up to 1.3 have no latch and release the lanes' segments for up
+to three core cycles in that case.
+
 For example, with the update taken at edge E1, the lanes copy at E3. A ring reset asserted a
 full core cycle before E1 cancels the update before it is taken. One asserted closer to E1,
 within the cancel path (about 4 ns from the pin at the slow corner), or anywhere between

@@ -12,7 +12,7 @@ checks:
 
 # Each level's final database, or its placed one until the level is routed.
 # The databases are not prerequisites, so a check never starts the flow.
-LANE_SCAN_DB ?= $(firstword $(wildcard $(LANE_BUILD)/final/6_final.odb) $(LANE_BUILD)/placed.odb)
+LANE_SCAN_DB ?= $(firstword $(wildcard $(LANE_FINAL)/6_final.odb) $(LANE_BUILD)/placed.odb)
 TOP_SCAN_DB ?= $(firstword $(wildcard $(TOP_FINAL)/6_final.odb) $(TOP_BUILD)/placed.odb)
 
 # scan shift
@@ -94,7 +94,7 @@ BIST_NETLIST_BUILD ?= $(CHECKS_BUILD)/bist_netlist
 BIST_NETLIST_THREADS ?= 3
 BIST_NETLIST_SEED ?= 1
 BIST_NETLIST_TOP ?= $(TOP_FINAL)/6_final.v
-BIST_NETLIST_LANE ?= $(LANE_BUILD)/final/6_final.v
+BIST_NETLIST_LANE ?= $(LANE_FINAL)/6_final.v
 BIST_NETLIST = $(PYTHON) $(PROJECT)/scripts/bist_netlist/bist_netlist.py \
   --bench $(PROJECT)/tb/masthead_cir_tb.sv --package $(PROJECT)/rtl/cir_pkg.sv \
   $(addprefix --model ,$(FRAME_LIMIT_MODELS)) $(addprefix --rtl ,$(wildcard $(PROJECT)/rtl/*/)) \

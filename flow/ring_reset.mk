@@ -6,7 +6,7 @@
 RING_RESET_BUILD ?= $(PROJECT)/build/checks/ring_reset_timing
 RING_RESET_REPORT ?= $(PROJECT)/build/checks/ring_reset_timing.rpt
 RING_RESET_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
-RING_RESET_LANE_NETLIST ?= $(LANE_BUILD)/final/6_final.v
+RING_RESET_LANE_NETLIST ?= $(LANE_FINAL)/6_final.v
 RING_RESET_TOP_PARASITICS ?= $(PROJECT)/build/signoff/masthead_cir/parasitics
 RING_RESET_LANE_PARASITICS ?= $(PROJECT)/build/signoff/cir_lane/parasitics
 RING_RESET_CORNERS ?= slow,fast

@@ -21,9 +21,9 @@ signoff-checks:
 
 # Each level's latest database with a built clock tree, or its routed one.
 # The databases are not prerequisites, so a check never starts the flow.
-LANE_TREE_DB ?= $(firstword $(wildcard $(LANE_BUILD)/final/6_final.odb $(LANE_BUILD)/grt.odb) $(LANE_BUILD)/cts.odb)
+LANE_TREE_DB ?= $(firstword $(wildcard $(LANE_FINAL)/6_final.odb $(LANE_BUILD)/grt.odb) $(LANE_BUILD)/cts.odb)
 TOP_TREE_DB ?= $(firstword $(wildcard $(TOP_FINAL)/6_final.odb $(TOP_BUILD)/grt.odb) $(TOP_BUILD)/cts.odb)
-LANE_ROUTED_DB ?= $(LANE_BUILD)/final/6_final.odb
+LANE_ROUTED_DB ?= $(LANE_FINAL)/6_final.odb
 TOP_ROUTED_DB ?= $(TOP_FINAL)/6_final.odb
 
 # clock insertion, fanout and gating share
@@ -35,7 +35,7 @@ TOP_ROUTED_DB ?= $(TOP_FINAL)/6_final.odb
 INSERTION_LANE_SPEF ?= $(wildcard $(SIGNOFF_RUNS)/cir_lane/parasitics/slow_1p08V_125C.spef)
 INSERTION_TOP_SPEF ?= $(wildcard $(SIGNOFF_RUNS)/masthead_cir/parasitics/slow_1p08V_125C.spef)
 INSERTION_LANE_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-INSERTION_TOP_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/cir_lane_slow.lib
+INSERTION_TOP_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_RELEASE_VIEWS)/cir_lane_slow.lib
 INSERTION_LANE_REPORT = $(OWNCHECKS_BUILD)/insertion/cir_lane.rpt
 INSERTION = $(OPENROAD_RUN) $(PROJECT)/scripts/insertion/insertion.tcl
 
@@ -69,18 +69,21 @@ utilization-top:
 	  $(UTILIZATION),$(OWNCHECKS_BUILD)/utilization/masthead_cir.log,$(OWNCHECKS_BUILD)/utilization/masthead_cir.rpt)
 
 # spare cells of both routed levels, and the spare map of each in the hand-off
+# The spares that each level's metal-only ECO connected are on its list.
 SPARES = $(OPENROAD_RUN) $(PROJECT)/scripts/spares/spares.tcl
 SPARES_MAPS = $(PROJECT)/build/handoff
 
 spares-lane:
 	mkdir -p $(OWNCHECKS_BUILD)/spares
 	$(call show,SPARES_LEVEL=cir_lane SPARES_DB=$(LANE_ROUTED_DB) SPARES_REPORT=$(OWNCHECKS_BUILD)/spares/cir_lane.rpt \
+	  SPARES_USED_LIST=$(LANE_FINAL)/spares_used.txt \
 	  SPARES_MAP=$(SPARES_MAPS)/cir_lane/cir_lane_spares.csv \
 	  $(SPARES),$(OWNCHECKS_BUILD)/spares/cir_lane.log,$(OWNCHECKS_BUILD)/spares/cir_lane.rpt)
 
 spares-top:
 	mkdir -p $(OWNCHECKS_BUILD)/spares
 	$(call show,SPARES_LEVEL=masthead_cir SPARES_DB=$(TOP_ROUTED_DB) SPARES_REPORT=$(OWNCHECKS_BUILD)/spares/masthead_cir.rpt \
+	  SPARES_USED_LIST=$(TOP_FINAL)/spares_used.txt \
 	  SPARES_MAP=$(SPARES_MAPS)/masthead_cir/masthead_cir_spares.csv \
 	  $(SPARES),$(OWNCHECKS_BUILD)/spares/masthead_cir.log,$(OWNCHECKS_BUILD)/spares/masthead_cir.rpt)
 

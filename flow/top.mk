@@ -9,9 +9,6 @@ TOP_CANONICAL = $(TOP_BUILD)/orfs/results/ihp-sg13g2/masthead_cir/base/1_1_yosys
 TOP_SDC = $(wildcard $(FLOW_ROOT)/sdc/masthead_cir_*.sdc)
 TOP_SCRIPTS = $(FLOW_ROOT)/masthead_cir
 
-# The top as signed off and handed over
-TOP_FINAL = $(TOP_BUILD)/final
-
 # The top is built on the routed lane's views. CI places it early on an
 # abstract of the placed lane instead (LANE_VIEWS=$(LANE_BUILD)/abstract).
 LANE_VIEWS ?= $(LANE_BUILD)/views

@@ -9,10 +9,16 @@ design = "designs/cir_lane.json"
 [vars]
 workload = "test=workload"
 
+# Release 1.3.1: the metal-only ECO of release 1.3's routed lane
 [files]
 synth = "build/cir_lane/synth/1_synth.v"
-odb = "build/cir_lane/final/6_final.odb"
-gds = "build/cir_lane/final/6_final.gds"
+odb = "build/cir_lane_eco/final/6_final.odb"
+gds = "build/cir_lane_eco/final/6_final.gds"
+
+# Release 1.3's routed lane, which make rebuilds from rtl/ and the flow
+[frozen]
+start = "build/cir_lane/final/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
 
 [[mode]]
 name = "func"

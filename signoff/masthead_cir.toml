@@ -10,13 +10,20 @@ patience = 4
 # abstract instead), and the power check's run, which -D workload=test=idle
 # or test=detection replaces for the project's power ratios.
 [vars]
-lane_views = "build/cir_lane/views"
+lane_views = "build/cir_lane_eco/views"
 workload = "test=workload"
 
+# Release 1.3.1: the metal-only ECO of release 1.3's routed top, compared with
+# the synthesis of the fixed RTL
 [files]
-synth = "build/masthead_cir/synth/1_synth.v"
-odb = "build/masthead_cir/final/6_final.odb"
-gds = "build/masthead_cir/final/6_final.gds"
+synth = "build/masthead_cir_eco/synth/1_synth.v"
+odb = "build/masthead_cir_eco/final/6_final.odb"
+gds = "build/masthead_cir_eco/final/6_final.gds"
+
+# Release 1.3's routed top, which make rebuilds from rtl/ and the flow
+[frozen]
+start = "build/masthead_cir/final/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
 
 # Full-load power, a tenth below release 1.1's 173.64 mW of standard cells in
 # the block (156.3 mW), with the 16 SRAMs' 12.12 mW that this figure also counts
@@ -26,15 +33,15 @@ max = 168.4
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/masthead_cir_func.sdc"]
+sdc = ["flow/sdc/masthead_cir_func.sdc", "flow/masthead_cir/eco_ring_hold.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/masthead_cir_shift.sdc"]
+sdc = ["flow/sdc/masthead_cir_shift.sdc", "flow/masthead_cir/eco_ring_hold.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["flow/sdc/masthead_cir_bist.sdc"]
+sdc = ["flow/sdc/masthead_cir_bist.sdc", "flow/masthead_cir/eco_ring_hold.sdc"]
 
 # The project's own model of the macro, written from its datasheet, with cell faults that
 # a plusarg plants for the BIST run. Without one it is fault-free and matches the kit's model
@@ -46,7 +53,7 @@ model = ["tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 [[macro]]
 name = "cir_lane"
 lef = "$lane_views/cir_lane.lef"
-gds = "build/cir_lane/final/6_final.gds"
+gds = "build/cir_lane_eco/final/6_final.gds"
 lib = { slow = "$lane_views/cir_lane_slow.lib", typical = "$lane_views/cir_lane_typ.lib", fast = "$lane_views/cir_lane_fast.lib" }
 
 [[crossing]]
@@ -122,7 +129,14 @@ reason = "the ring domain's released reset asserts the core-side two-flop reset 
 scheme = "other"
 from = ["u_spine.u_ring.lane_copy_pending"]
 to = ["u_lane*.rst_ring_n"]
-reason = "the copy hold, one core register, delays the assertion of the lanes' ring reset from the edge that takes an update until one cycle after the lanes' copy; it rises only on an update that the core takes while the ring reset is high, so the reset is asserted asynchronously and released by the spine's ring reset synchronizer on clk_ring, and a ring reset that the copy check sees drops the update in every segment"
+reason = "the copy hold, one core register, delays the assertion of the lanes' ring reset from the edge that takes an update until one cycle after the lanes' copy; a latch after it lets the lanes' ring reset rise only with the spine's ring reset synchronizer on clk_ring, so the reset is asserted asynchronously and released on clk_ring, and a ring reset that the copy check sees drops the update in every segment"
+
+# The lanes' ring reset passes a latch of two cells (design review D10), cut
+# for timing at the a21oi's feedback input by eco_ring_hold.sdc.
+[[allow]]
+what = "loop"
+names = ["lane_rst_ring_n"]
+reason = "the hold latch on the lanes' ring reset is an a21oi and an inverter in a loop, so that the reset rises only with the synchronized ring reset"
 
 # Rounding to four bits adds half a step and drops the two lowest bits, so
 # the lowest bit of each 6-bit sample never reaches the result.

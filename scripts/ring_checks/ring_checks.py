@@ -14,7 +14,8 @@ HERE = Path(__file__).parent
 PROJECT = HERE.parent.parent
 CHECKS = PROJECT / "tb/ring_reset_checks.sv"
 MODELS = [PROJECT / "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
-          PROJECT / "scripts/scan_shift/clock_gate.v"]
+          PROJECT / "scripts/scan_shift/clock_gate.v",
+          HERE / "cells.v"]
 
 # sign-off's bench build, flags and plusargs as it gives them
 VERILATOR_FLAGS = ["--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",

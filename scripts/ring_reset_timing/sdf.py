@@ -43,6 +43,21 @@ def pick(text, corner_value):
 HOLD = re.compile(r"\(HOLD \((posedge|negedge) D\) \(posedge CLK\) (\([^)]*\))\)")
 
 
+CUT_ARC = re.compile(r"\(IOPATH A2 Y ((?:\([^)]*\) ?)+)\)")
+A1_ARC = re.compile(r"\(IOPATH A1 Y ((?:\([^)]*\) ?)+)\)")
+
+
+def fill_cut_arc(block):
+    """The hold latch's a21oi with its A2 arc, which the timer writes without delay since the
+    latch's loop is cut there, given the delay of its A1 arc. Returns the block and whether
+    the arc was filled."""
+    cut = CUT_ARC.search(block)
+    first = A1_ARC.search(block)
+    if not cut or not first or re.search(r"[1-9]", cut.group(1)):
+        return block, False
+    return block[:cut.start()] + f"(IOPATH A2 Y {first.group(1)})" + block[cut.end():], True
+
+
 def convert(source, target, keep, ports, corner_value, checks_for=()):
     """Rename kept cells to their flat identifiers and drop the rest: conditional
     IOPATHs (Icarus would ignore them; each has an unconditioned twin), timing checks
@@ -111,6 +126,9 @@ def convert(source, target, keep, ports, corner_value, checks_for=()):
             raise ValueError(f"{name}: conditional IOPATHs without an unconditioned one")
         block, conditional = re.subn(r"\n    \(COND [^\n]*\n     \(IOPATH [^\n]*\)\)", "", block)
         counts["conditional iopath dropped"] += conditional
+        if celltype.startswith("sg13g2_a21oi"):
+            block, filled = fill_cut_arc(block)
+            counts["cut arc given its A1 delay"] += filled
         counts["iopath kept"] += len(re.findall(r"\(IOPATH ", block))
         if "(COND" in block:
             raise ValueError(f"unparsed conditional path in {name}")

@@ -1,0 +1,234 @@
+# Metal-only ECO on a routed level: spares reconnected and nets routed again
+source $::env(PROJECT_ROOT)/flow/common/stage.tcl
+set start $::env(ECO_START)
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports $::env(BUILD_DIR)/final
+
+# parasitics of the start
+# Extraction rewrites the wires that it measures, so it runs in a session of
+# its own and the edits start from intact wires.
+set ::start_spef $::env(RESULTS_DIR)/eco_start
+set extraction $::env(OBJECTS_DIR)/eco_extract_start.tcl
+set file [open $extraction w]
+puts $file "source $::env(PROJECT_ROOT)/flow/common/stage.tcl"
+puts $file "read_db $start"
+puts $file "write_corner_spefs $::start_spef"
+close $file
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
+
+read_db $start
+apply_settings
+set ::clock_tree_built 1
+read_corner_spefs $::start_spef
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+utl::teeFileBegin $reports/eco_metal_before.rpt
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 4
+utl::teeFileEnd
+
+# cells before the edits
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set places_before [cell_places]
+
+# spares
+# A free spare has every input on a tie net of the spares and an output that
+# drives nothing. The edits take spares by function from the nearest
+# cluster, and every pin they move is recorded for the spares check.
+set ::spare_reach [expr {$::env(ECO_SPARE_REACH) * $micron}]
+set ::spares_taken {}
+set ::spare_pins [dict create]
+set ::touched_nets [dict create]
+
+proc point_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc spare_is_free {inst} {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    # A spare flop's clock and scan pins are on live nets from the start.
+    if {$net eq "NULL" || [[$term getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    if {[[$term getMTerm] getName] in {CLK SCE SCD}} continue
+    if {[$term isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $term && [[$load getMTerm] getName] ne "SCD"} { return 0 }
+      }
+      foreach port [$net getBTerms] {
+        if {![string match scan_out* [$port getName]]} { return 0 }
+      }
+    } elseif {![regexp {^spare_[0-9]+_(low_[0-9]+|high)$} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# nearest free spare of a function to a point in database units
+proc spare_near {function point} {
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare_\[0-9\]+_${function}_\[0-9\]+\$" [$inst getName]]} continue
+    if {[$inst getName] in $::spares_taken || ![spare_is_free $inst]} continue
+    lassign [point_of $inst] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL" || $best_distance > $::spare_reach} {
+    utl::error FLW 120 [format "no free spare %s within %.0f um of (%.1f, %.1f)" $function \
+      $::env(ECO_SPARE_REACH) [expr {[lindex $point 0] / $::micron}] [expr {[lindex $point 1] / $::micron}]]
+  }
+  lappend ::spares_taken [$best getName]
+  $best setDoNotTouch 0
+  utl::info FLW 121 [format "%s taken, %.1f um away" [$best getName] [expr {$best_distance / $::micron}]]
+  return $best
+}
+
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched_nets [$net getName] $net }
+}
+
+# A pin moves to a net. Tie nets are don't-touch, which OpenDB enforces, so
+# the mark is cleared around the change and set again.
+proc move_pin {inst pin net} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} { utl::error FLW 122 "[$inst getName] has no pin $pin" }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $term disconnect
+    $old setDoNotTouch $held
+    touch $old
+  }
+  $term connect $net
+  touch $net
+  if {[string match spare_* [$inst getName]]} { dict set ::spare_pins [$inst getName] $pin [$net getName] }
+}
+
+# a new net for a spare's output, with a name that the edit gives
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} { utl::error FLW 123 "net $name already exists" }
+  return $net
+}
+
+# the level's edits
+# Constraints that name the changed logic come after them.
+global_route -start_incremental
+source $::env(ECO_EDITS)
+proc read_eco_constraints {} {
+  if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} { read_sdc $::env(ECO_SDC) }
+}
+read_eco_constraints
+
+# no cell added, moved, resized or removed
+set changed {}
+set places_after [cell_places]
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    lappend changed "$name removed"
+  } elseif {[dict get $places_after $name] ne $place} {
+    lappend changed "$name changed from $place to [dict get $places_after $name]"
+  }
+}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} { lappend changed "$name added" }
+}
+if {[llength $changed]} { utl::error FLW 124 "the edits changed cells:\n[join $changed \n]" }
+
+# wires of touched nets
+foreach net [dict values $::touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 125 "[llength $::spares_taken] spares taken, [dict size $::touched_nets] nets to route again"
+set stream [open $reports/eco_metal_nets.rpt w]
+puts $stream [join [lsort [dict keys $::touched_nets]] \n]
+close $stream
+global_route -end_incremental -congestion_report_file $reports/eco_metal_congestion.rpt
+
+# detailed route
+set route_args [list -output_drc $reports/eco_metal_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1]
+detailed_route {*}$route_args
+
+# antennas
+# Jumpers first, which change only the routing. A net that still breaks the
+# rule then takes the nearest free spare diode.
+if {[check_antennas]} {
+  repair_antennas -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $reports/eco_metal_antenna.rpt]} {
+  set stream [open $reports/eco_metal_antenna.rpt]
+  set text [read $stream]
+  close $stream
+  set nets [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $text]]
+  set diodes 0
+  foreach {match name} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 126 "antenna report names net $name, which does not exist" }
+    set driver [$net getFirstOutput]
+    set point [expr {$driver eq "NULL" ? [point_of [[lindex [$net getITerms] 0] getInst]] : [point_of [$driver getInst]]}]
+    move_pin [spare_near diode $point] A $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr diodes
+  }
+  if {$diodes == 0} { utl::error FLW 127 "antenna violations remain, but the report names no net" }
+  utl::info FLW 128 "$diodes spare diodes connected"
+  global_route
+  detailed_route {*}$route_args
+  if {[check_antennas]} { utl::error FLW 129 "antenna violations remain after the spare diodes" }
+}
+
+# checks
+if {![design_is_routed]} { utl::error FLW 130 "nets are left unrouted" }
+check_placement -verbose
+check_supplies
+
+# final database, DEF for the GDS merge, netlist, spares in use
+write_db $::env(BUILD_DIR)/final/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(BUILD_DIR)/final/6_final.v
+set stream [open $::env(BUILD_DIR)/final/spares_used.txt w]
+puts $stream "# spares that the metal-only ECO connected, with the nets on their pins"
+foreach name $::spares_taken {
+  set pins [dict get $::spare_pins $name]
+  puts $stream "$name [join [lmap {pin net} $pins { string cat $pin = $net }]]"
+}
+close $stream
+
+# reports with sign-off's corners
+write_corner_spefs $::env(RESULTS_DIR)/eco_final
+read_corner_spefs $::env(RESULTS_DIR)/eco_final
+read_constraints
+read_eco_constraints
+set_propagated_clock [all_clocks]
+utl::teeFileBegin $reports/eco_metal.rpt
+report_tns
+report_wns
+report_worst_slack -min
+check_antennas
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 4
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
+report_design_area
+utl::teeFileEnd
