@@ -229,6 +229,21 @@ decap cells are fixed in place and must not be moved, since they hold Metal1 und
 wires. A metal-only change is made as described in *Masthead-CIR specification*, Metal-only
 ECO.
 
+Release 1.3.1 is such a change. Its top uses two spares of the spine, an ``sg13g2_a21oi_1`` and
+an ``sg13g2_inv_1``, as the hold latch on the lanes' ring reset, listed as in use in the spare
+map. Its lane uses no spare: it swaps like pins of gates on the accumulate adder's thinnest path
+and routes that path's long nets at twice the spacing. The hand-off constraints of the top
+include ``masthead_cir_ring_hold.sdc``, which cuts the latch's loop for timing at the a21oi's
+``A2`` input. A chip-level timing run must read it with the top's constraints, or the timer
+breaks the loop where it chooses and may leave the lanes' ring reset untimed.
+
+To make a further change, a script in the manner of ``flow/masthead_cir/eco_ring_hold.tcl`` is
+run by ``flow/common/eco_metal.tcl`` on the released database: it finds the logic by query,
+takes the nearest free spare of each function (``spare_near``), moves pins (``move_pin``) and
+leaves the routing, the antenna repair and the check that no cell moved to the stage. The new
+netlist is then proved against the synthesis of the changed RTL with ``equiv``, and the stage's
+list of spares in use is handed to the spare check.
+
 Every data net of the block is held to a transition of 1.0 ns at every corner, which the
 constraints of every mode set, and the chip's constraints should keep that limit at the block's
 ports.

@@ -194,7 +194,9 @@ Each reset is active low with asynchronous assertion. Its release is synchronize
 ``rst_ring_n`` from the spine's synchronizers, and those release paths are timed as recovery
 and removal at the top. The core reset then passes one release flop (``cir_reset_stage``) in
 each lane and one in the spine, all clocked by ``clk_core`` and fed by the same synchronizer,
-so every level leaves the reset in the same cycle. The lane's flop sits beside its root clock
+so every level leaves the reset in the same cycle. From release 1.3.1 the lanes' ring reset passes a
+latch of two cells after the copy hold (``cir_reset_hold``), which lets it rise only with the
+spine's synchronized ring reset (design review D10 and L5). The lane's flop sits beside its root clock
 gate on the lane's early, ungated branch. Without it the spine's synchronizer, which is clocked
 late in the block's tree, drove the root gates' enables directly and missed their setup by
 about 1 ns in flat timing, because a root gate is clocked at the start of its lane's branch. In test mode the pins drive the flops directly. What each reset alone
@@ -757,6 +759,30 @@ proves the new netlist against the synthesis of the changed RTL, which stands as
 ``eco/`` and is applied to a copy.
 ``make signoff`` builds the release's base from its RTL first and then the ECO stages.
 
+Release 1.3.1 makes two such changes. In the lane, the thinnest setup path is the accumulate
+adder's read-modify-write (design review P1), whose slowest gates have no larger size. No spare
+lies near enough to split a load there: the nearest spare of each function is 54 to 131 um from
+the gates of that path. In the placement estimate of release 1.3's lane, 14 of the 16 splits
+with a spare of the same function or a spare buffer cost the path 29 to 493 ps, since the new
+wire outweighed the load it took away, and the other two changed nothing. The lane's stage instead moves each critical input on that path to the like pin of the
+same gate (two inputs of an XNOR, NAND or NOR, ``A1`` and ``A2`` of an AND-OR) where that gives
+the path more slack. Each swap is judged with the routed parasitics, the two pins' nodes
+exchanged in the SPEF (``flow/common/spef_swap.py``), since the pins lie within a micron of each
+other, and is kept only if the path gains 2 ps and the thinnest path loses nothing. The nets of
+that path and of the next thinnest path that span 30 um or more are then routed again under a
+rule of twice the minimum spacing, which lowers the coupling that makes up much of their
+capacitance. The metal alone changes, and the frozen check holds the cells.
+
+In the top, the hold latch of design review D10 is mapped onto a spare ``sg13g2_a21oi_1`` and a
+spare ``sg13g2_inv_1`` of the nearest cluster. The gate that joins the synchronized ring reset
+and the copy hold keeps its place; its loads move to the inverter, whose net takes the RTL's
+name ``lane_rst_ring_n``, and the a21oi's ``B1`` takes the synchronized reset after the test
+mux. The fixed RTL is ``eco/lane_ring_hold.patch``, which adds ``cir_reset_hold`` behind the
+copy hold. Synthesis of the fixed RTL takes that module as a black box, because ABC's mapping
+crashes on its loop, and appends the module's own netlist, which is two kit cells already. The
+loop is listed for sign-off and cut for timing at the a21oi's feedback input
+(``flow/masthead_cir/eco_ring_hold.sdc``), which every mode of the top reads.
+
 RTL freeze
 ----------
 
@@ -791,4 +817,7 @@ Changes after the freeze:
    * - ring copy check in the spine's ring control, in rtl/ from release 1.2
      - design review D5 and D6, shown by the timed ring reset run, which failed in 52 and 18 steps on release 1.0
      - *Ring copy check*, the ECO of release 1.1
+   * - hold latch on the lanes' ring reset (``eco/lane_ring_hold.patch``), the metal-only ECO of release 1.3.1
+     - design review D10, counted by the timed ring reset run in 47 and 17 steps on release 1.2.2
+     - *Release 1.3.1*
 

@@ -78,7 +78,7 @@ Release runs
 ------------
 
 Each release run is ``make -j2 signoff NUM_CORES=8`` on a clean clone beside the locked limits,
-with an empty build folder. Four were started this round, and none has yet given release 1.3.
+with an empty build folder. Four were stopped or failed before the fifth gave release 1.3.
 
 * 99ddee3 was stopped during its lane's detailed route, when the review's S3 called for the
   lane's spare clock gate below its root gate (d47bb34).
@@ -116,7 +116,53 @@ with an empty build folder. Four were started this round, and none has yet given
   The top's idle and detection power runs and the own checks had not run when this record was
   written.
 
-The lane of that run, with everything else of the release 1.3 flow, against release 1.2.2's:
+* 08fdafe (e1717f5's flow) built the lane, whose whole run ended SIGNOFF PASS, and the top to
+  its routed database, and stopped at the top's ECO stage::
+
+      res_data[21]                            0.95    1.11   -0.16 (VIOLATED)
+      [WARNING STA-0363] pin 'res_data[21]' not found.
+      Error: eco.tcl, 165 TypeError in method 'sta_to_db_pin', argument 1 of type 'Pin *'
+
+  The ECO's electrical step found an output port over its 0.95 ns margin and looked the port
+  up as a pin. A port among the violators is now traced to its driver through the port's own
+  net (1a4ea5c), and the spare check's trace of the spare clock stops at the first clock gate
+  (7960f93), since it had walked through the lane's root gate to ``clk_core`` and failed the
+  lane's spare gate. With both, ``make -j2 signoff NUM_CORES=8`` went on in the same folder on
+  1a4ea5c: every database up to the top's routed one, and the lane's sign-off runs, stood, since
+  neither change is an input of theirs. The ECO stage sized up the two port drivers
+  (``sg13g2_buf_8`` to ``sg13g2_buf_16``) and added two delay cells for hold. The first part took
+  85 minutes and the second 54.
+
+Release 1.3 is 1a4ea5c, from that run. The lane's whole run ends SIGNOFF PASS (30 passed) and
+the top's SIGNOFF OPEN (30 passed) with the mutation bar open as before::
+
+    SIGNOFF PASS cir_lane: 30 passed
+    SIGNOFF OPEN masthead_cir (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, record
+
+Every own check passed but one. ``insertion-top`` failed by 13 ps::
+
+    clk_core    spine's latest 0.313 ns below the lanes' latest (plan 0 to 0.3)
+    MISS spine's latest core register 0.313 ns below the lanes' latest, not 0 to 0.3
+
+The lanes' latest ``clk_core`` register is now a spare flop on a clock buffer of its own
+(``spare_02_flop_0/CLK``, 2.459 ns inside the lane, where release 1.2.2's latest register was at
+2.306 ns). A spare flop sees no clock edge in ``func`` and ``bist``. A copy of the check that
+leaves the spare flops out puts the lanes' latest register at 2.238 ns inside the lane and the
+spine's 0.092 ns below it. The miss stands in ``signoff/pending``. So ``make signoff`` ended with
+exit 2, on that check alone.
+
+``make release`` then passed the lane (30 passed) and failed the top on its mutation bar, as
+before. ``make antenna-strict`` (21 min) found one net at a ratio of 200.35 against 200, the
+select ``net14626`` of ``_12265_`` (``sg13g2_mux2_1``) in the spine, driven by a
+``sg13g2_buf_1`` and with no diode::
+
+    FAIL Ant.b_Metal4 at polygon: (1143.31,1491.77;1143.31,1492.51;1143.44,1492.51;1143.44,1491.77): ratio 200.35
+    8 markers
+    ANTENNA STRICT FAIL
+
+Sign-off's own antenna check passes that net. It stands open as well.
+
+The lane of a1b5cec's run, with everything else of the release 1.3 flow, against release 1.2.2's:
 
 ========================================  ===========================  ===========================
 figure                                    release 1.2.2 (12d9ae2)      a1b5cec, lane
