@@ -1,11 +1,11 @@
 {
   "top": "masthead_cir",
   "files": [
-    "build/eco/rtl/cir_pkg.sv",
+    "rtl/cir_pkg.sv",
     "build/eco/rtl/common/*.sv",
-    "build/eco/rtl/lane/*.sv",
+    "rtl/lane/*.sv",
     "build/eco/rtl/spine/*.sv",
-    "build/eco/rtl/masthead_cir.sv"
+    "rtl/masthead_cir.sv"
   ],
   "inc": [],
   "clocks": [
