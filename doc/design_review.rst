@@ -602,3 +602,7 @@ latch and release 1.3's routed top. L1 to L5 are its findings.
      - The specification states the latch's window. The timed run gives the cut arc the delay
        of the a21oi's ``A1`` arc from the same SDF.
      - ``make ring-reset-timing`` counts the rises outside that window
+
+With the latch, the timed ring reset run of release 1.3.1 counted no step in which a lane's ring
+reset rose while the synchronized one was low, at either corner, where release 1.3 counted 34
+and 13. Within L5's window that run cannot decide, so D10 is closed outside it.

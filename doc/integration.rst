@@ -21,16 +21,18 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.2.2 (commit 12d9ae2) has these latest arrivals at the slow corner,
+The routed block of release 1.3.1 (commit a97953c) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
-``insertion-top``). The neighbours should be balanced to them.
+``insertion-top``). The neighbours should be balanced to them. The lanes' core figures are set by
+a spare flop, which sees no clock edge outside test mode, and their latest functional register
+comes about 0.22 ns earlier.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.775                  3.650 to 3.972           3.972
-``clk_sample``  2.221                  none                     2.221
-``clk_ring``    2.451                  2.363 to 2.443           2.451
+``clk_core``    3.554                  3.805 to 3.871           3.871
+``clk_sample``  2.040                  none                     2.040
+``clk_ring``    2.456                  2.277 to 2.361           2.456
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The packet-sync and
@@ -258,20 +260,18 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views come from the final databases of release 1.2.2 (commit 12d9ae2), which its release
-run made with ``make signoff`` from an empty build folder. Both levels are built from RTL. The
-lane's clock tree has smaller buffers than in release 1.1 and its outline is 23 um shorter, so
-its LEF, Liberty (clock-tree latency, pin timing and power) and GDS differ from release 1.1's.
-Its SRAMs are clocked earlier than in release 1.2, so its Liberty's clock-tree latency is 0.07
-to 0.08 ns shorter than release 1.2's (2.044 ns the longest path at the slow corner). The lane
-of release 1.2.2 is byte-identical to release 1.2.1's, and so are its Liberty, netlist and GDS.
-Its LEF now gives each signal pin the gate area (``ANTENNAGATEAREA``) and diffusion area
-(``ANTENNADIFFAREA``) of the cells on its net inside the lane, so that a parent's antenna
-repair and check see the gates behind an input pin. The top's abstract carries the same
-figures for its own ports.
-The lane's whole sign-off run and its release run end PASS, while the top's whole run ends
-OPEN on its mutation bar. The top's abstract and Liberty are written from its routed database
-with the lanes inside.
+The views come from the final databases of release 1.3.1 (commit a97953c), the metal-only ECO
+of release 1.3 (commit 1a4ea5c), which ``make signoff`` builds from RTL in an empty build folder
+before the ECO stages. Against release 1.2.2, both levels hold spare cells and decap, and every
+data net meets 1.0 ns. The lane's GDS and netlist carry the ECO's swapped pins and re-spaced
+wires on the accumulate adder, so its Liberty's setup arcs into the SRAMs' data pins are
+unchanged but its routed lane is release 1.3.1's. The top's GDS and netlist carry the hold
+latch on the lanes' ring reset, and its constraints include ``masthead_cir_ring_hold.sdc``. The
+LEF of each level gives each signal pin the gate and diffusion areas of the cells on its net,
+through the lanes for the top's ports. The spare maps (``*_spares.csv``) list every spare with
+its place and whether it is in use. The lane's whole sign-off run and its release run end PASS,
+while the top's whole run ends OPEN on its mutation bar. The top's abstract and Liberty are
+written from its routed database with the lanes inside.
 
 =================  ================================================  ===========================
 view               files                                             corners
@@ -286,11 +286,11 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ================================================  ===========================
 
-At full load the block draws 162.2 mW at the typical corner by sign-off's count (each lane at
-34.9 mW), about 135 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.72% on
-VDD and 0.73% on VSS at that power, and the lane's adds 0.06% on VDD and 0.05% on VSS. In the
-bench's idle workload the standard cells draw 12.35% of their full-load power, and in detection
-33.40%. The drop maps and the power table are in the project's run records.
+At full load the block draws 163.0 mW at the typical corner by sign-off's count (each lane at
+35.0 mW), about 135 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.69% on
+VDD and 0.72% on VSS at that power, and the lane's adds 0.07% on VDD and 0.04% on VSS. In the
+bench's idle workload the standard cells draw 12.25% of their full-load power, and in detection
+33.32%. The drop maps and the power table are in the project's run records.
 
 What is still open at hand-off, the top's mutation bar, is listed in the README with its
 figures.

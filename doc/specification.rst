@@ -753,7 +753,7 @@ that is on another net than listed, and without a list on any spare in use. An i
 in use may stay on its tie net only where the list puts it there.
 
 The stage writes its own database, DEF, GDS, netlist and list of spares beside the release's.
-Sign-off runs on them with its own configuration, whose ``[frozen]`` table keeps
+Sign-off runs on them with the level's configuration, whose ``[frozen]`` table keeps
 ``base_layers``, ``pins`` and ``outline`` against the release's final database, and ``equiv``
 proves the new netlist against the synthesis of the changed RTL, which stands as a patch in
 ``eco/`` and is applied to a copy.

@@ -69,3 +69,83 @@ synchronized one was low::
 
 Release 1.2.2's whole sweep, from 8 ns before that edge to 19 ns after it, counted 47 such steps
 at the slow corner.
+
+Release run
+-----------
+
+``make -j2 signoff NUM_CORES=8`` ran on a clean clone of 0ecfe7b beside the locked limits, with
+an empty build folder, in 171 minutes beside other runs. It built release 1.3 from RTL, byte for
+byte the databases of release 1.3's run from the synthesis to the final database of both levels
+but for the lane's global route database, and then the metal-only stages. The lane's stage gave
+the database of its trial at four threads, byte for byte.
+
+In the top the stage took ``spare_20_a21oi_0`` (83.3 um away) and ``spare_20_inv_0`` (80.1 um)
+and routed five nets again; the spare check found both in use and on the stage's list::
+
+    spare_20_a21oi_0 A1=_05958_ A2=lane_rst_ring_n B1=net15326 Y=u_spine.u_lane_ring_hold.rst_out_low
+    spare_20_inv_0 A=u_spine.u_lane_ring_hold.rst_out_low Y=lane_rst_ring_n
+
+In the lane it kept the five swaps of the trial and spaced 12 nets, and routed 18 again.
+
+The lane's whole run ended SIGNOFF PASS (30 passed), with ``frozen`` (``base_layers``, ``pins``
+and ``outline``: 0 changes) and ``equiv`` passing. Its setup went from +0.053 to +0.138 ns, now
+on ``A_DOUT[37]`` to ``A_DIN[46]`` of ``u_sram_a_odd``, and release 1.3's thinnest path, to
+``A_DIN[45]``, from +0.0530 to +0.1730 ns in sign-off's own setup report, a gain of 120 ps::
+
+    setup/func/slow_1p08V_125C  0.13817 ns (at least 0), u_sram_a_odd.u_macro/A_DOUT[37] to u_sram_a_odd.u_macro/A_DIN[46]
+
+The top's whole run failed its ``faults`` check. The top's design named the whole ECO copy of
+the RTL, so the planted BIST fault, a patch of ``rtl/lane/cir_lane.sv``, never reached the
+simulated RTL. A CI rehearsal showed the same, and a97953c names the copy only for the folders
+that the ECO's patch changes. The top's whole run was then made again on a97953c, in a checkout
+of its own on the same build folder (44 min): SIGNOFF OPEN, 31 passed, open only on the mutation
+bar, with ``frozen``, ``equiv`` against the fixed RTL's synthesis, ``structure`` with the listed
+loop, ``crossings``, timing (setup +0.170 ns, hold +0.044 ns), ``electrical``, DRC, LVS and
+``faults`` passing. Its mutation draw, over the fixed RTL, catches 23 of 30 against release 1.3's
+25. One survivor is the latch itself, its feedback input stuck at 1, which turns it back into
+the old gate; no zero-delay run can tell them apart, and the timed ring reset run is the check
+that does.
+
+Of the own checks, every one passed but ``insertion-top``, 0.317 ns against 0 to 0.3, as in
+release 1.3, so ``make signoff`` ended with exit 2 (on that check and the first top run's
+``faults``). Flat timing passed with setup +0.138 ns and hold +0.044 ns.
+
+On the same build, ``make ring-reset-timing`` (33 min) passed at both corners, with no image
+cleared or mixed in 541 steps at each, and counted no step in which a lane's ring reset rose
+while the synchronized one was low, where release 1.3 counted 34 (slow) and 13 (fast)::
+
+    Steps in which a lane's rst_ring_n rose while the spine's synchronized ring reset was low: 0
+    Steps in which a lane's rst_ring_n rose while the spine's synchronized ring reset was low: 0
+    RING RESET TIMING PASS
+
+Its D6 margins were 10,082 ps (slow) and 8,527 ps (fast). ``make antenna-strict`` (16 min) found
+the same net as in release 1.3 at 200.35, which the ECO did not touch. ``signoff run --release``,
+run by hand in the a97953c checkout as ``make release`` runs it, passed the lane (31 passed, 17
+min) and failed the top on its mutation bar alone (32 passed, 33 min)::
+
+    SIGNOFF PASS cir_lane: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL masthead_cir (not signed off): 32 passed; failed: mutants; not applicable: rebuilt
+
+The lane's first release run there failed ``record`` alone, since that checkout's
+``runs/signoff.csv`` still held release 1.2.2's lane figures (cell area 390,116 against
+399,681 um²); the recorded figures of the lane's run, which ``make signoff`` would have left in
+the same checkout, were copied in and the run made again.
+
+Before and after, from the release runs of releases 1.2.2, 1.3 and 1.3.1 (power at the typical
+corner, the block's standard cells with four lanes; slews at the slow corner):
+
+==========================================  =================  =================  =================
+figure                                      1.2.2 (12d9ae2)    1.3 (1a4ea5c)      1.3.1 (a97953c)
+==========================================  =================  =================  =================
+full-load, idle and detection power (mW)    150.09, 18.53,     150.90, 18.48,     150.89, 18.48,
+                                            50.12              50.28              50.27
+lane: placed cells, cell area               24,039, 390,116    24,879, 399,681    24,879, 399,681
+                                            um²                um²                um²
+lane utilization                            53.61%             54.48%             54.48%
+top: placed cells, cell area                26,454, 503,287    27,844, 525,372    27,844, 525,372
+                                            um²                um²                um²
+worst data slew, top                        2.31 ns            0.918 ns           0.918 ns
+lane setup and hold (ns)                    +0.017, +0.084     +0.053, +0.074     +0.138, +0.075
+top setup and hold (ns)                     +0.060, +0.040     +0.168, +0.043     +0.170, +0.044
+D10 steps, slow and fast                    47, 17             34, 13             0, 0
+==========================================  =================  =================  =================

@@ -160,7 +160,40 @@ select ``net14626`` of ``_12265_`` (``sg13g2_mux2_1``) in the spine, driven by a
     8 markers
     ANTENNA STRICT FAIL
 
-Sign-off's own antenna check passes that net. It stands open as well.
+Sign-off's own antenna check passes that net. It stands open as well. ``make ring-reset-timing``
+(30 min) passed at both corners, with no image cleared or mixed in 541 steps at each, and
+counted the lanes' ring reset rising while the synchronized one was low (design review D10) in
+34 steps at the slow corner (-800 to 850 ps from the edge that takes the update) and 13 at the
+fast one (-50 to 550 ps)::
+
+    Steps in which a lane's rst_ring_n rose while the spine's synchronized ring reset was low: 34, -800 to 850 ps
+    Steps in which a lane's rst_ring_n rose while the spine's synchronized ring reset was low: 13, -50 to 550 ps
+    RING RESET TIMING PASS
+
+Its D6 margins, from the lanes' copy edge to the first segment clear at a pending flop, were
+9,790 ps (slow) and 8,441 ps (fast).
+
+The block's standard cells draw 150.90 mW at full load (at most 156.3), 18.48 mW in idle
+(12.25%, at most 19.47 mW) and 50.28 mW in detection (33.32%, at most 50.69 mW), from
+``make power-table`` on the run. The decap's and the spares' share, summed from the per-instance
+rows that ``make power-breakdown`` wrote from the typical-corner power runs:
+
+=====================================  =================  =================
+figure                                 lane               top (spine)
+=====================================  =================  =================
+decap cells in the final database      26,756             18,944
+decap leakage                          19.6 uW            13.3 uW
+all leakage of the level               25.4 uW            21.3 uW
+spare cells                            675                864
+spare leakage                          0.10 uW            0.13 uW
+spare cells' power at full load        31.2 uW            7.4 uW
+spare cells' power in idle             0.10 uW            2.4 uW
+=====================================  =================  =================
+
+The spares' power at full load is the spare clock gate's own, whose clock input toggles below the
+lane's root gate (on the spine's free clock in the top). ``make power-breakdown`` itself stopped
+on release 1.3's databases, since its tables have no row for spare cells, decap leakage and the
+lane's ``crossing_*`` cells; that stands open.
 
 The lane of a1b5cec's run, with everything else of the release 1.3 flow, against release 1.2.2's:
 

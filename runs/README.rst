@@ -152,6 +152,15 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-26    top         55e103e     clock tree      \-        \-        \-                        empty build, FLW-0073, stopped
 2026-12-26    cir_lane    a1b5cec     sign-off        +0.033    0.00      +0.080    0       0      empty build, 28 pass, clocks fail
 2026-12-26    top         a1b5cec     sign-off        +0.182    0.00      +0.048    0       0      29 pass, levels fail (lane)
+2026-12-26    cir_lane    08fdafe     sign-off        +0.053    0.00      +0.074    0       0      empty build, PASS, 30 pass
+2026-12-26    top         08fdafe     ECO             \-        \-        \-                        port violator, stage stopped
+2026-12-26    top         1a4ea5c     sign-off        +0.168    0.00      +0.043    0       0      release 1.3, OPEN (mutants)
+2026-12-26    cir_lane    (working)   metal ECO       +0.077    0.00      +0.08     0       0      trial, 5 pin swaps
+2026-12-26    cir_lane    (working)   metal ECO       +0.14     0.00      +0.08     0       0      trial, swaps, 12 nets spaced
+2026-12-26    top         (working)   sign-off        \-        \-        \-                0       trial latch, logic checks pass
+2026-12-27    cir_lane    0ecfe7b     sign-off        +0.138    0.00      +0.075    0       0      release 1.3.1, PASS, 30 pass
+2026-12-27    top         0ecfe7b     sign-off        +0.170    0.00      +0.044    0       0      faults fail (design list)
+2026-12-27    top         a97953c     sign-off        +0.170    0.00      +0.044    0       0      release 1.3.1, OPEN (mutants)
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -191,7 +200,9 @@ Records:
   register, antenna areas on the pins of the hand-off LEF, their review, and the release run of
   release 1.2.2 from an empty build folder
 * ``2026-12-26-spares-decap.rst``: spare cells, decap and the data transition limit, their
-  trials and review, and the release runs of their flow so far
+  trials and review, and the release run of release 1.3
+* ``2026-12-26-metal-eco.rst``: the metal-only ECO stage, three attempts at the lane's thinnest
+  path, the hold latch of design review D10 on two spares, and the release run of release 1.3.1
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -201,7 +212,8 @@ Records:
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
 at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
-after its ECO in the release run of release 1.2.1, 9fe3923, written by ``flow/common/picture.tcl``).
+after its metal-only ECO in the release run of release 1.3.1, 0ecfe7b, written by
+``flow/common/picture.tcl``).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
 of c55e8f6 at 400 pixels and reduced to 12 colours.

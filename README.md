@@ -8,25 +8,29 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz.
 
-Release 1.2.2 is commit 12d9ae2. It is release 1.2 (a3f4a4c, the ring copy check in the RTL
-and the lane's clock trees built from smaller buffers, which took the block's full-load power
-from 173.64 to 151.50 mW of standard cells) with the lane's SRAMs clocked as early as the plan
-has them and the top's long clock leaves split without an extra buffer stage (release 1.2.1,
-9fe3923), and now three delay-buffer stages taken off every clock path to a spine register and
-antenna areas on the pins of the hand-off LEF. Its full-load standard-cell power is 150.09 mW.
-The lane partition is signed off: its whole `signoff run` and `signoff run --release` end
-SIGNOFF PASS. **The block is not signed off**: the top misses its mutation bar by one mutant, as
-before. Every other target, the project's own checks among them, is met (see Closed and open).
+Release 1.3.1 is commit a97953c. It is release 1.3 changed in metal alone, as a block owner
+would change it after tapeout. In the lane, the thinnest setup path of release 1.3, the
+accumulate adder's read-modify-write, gains 120 ps through like pins swapped on its gates and
+its long nets routed at twice the spacing. The top takes the fix of design review D10, a hold
+latch on the lanes' ring reset made of two spare cells, and the timed ring reset run now counts
+no step in which the lanes' ring reset rises while the synchronized one is low, where release
+1.3 counted 34 and 13 (*Masthead-CIR specification*, Metal-only ECO). `make signoff` builds
+release 1.3 from its RTL and then the metal-only stages. The lane is signed off, and the top
+ends SIGNOFF OPEN on the mutation bar alone, with `frozen` and `equiv` against the fixed RTL
+passing (`runs/2026-12-26-metal-eco.rst`).
 
-Release 1.3, in progress on main, adds spare cells to both levels for metal-only fixes after
-tapeout, decap sized from each level's switched charge, and a 1.0 ns transition limit on every
+Release 1.3 is commit 1a4ea5c. It rebuilds both levels from RTL with spare cells for such
+changes, decap sized from each level's switched charge, and a 1.0 ns transition limit on every
 data net (*Masthead-CIR specification*, Spare cells, decap and design rules, reviewed as design
-review S1 to S8). Its flow is on main, but no release run of it has passed yet: the last one, of
-a1b5cec, failed the lane's clock slew at a spare flop (165.77 ps against 150), which e1717f5
-fixes (`runs/2026-12-26-spares-decap.rst`). The figures below are
-therefore still release 1.2.2's.
+review S1 to S8). Its lane is signed off, and its top ends SIGNOFF OPEN on the mutation bar
+alone, as in release 1.2.2. Of the project's own checks, `insertion-top` fails by 13 ps: the
+spine's latest core register sits 0.313 ns below the lanes' latest, against the plan's 0 to
+0.3 ns, because the lanes' latest register is now a spare flop that sees no functional clock.
+The strict antenna probe finds one net at a ratio of 200.35 against 200
+(`runs/2026-12-26-spares-decap.rst`). Release 1.2.2 is commit 12d9ae2. **The block is not signed
+off** (see Closed and open).
 
-![routed top level of release 1.2.2, from its release run](runs/masthead_cir_routed.png)
+![routed top level of release 1.3.1, from its release run](runs/masthead_cir_routed.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), the RTL in `rtl/`, the reference model in `model/`, the testbench in
@@ -44,45 +48,69 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-Rehearsals on clean clones with an empty HOME passed: b55dfbc in 23 minutes and 9fe3923 in 18
-minutes, each beside a release run, da0c258 in 18 minutes, and 144ccaf in 19 minutes beside
-release 1.2.2's extra runs, and 55e103e, the first commit with the spare cells, decap and the
-transition limit, in 26 minutes beside a release run, and 9d57a21, with the spine's spare
-clock and the lane's spare clock buffers, in 20 minutes beside another. The commits after
-9d57a21 change documents only.
+Rehearsals on clean clones with an empty HOME passed for each release, the last of a97953c in
+31 minutes beside two release runs; the commits after it change documents, `runs/` and the
+text of `signoff/pending` only. An earlier rehearsal of 2574f17 failed the planted fault, which
+a97953c fixed (`runs/2026-12-26-metal-eco.rst`).
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
-database (`make lane-eco`, `make top-eco`), writes the hand-off views (`make handoff`: GDS, LEF,
-Liberty at three corners each written in a session of its own, netlist, SPEF at each corner and
-the SDC of every mode, in `build/handoff/`), makes the whole `signoff run` of the lane and of
-the top, and the power runs of both levels on the idle and detection workloads, then runs the
-project's own checks (`make checks signoff-checks`) and fails unless every verdict is PASS,
-OPEN or PARTIAL and every own check passes (`scripts/verdicts.py`). Each sign-off run is a
-target on its report and is made again only when its inputs change. Every long stage depends
-on a stamp that holds the hash of its sources' content (`scripts/stamp.sh`), so a new checkout
-with its build folder restored redoes only the stages whose sources changed. Note that
-`make -n` writes those stamps too. The whole runs write their figures to `runs/signoff.csv`
-(`--record`).
+database (`make lane-eco`, `make top-eco`), which together are release 1.3, and then the
+metal-only stages of release 1.3.1 on them (`make lane-eco-metal`, `make top-eco-metal`, with
+the fixed RTL's synthesis `make top-eco-synth`). It writes the hand-off views of the released
+levels (`make handoff`: GDS, LEF, Liberty at three corners each written in a session of its own,
+netlist, SPEF at each corner and the SDC of every mode, in `build/handoff/`), makes the whole
+`signoff run` of the lane and of the top, and the power runs of both levels on the idle and
+detection workloads, then runs the project's own checks (`make checks signoff-checks`) and fails
+unless every verdict is PASS, OPEN or PARTIAL and every own check passes (`scripts/verdicts.py`).
+Each sign-off run is a target on its report and is made again only when its inputs change. Every
+long stage depends on a stamp that holds the hash of its sources' content (`scripts/stamp.sh`),
+so a new checkout with its build folder restored redoes only the stages whose sources changed.
+Note that `make -n` writes those stamps too. The whole runs write their figures to
+`runs/signoff.csv` (`--record`).
 
-The release run of release 1.2.2 is `make -j2 signoff NUM_CORES=8` on a clean clone of 12d9ae2
-beside the locked limits, with an empty build folder: 1 h 52 min, exit 0, every sign-off verdict
-PASS or OPEN and every own check passing (`runs/2026-12-26-spine-cut.rst`). `make release`
-then ran `signoff run --release` at both levels, each into a folder of its own, in 32 min: the
-lane PASS (30 passed) and the top FAIL on its mutation bar alone (31 passed), so it failed,
-exit 2, as it must. `make antenna-strict` (12 min) and `make ring-reset-timing` (29 min) on the
-same build passed.
+The release run of release 1.3.1 was `make -j2 signoff NUM_CORES=8` on a clean clone of
+0ecfe7b beside the locked limits, with an empty build folder (171 min, beside other runs). Its
+lane's whole run ended SIGNOFF PASS. Its top's failed the planted fault only, because the top's
+design named the ECO's copy of the lane's RTL as well, which a97953c corrects; the top's whole
+run on a97953c, on the same databases in a checkout of its own (44 min), ended SIGNOFF OPEN on
+the mutation bar alone. Every own check passed but `insertion-top`, as in release 1.3.
+`make ring-reset-timing` (33 min) passed at both corners with no rise of the lanes' ring reset
+while the synchronized one was low and no image cleared or mixed, and `make antenna-strict`
+(16 min) found the same net at 200.35. `signoff run --release`, run by hand in the a97953c
+checkout as `make release` runs it, passed the lane (31 passed) and failed the top on its
+mutation bar alone (32 passed). The lane's first release run there failed `record` only, since
+that checkout's `runs/signoff.csv` still held release 1.2.2's lane figures; with the lane's
+recorded figures of the run it passed.
+
+The release run of release 1.3 was `make -j2 signoff NUM_CORES=8` on a clean clone of 08fdafe
+beside the locked limits, with an empty build folder. It built the lane, whose whole run ended
+SIGNOFF PASS, and the top to its routed database, and stopped at the top's ECO stage on an
+output port among the electrical violators, which the stage looked up as a pin (85 min). With
+that fixed and the spare check's clock trace fixed, the run went on in the same folder on
+1a4ea5c (54 min), whose changes are inputs of neither the stages before the top's ECO nor the
+lane's sign-off runs: exit 2, every sign-off verdict PASS or OPEN and every own check passing
+but `insertion-top` (`runs/2026-12-26-spares-decap.rst`). `make release` then passed the lane
+(30 passed) and failed the top on its mutation bar alone (31 passed), in 52 min.
+`make antenna-strict` (21 min) found the one net at 200.35. `make ring-reset-timing`
+(30 min) passed at both corners and counted D10's rise of the lanes' ring reset in 34 (slow) and
+13 (fast) steps.
 
 The flow repeats: synthesis drops the source paths from the netlist (`SYNTH_REPEATABLE_BUILD`),
-so two checkouts in different folders give byte-identical netlists of both levels. The release
-candidates 8e4c99a and a3f4a4c, each built from an empty build folder in a folder of its own at
-8 threads, gave byte-identical lane databases from synthesis to the final lane and a
-byte-identical routed top (their top ECOs differ by design). So did 46c576d and 9fe3923, whose
-lane is also byte-identical to a trial lane built from release 1.2's placement, and the lane of
-12d9ae2 is byte-identical to 9fe3923's.
+so two checkouts in different folders give byte-identical netlists of both levels. The lanes of
+the release runs of 08fdafe and 0ecfe7b, each from an empty build folder in a folder of its own
+at 8 threads, are byte-identical from synthesis to the final database and netlist, but for the
+global route's database (a few bytes in thread order, with the same routed result), and so is
+a trial lane of e1717f5's flow built at six threads from a1b5cec's placement. The tops of the two
+runs are byte-identical from synthesis to the final database as well, so release 1.3's
+databases were also built in one piece from an empty build folder. The metal-only
+stage of the lane gave a byte-identical database at 4 and 8 threads. Earlier releases showed the
+same (`runs/2026-12-26-spares-decap.rst`, `runs/2026-12-26-spine-cut.rst`).
 
-Releases 1.2.1 (9fe3923), 1.2 (a3f4a4c) and 1.1 (c55e8f6) stay buildable from their commits. For
-release 1.1, `git checkout c55e8f6` and `make signoff` build release 1.0's base from its RTL
-and then the functional ECO of its top (`make top-eco-final` there).
+Releases 1.3 (1a4ea5c), 1.2.2 (12d9ae2), 1.2.1 (9fe3923), 1.2 (a3f4a4c) and 1.1 (c55e8f6) stay
+buildable from their commits: `git checkout 1a4ea5c` and `make signoff` build release 1.3. For
+release 1.1, `git checkout c55e8f6` and `make signoff` build
+release 1.0's base from its RTL and then the functional ECO of its top (`make top-eco-final`
+there).
 
 The bench, the gate-level runs and the mutants simulate the SRAMs with the project's own model
 (`tb/sram/`), written from the macro's datasheet, in which a plusarg plants a stuck-at,
@@ -130,85 +158,110 @@ wait for the core reset (aff1ece, a gate-level failure from a random start).
 
 The ring copy check (design review D5 and D6, shown by the timed ring reset run failing on
 release 1.0) was release 1.1's functional ECO on the routed top. From release 1.2 it is in the
-spine's RTL (a095c3e), and the top is built from it. The power change of release 1.2 and the
-clock and antenna fixes of releases 1.2.1 and 1.2.2 change no RTL.
+spine's RTL (a095c3e), and the top is built from it. The power change of release 1.2, the
+clock and antenna fixes of releases 1.2.1 and 1.2.2 and the spares and decap of release 1.3
+change no RTL. The hold latch on the lanes' ring reset (design review D10) is release 1.3.1's
+metal-only ECO, with its RTL as `eco/lane_ring_hold.patch` on a copy of rtl/, which the top's
+design names for the spine and the wrappers.
 
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and uncertainty, hold at the fast corner. The figures come from the release run of
-release 1.2.2, `make -j2 signoff NUM_CORES=8` on a clean clone of 12d9ae2 with an empty build
-folder (`runs/2026-12-26-spine-cut.rst`). There the lane's whole run ends SIGNOFF PASS
-with 29 passed, and the top's SIGNOFF OPEN with 30 passed and only the mutation bar open.
-"Own" means the project's own check, run by that `make signoff` on its databases and runs unless
-the row says otherwise.
+derates and uncertainty, hold at the fast corner. Release 1.3's figures come from its release run
+(`runs/2026-12-26-spares-decap.rst`), release 1.3.1's from `make -j2 signoff NUM_CORES=8` on a
+clean clone of 0ecfe7b with an empty build folder, whose top was signed off again on a97953c on
+the same databases (`runs/2026-12-26-metal-eco.rst`). "Own" means the project's own check, run
+by that `make signoff` unless the row says otherwise. "Same" marks a release 1.3.1 figure equal
+to release 1.3's.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| bench, 12 runs on the RTL | pass, 40 s each | pass | sign-off `bench`, both runs |
-| ring reset checker bound into the bench | pass | pass (`resets` and `ring`); fails on a design without the copy check or with a late hold | own `ring-checks` (CI) |
-| detection, buffer swap to `res_valid` | 1,024 cycles | 230 | bench `FIGURE detect_cycles`, both runs |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 99.63% and 99.31% | sign-off `coverage`, both runs |
-| mutants, all modules | 26 of 30 | lane 27, top 25 (open) | sign-off `mutants`, both runs |
-| mutants, control logic | 14 of 20 | lane 16, top 17 | same runs |
-| gate-level bench, synthesized and final netlists | pass | pass at both levels | sign-off `gatesim`, both runs |
-| equivalence, final netlist against synthesis | pass | pass at both levels | sign-off `equiv`, both runs |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps of 50 ps at each corner, no image cleared or mixed; the lanes' ring reset rose while the synchronized one was low in 47 (slow) and 17 (fast) steps (D10); D6 margin 10,371 and 8,648 ps | own `ring-reset-timing`, after the release run |
-| cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,902 of its own | sign-off `size`, both runs |
-| lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | sign-off `goals` |
-| block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | sign-off `goals` |
-| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 162.21 mW | sign-off `goals`, top run |
-| setup, all modes | 0 ns | lane +0.017 ns, top +0.060 ns | both runs |
-| hold, all modes | 0 ns | lane +0.084 ns, top +0.040 ns | both runs |
-| flat timing across the hierarchy | 0 ns | setup +0.017 ns, hold +0.042 ns in every mode, pass | own `flat-timing` |
-| clock slew | 150 ps | lane 91.8 ps, top 77.1 ps | sign-off `clocks`, both runs |
-| slew, capacitance, port buffers | kit limits | met at both levels | sign-off `electrical`, both runs |
-| port budgets, constraints, crossings | pass | pass at both levels | sign-off `sdc`, `crossings`, both runs |
-| core insertion inside a lane | 2.7 ns | 2.306 ns | own `insertion-lane`, sign-off's parasitics of the lane |
-| SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.644 to 0.657 ns | same check |
-| core insertion from the block pin | 5.1 ns | 3.775 ns (spine), 3.650 to 3.972 ns (through the lanes) | own `insertion-top`, sign-off's parasitics of the routed top |
-| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.197 ns below | same check |
-| sample insertion | 2.7 ns | 2.221 ns | same check |
-| flops behind clock gates | 90% | lane 97.4%, spine 93.3%, block 96.3% | own `insertion-*` |
-| lane utilization, routed, no fill | 54% within 1 | 53.61% | own `utilization-lane` |
-| plain channels between lanes | at most 60 um | 59.64 um | own `utilization-top` |
-| static IR drop at full load | lane 0.4%, top 1.2% | lane VDD 0.061%, VSS 0.049%; top VDD 0.717%, VSS 0.725% (lanes' current counted) | sign-off `ir`, both runs |
-| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.972%, VSS 0.967% | own `ir-split` |
-| idle and detection standard-cell power against full load | 15% and 35% | idle 12.35%, detection 33.40% | own `power-ratios` |
-| scan shift through every chain, and the test-mode exit order | pass | pass on the lane's and the top's final netlists | own `scan-shift-*` |
-| no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
-| memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | own `bist-netlist` |
-| SRAM model against the kit's, its start fill and faults | pass | pass, 18 checks | own `sram-model` (CI) |
-| DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
-| antennas in the GDS, kit deck without diode credit | ratio 200 | no marker | own `antenna-strict` on the release run's GDS |
+| target | limit | release 1.3 (1a4ea5c) | release 1.3.1 (a97953c) | run |
+|---|---|---|---|---|
+| bench, 12 runs on the RTL | pass, 40 s each | pass | pass | sign-off `bench`, both levels |
+| ring reset checker bound into the bench | pass | pass | pass; both bad inputs fail | own `ring-checks` (CI) |
+| detection, buffer swap to `res_valid` | 1,024 cycles | 230 | 230 | bench `FIGURE detect_cycles` |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 99.63% and 99.31% | same | sign-off `coverage` |
+| mutants, all modules | 26 of 30 | lane 27, top 25 (open) | lane 27, top 23 (open) | sign-off `mutants` |
+| mutants, control logic | 14 of 20 | lane 16, top 17 | lane 16, top 17 | same runs |
+| gate-level bench, synthesized and final netlists | pass | pass | pass | sign-off `gatesim` |
+| equivalence, final netlist against synthesis | pass | pass | pass, the top against the fixed RTL's synthesis | sign-off `equiv` |
+| frozen base layers, pins and outline against release 1.3 | unchanged | | 0 changes at both levels | sign-off `frozen` |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner; the lanes' ring reset rose while the synchronized one was low in 34 (slow) and 13 (fast) steps (D10) | pass, 541 steps at each corner, no such rise at either corner; D6 margin 10,082 and 8,527 ps | own `ring-reset-timing`, after the release run |
+| cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,902 of its own | top 16,908 (the fixed RTL) | sign-off `size` |
+| lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | same | sign-off `goals` |
+| block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | same | sign-off `goals` |
+| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 163.02 mW | 163.02 mW | sign-off `goals`, top run |
+| setup, all modes | 0 ns | lane +0.053 ns, top +0.168 ns | lane +0.138 ns, top +0.170 ns | both runs |
+| the lane's thinnest path of release 1.3 (`u_sram_a_odd` `A_DIN[45]`) | gain of 50 ps | +0.053 ns | +0.173 ns, a gain of 120 ps | sign-off's setup report of the lane |
+| hold, all modes | 0 ns | lane +0.074 ns, top +0.043 ns | lane +0.075 ns, top +0.044 ns | both runs |
+| flat timing across the hierarchy | 0 ns | setup +0.053 ns, hold +0.043 ns, pass | setup +0.138 ns, hold +0.044 ns, pass | own `flat-timing` |
+| clock slew | 150 ps | lane 98.9 ps, top 76.6 ps | lane 98.8 ps, top 76.6 ps | sign-off `clocks` |
+| data transition at every corner | 1.0 ns | top 0.918 ns worst; lane 0.50 ns (macro pins, their own 0.595 ns) | same | sign-off `electrical` |
+| slew, capacitance, port buffers | kit limits | met at both levels | met | sign-off `electrical` |
+| port budgets, constraints, crossings | pass | pass at both levels | pass | sign-off `sdc`, `crossings` |
+| core insertion inside a lane | 2.7 ns | 2.459 ns (a spare flop; 2.238 ns without them) | 2.458 ns | own `insertion-lane` |
+| SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.638 to 0.642 ns | 0.637 to 0.642 ns | same check |
+| core insertion from the block pin | 5.1 ns | 3.560 ns (spine), 3.808 to 3.874 ns (through the lanes) | 3.554 ns, 3.805 to 3.871 ns | own `insertion-top` |
+| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | **0.313 ns below** (0.092 ns without the spare flops) | **0.317 ns below** | same check, open |
+| sample insertion | 2.7 ns | 2.042 ns | 2.040 ns | same check |
+| flops behind clock gates | 90% | lane 97.4%, spine 93.3%, block 96.4% | same | own `insertion-*` |
+| lane utilization, routed, no fill or decap, spares counted | 54% within 1 | 54.48% | 54.48% | own `utilization-lane` |
+| plain channels between lanes | at most 60 um | 59.64 um | same | own `utilization-top` |
+| spare cells, share of the cell area and farthest register | about 2%, 150 um | lane 2.02%, 127.4 um; top 1.96%, 119.0 um | top 2 in use, both on the ECO's list | own `spares-*` |
+| static IR drop at full load | lane 0.4%, top 1.2% | lane 0.068%; top 0.723% (lanes' current counted) | same | sign-off `ir` |
+| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.950%, VSS 0.956% | same | own `ir-split` |
+| idle and detection standard-cell power against full load | 15% and 35% | idle 12.25%, detection 33.32% | same | own `power-ratios` |
+| scan shift through every chain, and the test-mode exit order | pass | pass on both final netlists | pass | own `scan-shift-*` |
+| no control output unknown after reset | pass | pass (Icarus, four-state) | pass | own `reset-x` |
+| memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | pass | own `bist-netlist` |
+| DRC, LVS, antennas, routing | clean | clean at both levels | clean | both runs |
+| antennas in the GDS, kit deck without diode credit | ratio 200 | **one net at 200.35** | **the same net at 200.35** | own `antenna-strict` on the release run's GDS |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
-counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table`):
+counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table` on
+release 1.3.1's run; release 1.3's differs by at most 0.004 mW):
 
-| workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.1 (mW) | 16 SRAMs (mW) | against full load |
+| workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.2.2 (mW) | 16 SRAMs (mW) | against full load |
 |---|---|---|---|---|---|---|
-| full load (`workload`) | 22.79 | 127.30 | 150.09 | 173.64 | 12.12 | 100% |
-| idle (`idle`) | 13.07 | 5.46 | 18.53 | 19.47 | 0.00 | 12.35% |
-| detection (`detection`) | 33.57 | 16.55 | 50.12 | 50.69 | 3.46 | 33.40% |
+| full load (`workload`) | 23.16 | 127.73 | 150.89 | 150.09 | 12.12 | 100% |
+| idle (`idle`) | 12.92 | 5.56 | 18.48 | 18.53 | 0.00 | 12.25% |
+| detection (`detection`) | 33.74 | 16.54 | 50.27 | 50.12 | 3.46 | 33.32% |
 
-The target of release 1.2 was a full load of at most 156.3 mW, a tenth below release 1.1's,
-with idle and detection no higher than release 1.1's (release 1.2 itself: 151.50, 19.34 and
-50.53 mW). A lane went from 37.38 to 31.82 mW, its clock tree from 12.48 to 7.00 mW. In release
-1.2.1 the top lost 148 clock buffers with the new leaf split, and its cells drew 0.63 mW less
-at full load. In release 1.2.2, with 14 of the spine's delay buffers cut and 115 fewer hold
-buffers at the clock tree stage, the top's cells draw 0.71 mW less at full load, 0.40 mW less
-in idle and 0.51 mW less in detection, which is now 0.57 mW under its target. The SRAM figures rest
-on the kit's SRAM Liberty at the typical corner and are estimates.
+The targets of release 1.3 hold the power of release 1.2: a full load of at most 156.3 mW and
+idle and detection no higher than 19.47 and 50.69 mW. The decap leaks 19.6 uW in each lane and
+13.3 uW in the spine, and the spares 0.1 uW at each level (`runs/2026-12-26-spares-decap.rst`).
+The SRAM figures rest on the kit's SRAM Liberty at the typical corner and are estimates.
 
 ## Closed and open
 
-**The block is not signed off.** The lane partition is: in the release run of release 1.2.2
-its whole run ends SIGNOFF PASS (29 passed) and so does `signoff run --release` (30 passed).
-The top's whole run ends SIGNOFF OPEN on its mutation bar alone, with timing in every mode, DRC,
-LVS, antennas, crossings, power and `levels` passing. Every own check passes, so `make signoff`
-ends with exit 0, while `make release` fails at the top for the mutation bar. Release 1.2.1 is
-commit 9fe3923, release 1.2 commit a3f4a4c, release 1.1 commit c55e8f6 and release 1.0 commit
-89b525f.
+**The block is not signed off.** The lane partition is: in the release runs of releases 1.3 and
+1.3.1 its whole run ends SIGNOFF PASS (30 passed) and so does `signoff run --release` (30 and 31
+passed). The top's whole run ends SIGNOFF OPEN on its mutation bar alone, with
+timing in every mode, DRC, LVS, antennas, crossings, power, `levels` and, in release 1.3.1,
+`frozen` and `equiv` against the fixed RTL passing. `make signoff` ends with exit 2 in both,
+on `insertion-top` alone among the own checks, and `make release` fails at the top for the
+mutation bar. Release 1.3 is commit 1a4ea5c and release 1.3.1 commit a97953c; release 1.2.2 is
+commit 12d9ae2, release 1.2.1 commit 9fe3923, release 1.2 commit a3f4a4c, release 1.1 commit
+c55e8f6 and release 1.0 commit 89b525f.
+
+Closed in release 1.3.1 (`runs/2026-12-26-metal-eco.rst`): the metal-only ECO stage
+(`flow/common/eco_metal.tcl`), which adds, moves and removes no cell, with sign-off's `[frozen]`
+check keeping the base layers, pins and outline of both levels; the lane's thinnest setup path
+of release 1.3 gains 120 ps (+0.053 to +0.173 ns) and the lane's setup goes to +0.138 ns,
+through five like-pin swaps and double spacing on 12 nets, after load splits with the spares
+were shown to cost slack; design review D10 fixed by a hold latch of two spares in the spine,
+reviewed (L1 to L5, all fixed, L5's narrow window stated), proved by `equiv` against the fixed
+RTL's synthesis, and counted by the timed ring reset run (no such step at either corner, against 34 and 13); the spare check
+counting spares in use against the ECO's list; the integration notes' ECO procedure and the
+hand-off of the latch's constraint.
+
+Closed in release 1.3 (`runs/2026-12-26-spares-decap.rst`): spare cells at both levels (about
+2% of the cell area, every register within 150 um of a cluster, spare flops on the scan chains
+behind a clock gate that stays closed in `func` and `bist`), decap sized from each level's
+switched charge (900 pF in a lane, 600 pF in the spine) with its droop estimate, the 1.0 ns
+transition limit on every data net held by sign-off's electrical check at every corner (the
+top's worst slew was 2.31 ns in release 1.2.2), the plan's review (design review S1 to S8), the
+power targets of release 1.2 held, the lane's utilization at 54.48%, the hand-off abstract's
+pin gate areas through the lanes, and the byte-identical rebuild of both levels.
 
 Closed in release 1.2.2 (`runs/2026-12-26-spine-cut.rst`): the spine's latest core register
 0.197 ns below the lanes' latest, as the plan has it, by three delay-buffer stages taken off
@@ -236,35 +289,33 @@ Closed before: everything listed for releases 1.0 and 1.1 in their run records
 specification with the review findings R1 to R11, C1 to C5 and D1 to D11, both levels routed
 clean, the hand-off views and the static drop maps.
 
-Open (the first stands in `signoff/pending` with its figure, the rest in `runs/` and `doc/`):
+Open (the first two stand in `signoff/pending` with their figures, the rest in `runs/` and
+`doc/`):
 
-- Release 1.3 (spare cells, decap and the transition limit) has no passing release run yet.
-  Its plan is reviewed (design review S1 to S8), a trial lane on its flow passed every layout,
-  timing, power, DRC and LVS check, and the trial top passed timing and `electrical` after the
-  ECO fix. The release run of a1b5cec failed the lane's `clocks` check at a spare flop
-  (165.77 ps against 150 ps at the typical corner); e1717f5 buffers each far spare flop, and a
-  trial lane on it passed `clocks` at 98.9 ps with setup +0.053 ns and hold +0.074 ns, but it
-  has not been through a release run. The top of a1b5cec's run passed every check but `levels`
-  (the lane's failed run) and its mutation bar, with setup +0.182 ns, hold +0.048 ns and
-  163.01 mW in the run's power goal. The
-  metal-only ECO stage and release 1.3.1 (a timing change on spares and the fix of D10) are not
-  started, and the spare check does not yet count spares in use.
-
-- The top's mutation bar over all modules: 25 of 30 against 26, after three attempts at the
-  survivors (scan capture at the ports, planted SRAM faults, more patience for the proofs). The
-  five survivors change no port under the specification (`runs/2026-12-25-mutants-faults.rst`).
-- The top's thinnest setup path, +0.060 ns, runs inside the detector from
-  `g_magnitude[3].u_magnitude.magnitude[15]`, whose `sg13g2_sdfrbpq_1` drives 245 fF at a
-  1.55 ns slew. Sign-off's electrical check passes it.
-- The lane's read-modify-write path meets setup by only 0.017 ns (design review P1). Its
-  slowest gates have no larger size, so the lane's ECO cannot help it; a larger repair margin on
-  the macros' data inputs was proposed and not built.
+- The top's mutation bar over all modules: 25 of 30 against 26 in release 1.3, after three
+  attempts at the survivors (scan capture at the ports, planted SRAM faults, more patience for
+  the proofs), whose five survivors change no port under the specification
+  (`runs/2026-12-25-mutants-faults.rst`). Release 1.3.1's design names the fixed RTL, so its
+  draw differs and catches 23 of 30; its survivors have not been worked through yet.
+- `insertion-top`: the spine's latest core register 0.313 ns (release 1.3) and 0.317 ns
+  (release 1.3.1) below the lanes' latest, against the plan's 0 to 0.3 ns. The lanes' latest
+  `clk_core` register is now a spare flop on a clock buffer of its own, which sees no clock edge
+  in `func` and `bist`; without the spare flops the spine sits 0.092 ns below. Either the plan's
+  rule is restated for functional registers, with a review, or the spare flops' clock comes
+  earlier or the spine's later (`SPINE_CLOCK_CUT`).
+- The strict antenna probe finds one net of the spine at a ratio of 200.35 against 200 in
+  release 1.3 (`net14626`, the select of `_12265_`, a `sg13g2_mux2_1`, with no diode)
+  and in release 1.3.1. Sign-off's antenna check passes it. A spare diode would take it in metal.
+- The timed ring reset run shows no rise of the lanes' ring reset in release 1.3.1, but the
+  latch leaves a window of about 0.17 ns (slow) where the lanes' reset can carry a runt pulse or
+  the latch can go metastable (design review L5); the simulator cannot show it.
+- `make power-breakdown` stops on release 1.3's databases: its tables have no row for spare
+  cells, the decap's leakage and the lane's `crossing_*` cells.
+- The top's thinnest setup path, now +0.168 ns, and the lane's read-modify-write path, which
+  release 1.3.1's ECO took from +0.053 to +0.173 ns, have no margin fix in the base.
 - The macros' clock gates hang on the root gate's first buffer, the earliest net the stage
   takes, so the aim of the clock tree stage is 0.10 to 0.15 ns out of reach (FLW-0071, design
   review P9); the routed result is inside the plan's band.
-- In a layout the lanes' ring reset can still rise for up to three core cycles while the
-  spine's synchronized ring reset is low, when the ring reset falls within the update's cancel
-  path (design review D10). The copy check drops the update each time, so no image is lost.
 - Sign-off does not read the kit SRAM's layout inside the lane GDS at the top, so the 256 pin
   shapes of `RM_IHPSG13_1P_BLDRV` that lie 1 nm off the 5 nm grid are checked by neither level.
 - The macros' clocks are gated off in the idle cycles kept on each side of an `A_BIST_EN`
