@@ -247,10 +247,11 @@ ir-map:
 power-table:
 	$(PYTHON) $(PROJECT)/scripts/power_table/power_table.py --runs $(SIGNOFF_RUNS) --table $(OWNCHECKS_BUILD)/power_table.rst
 
-# Cell power of the full-load and idle runs by unit and kind, each level's
-# rows adding up to its run's standard-cell figure
+# Cell power of the full-load, idle and detection runs by unit and kind, each
+# level's rows adding up to its run's standard-cell and leakage figures
 BREAKDOWN_BUILD = $(OWNCHECKS_BUILD)/power_breakdown
-BREAKDOWN_RUNS = cir_lane:lane cir_lane-power-idle:lane masthead_cir:spine masthead_cir-power-idle:spine
+BREAKDOWN_RUNS = cir_lane:lane cir_lane-power-idle:lane cir_lane-power-detection:lane \
+  masthead_cir:spine masthead_cir-power-idle:spine masthead_cir-power-detection:spine
 
 .PHONY: power-breakdown power-breakdown-bad-input
 power-breakdown:
@@ -262,7 +263,8 @@ power-breakdown:
 	    > $(BREAKDOWN_BUILD)/$$run.log 2>&1 || { tail -3 $(BREAKDOWN_BUILD)/$$run.log; status=1; continue; }; \
 	  echo "$$run"; \
 	  $(PYTHON) $(PROJECT)/scripts/power_breakdown/summary.py --rows $(BREAKDOWN_BUILD)/$$run.tsv --level $$level \
-	    --run $(SIGNOFF_RUNS)/$$run | tee $(BREAKDOWN_BUILD)/$$run.rst || status=1; \
+	    --run $(SIGNOFF_RUNS)/$$run > $(BREAKDOWN_BUILD)/$$run.rst || status=1; \
+	  cat $(BREAKDOWN_BUILD)/$$run.rst; \
 	done; exit $$status
 
 # The lane's rows against the top's run must fail: they do not add up to it.

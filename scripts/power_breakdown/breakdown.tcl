@@ -30,7 +30,8 @@ source $::so::annotate
 # kinds by cell
 proc kind_of {name master} {
   if {[regexp {^(RM_IHP|cir_lane)} $master]} { return macro }
-  if {[regexp {^sg13g2_(fill|decap|tiehi|tielo|antenna)} $master]} { return fill }
+  if {[regexp {^sg13g2_decap} $master]} { return decap }
+  if {[regexp {^sg13g2_(fill|antenna)} $master]} { return fill }
   if {[regexp {^sg13g2_s?lgcp} $master]} { return gate }
   if {[regexp {^clk(buf|load|inv)} $name]} { return clock }
   if {[regexp {^sg13g2_(s?dfr|sdfb|dfrbp|dll|dlh)} $master]} { return register }
@@ -54,7 +55,7 @@ while {[llength $nets] > 0} {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(RM_IHP|cir_lane|sg13g2_(s?dfr|sdfb|dfrbp|dll|dlh))} $master]} continue
+      if {[regexp {^(RM_IHP|cir_lane|sg13g2_(s?dfr|sdfb|dfrbp|dll|dlh|fill|decap|antenna))} $master]} continue
       set name [string map {\\ {}} [$inst getName]]
       if {[regexp {^sg13g2_s?lgcp} $master] && [[$term getMTerm] getName] ne "CLK"} continue
       if {![regexp {^sg13g2_s?lgcp} $master]} { set clock_cell($name) 1 }
@@ -70,6 +71,7 @@ while {[llength $nets] > 0} {
 # register or gate that it feeds
 proc unit_of {name} {
   regsub {\\} $name {} name
+  if {[string match spare_* $name]} { return spares }
   set parts [split $name .]
   if {[llength $parts] < 2} { return other }
   set first [lindex $parts 0]
@@ -79,37 +81,112 @@ proc unit_of {name} {
   return [regsub {\[.*|_gate$} $first {}]
 }
 
+# unit to unassigned logic, back to its drivers or forward to its loads
+proc claim {queue direction} {
+  global kind unit
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach inst $queue {
+      set label $unit([string map {\\ {}} [$inst getName]])
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {$direction eq "back"} {
+          if {![$term isInputSignal] || [$net getFirstOutput] eq "NULL"} continue
+          set neighbours [list [[$net getFirstOutput] getInst]]
+        } else {
+          if {![$term isOutputSignal]} continue
+          set neighbours {}
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend neighbours [$load getInst] }
+          }
+        }
+        foreach neighbour $neighbours {
+          set neighbour_name [string map {\\ {}} [$neighbour getName]]
+          if {$kind($neighbour_name) ne "logic" || [info exists unit($neighbour_name)]} continue
+          set unit($neighbour_name) $label
+          lappend next $neighbour
+        }
+      }
+    }
+    set queue $next
+  }
+}
+
 array set kind {}
 array set unit {}
-set queue {}
+set functional {}
+set spare {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
   set kind($name) [kind_of $name $master]
   if {[info exists clock_cell($name)]} { set kind($name) clock }
-  if {$kind($name) in {register gate macro}} {
-    set unit($name) [unit_of $name]
-    lappend queue $inst
-  }
+  if {$kind($name) ni {register gate macro}} continue
+  set unit($name) [unit_of $name]
+  if {$unit($name) eq "spares"} { lappend spare $inst } else { lappend functional $inst }
 }
-while {[llength $queue] > 0} {
-  set next {}
-  foreach inst $queue {
-    set label $unit([string map {\\ {}} [$inst getName]])
-    foreach term [$inst getITerms] {
+
+# The spare flops share the reset and scan enable trees with the function,
+# so the function claims its logic first and the spares take what is left.
+claim $functional back
+claim $spare back
+
+# logic that feeds only ports, to the unit that drives it
+set drivers {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[info exists unit($name)] && $kind($name) in {register macro logic}} { lappend drivers $inst }
+}
+claim $drivers forward
+
+# unused spares, with their ties and diodes
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![info exists unit($name)] && [string match spare_* $name]} { set unit($name) spares }
+}
+
+# tree cells by the units of the registers, gates and macros below them
+proc tree_units {inst} {
+  global kind unit tree
+  set name [string map {\\ {}} [$inst getName]]
+  if {[info exists tree($name)]} { return $tree($name) }
+  set tree($name) {}
+  set labels {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach term [[$output getNet] getITerms] {
       if {![$term isInputSignal]} continue
-      set net [$term getNet]
-      if {$net eq "NULL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set source [$driver getInst]
-      set source_name [string map {\\ {}} [$source getName]]
-      if {$kind($source_name) ne "logic" || [info exists unit($source_name)]} continue
-      set unit($source_name) $label
-      lappend next $source
+      set load [$term getInst]
+      set load_name [string map {\\ {}} [$load getName]]
+      if {$kind($load_name) eq "clock"} {
+        lappend labels {*}[tree_units $load]
+      } elseif {$kind($load_name) in {register gate macro}} {
+        lappend labels $unit($load_name)
+      }
     }
   }
-  set queue $next
+  set tree($name) [lsort -unique $labels]
+  return $tree($name)
+}
+
+array set tree {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$kind($name) ne "clock"} continue
+  set labels [tree_units $inst]
+
+  # dummy loads take their driver's units
+  if {[llength $labels] == 0} {
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getFirstOutput] eq "NULL"} continue
+      set source [[[$term getNet] getFirstOutput] getInst]
+      set source_name [string map {\\ {}} [$source getName]]
+      if {$kind($source_name) eq "clock"} { set labels [tree_units $source] }
+      if {$kind($source_name) eq "gate"} { set labels [list $unit($source_name)] }
+    }
+  }
+  set unit($name) [expr {[llength $labels] > 0 ? [join $labels] : "none"}]
 }
 
 # power with the recorded activity

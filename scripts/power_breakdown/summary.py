@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-KINDS = ["clock tree and gates", "register clock pins", "register data", "logic"]
+KINDS = ["clock tree and gates", "register clock pins", "register data", "logic", "decap and fill"]
 
 # units of the specification's tables, from register names
 LANE_UNITS = [
@@ -18,6 +18,7 @@ LANE_UNITS = [
     ("read", ["u_read"]),
     ("BIST", ["u_bist"]),
     ("resets and root", ["u_core_reset", "u_ring_reset", "u_root", "none"]),
+    ("spares", ["spares"]),
 ]
 SPINE_UNITS = [
     ("sample capture and FIFO", ["u_spine.u_capture", "u_spine.u_fifo", "u_spine.u_write_reset",
@@ -31,6 +32,7 @@ SPINE_UNITS = [
     ("resets and root", ["u_spine.u_core_reset", "u_spine.u_core_seen_reset", "u_spine.u_core_release",
                          "u_spine", "none"]),
     ("nets to the lanes", ["other"]),
+    ("spares", ["spares"]),
 ]
 
 
@@ -50,13 +52,17 @@ def unit_name(label, units):
     return None
 
 
-def clock_unit(instance, units):
-    # a tree buffer is named after the root net of its branch
-    for name, prefixes in units:
-        for prefix in prefixes:
-            if prefix != "none" and prefix in instance:
-                return name
-    return "resets and root"
+def tree_unit(row, units):
+    # a tree cell that clocks more than one unit belongs to the root
+    names = set()
+    for label in row["unit"].split():
+        name = unit_name(label, units)
+        if name is None:
+            fail(f"{row['instance']} clocks the unit {label}, which no table row takes")
+        names.add(name)
+    if not names:
+        fail(f"{row['instance']} is a tree cell with no unit")
+    return names.pop() if len(names) == 1 else "resets and root"
 
 
 def main():
@@ -69,32 +75,44 @@ def main():
         with open(f"{args.run}/report.json") as handle:
             figures = json.load(handle)["figures"]
         expect_mw = figures["power_mw"] - figures["macro_power_mw"]
+        expect_leakage_mw = figures["leakage_power_mw"]
     except (OSError, KeyError, ValueError) as error:
         fail(f"no power figures in {args.run}/report.json: {error}")
     units = LANE_UNITS if args.level == "lane" else SPINE_UNITS
     table = defaultdict(float)
     tree_by_unit = defaultdict(float)
+    leakage = defaultdict(float)
     total = 0.0
+    macro_leakage = 0.0
     with open(args.rows) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         fail(f"{args.rows} holds no rows")
     for row in rows:
         kind = row["kind"]
-        if kind in ("macro", "fill"):
-            if kind == "fill" and float(row["total_w"]) > 1e-9:
-                fail(f"{row['instance']} is a fill or tie cell with {row['total_w']} W")
+        if kind == "macro":
+            macro_leakage += float(row["leakage_w"]) * 1e3
             continue
+        if kind == "fill" and float(row["total_w"]) > 1e-9:
+            fail(f"{row['instance']} is a fill cell or diode with {row['total_w']} W")
+        if kind == "decap" and abs(float(row["total_w"]) - float(row["leakage_w"])) > 1e-12:
+            fail(f"{row['instance']} is a decap cell with {row['total_w']} W, not all of it leakage")
         power = float(row["total_w"]) * 1e3
         total += power
         if kind in ("clock", "gate"):
             table[("clock tree and gates", "clock tree and gates")] += power
-            tree_by_unit[clock_unit(row["instance"], units) if kind == "clock"
-                         else unit_name(row["unit"], units) or "resets and root"] += power
+            leakage["clock tree and gates"] += float(row["leakage_w"]) * 1e3
+            tree_by_unit[tree_unit(row, units)] += power
+            continue
+        if kind in ("decap", "fill"):
+            unit = "spares" if row["unit"] == "spares" else "decap and fill"
+            table[(unit, "decap and fill")] += power
+            leakage[unit] += float(row["leakage_w"]) * 1e3
             continue
         unit = unit_name(row["unit"], units)
         if unit is None:
             fail(f"{row['instance']} has the unit {row['unit']}, which no table row takes")
+        leakage[unit] += float(row["leakage_w"]) * 1e3
         if kind == "register":
             clock = float(row["clock_pin_w"]) * 1e3
             table[(unit, "register clock pins")] += clock
@@ -105,16 +123,19 @@ def main():
             fail(f"{row['instance']} has the kind {kind}")
     if abs(total - expect_mw) > 0.002:
         fail(f"rows add up to {total:.3f} mW, the run gives {expect_mw:.3f} mW")
-    names = [name for name, _ in units] + ["clock tree and gates"]
-    # one reStructuredText table, mW, with the tree's share of each unit
-    columns = ["unit"] + KINDS + ["total", "its clock tree"]
+    leakage_mw = sum(leakage.values()) + macro_leakage
+    if abs(leakage_mw - expect_leakage_mw) > 1e-4:
+        fail(f"leakage of the rows adds up to {leakage_mw:.4f} mW, the run gives {expect_leakage_mw:.4f} mW")
+    names = [name for name, _ in units] + ["decap and fill", "clock tree and gates"]
+    # one reStructuredText table, mW but leakage in uW, with the tree's share of each unit
+    columns = ["unit"] + KINDS + ["total", "leakage (uW)", "its clock tree"]
     rows = []
     for name in names:
         values = [table[(name, kind)] for kind in KINDS]
-        tree = f"{tree_by_unit[name]:.3f}" if name != "clock tree and gates" else ""
-        rows.append([name] + [f"{v:.3f}" for v in values] + [f"{sum(values):.3f}", tree])
+        tree = f"{tree_by_unit[name]:.3f}" if name not in ("decap and fill", "clock tree and gates") else ""
+        rows.append([name] + [f"{v:.3f}" for v in values] + [f"{sum(values):.3f}", f"{leakage[name] * 1e3:.2f}", tree])
     sums = [sum(table[(n, k)] for n in names) for k in KINDS]
-    rows.append(["total"] + [f"{v:.3f}" for v in sums] + [f"{sum(sums):.3f}", ""])
+    rows.append(["total"] + [f"{v:.3f}" for v in sums] + [f"{sum(sums):.3f}", f"{sum(leakage.values()) * 1e3:.2f}", ""])
     widths = [max(len(row[i]) for row in rows + [columns]) for i in range(len(columns))]
     rule = "  ".join("=" * w for w in widths)
     print(rule)
