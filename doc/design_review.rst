@@ -606,3 +606,62 @@ latch and release 1.3's routed top. L1 to L5 are its findings.
 With the latch, the timed ring reset run of release 1.3.1 counted no step in which a lane's ring
 reset rose while the synchronized one was low, at either corner, where release 1.3 counted 34
 and 13. Within L5's window that run cannot decide, so D10 is closed outside it.
+
+The antenna margin of the metal-only stage (a spare diode for each net with a gate within 5% of
+its antenna limit, added for release 1.3.1 after release 1.3's strict antenna probe) went to one
+more reviewer, with the requirements, the plan, the specification and the stage. The reviewer
+ran the stage on release 1.3's routed top, compared its report parser with a parse of its own on
+both levels' verbose reports, and drove its failure paths on copies of the database with
+diodes taken off their nets or spares already taken. A1 to A6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Names were looked up with their backslashes stripped, which the database keeps, so a net
+       or gate with an escaped name (``u_spine.u_rotator.input_q\[40\]$_DFF_P_``) stopped the
+       stage (FLW-0132). At a margin of 8% the reviewer's run stopped this way.
+     - serious
+     - Names are looked up as the report prints them.
+     - the top's metal-only stage in the release run
+   * - A2
+     - The stage's older antenna step paired the matches of its report wrongly once two nets
+       still broke the rule after the jumpers, and stopped on a name that does not exist
+       (FLW-0126). The reviewer's copy with two diodes taken off their nets showed it.
+     - serious
+     - The net names are taken from the matches before they are sorted.
+     - not covered by a run: no release has two such nets
+   * - A3
+     - The detailed router rips up nets that the stage never touched. In release 1.3.1's first
+       build one of them rose from 193.46 to 198.91, and four untouched nets sit at 91 to 93% of
+       their limit, so the final check could stop the release on a net that no change caused.
+     - moderate
+     - After routing, nets within the margin take diodes and are routed again, in up to two
+       rounds, before the stage stops.
+     - the stage's report ``eco_metal_antenna_margin.rpt`` in the release run
+   * - A4
+     - A ``check_antennas`` without a report file empties the last file named, so the stage's
+       verbose reports ended empty.
+     - minor
+     - Every call names its own report file.
+     - the stage's reports in the release run
+   * - A5
+     - With no free diode within 150 um the stage stopped with a message that named a point, not
+       the net, and the margin report was not yet written.
+     - moderate
+     - The message names the net and its gate, and the report is written before each spare is
+       looked for.
+     - the reviewer's run with one cluster's diodes taken
+   * - A6
+     - A diode for a macro pin was sought from the macro's centre, up to 350 um from the pin in
+       the lane.
+     - minor
+     - The diode is sought from the pin itself. No macro pin is near its limit in either level,
+       since the pins have diffusion credit.
+     - not covered by a run

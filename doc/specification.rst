@@ -738,6 +738,17 @@ moves, resizes and removes no cell, fill and decap included, and places no new d
 their tie nets are marked don't-touch, which the database enforces, so the stage clears the mark
 on each spare that it takes and on its tie net.
 
+OpenROAD's antenna check passes a ratio right up to the limit and leaves out the gate's own
+Metal1 inside the cell, which the kit's deck counts. In release 1.3's top it passed a gate at a
+cumulative ratio of 199.40, which the strict antenna probe read as 200.35 against 200. The base
+flow repairs with a 30% margin on the global route, and detailed routing took some nets closer
+to the limit than that. Before it routes, the stage therefore gives the nearest free spare diode
+to each net with a gate whose cumulative ratio on a metal layer, in OpenROAD's report, comes
+within 5% of its limit (``ECO_ANTENNA_MARGIN``). The detailed router also rips up nets that
+the stage never touched, so after routing the nets within the margin take diodes the same way,
+in up to two rounds, and the stage stops if any is still that close. The margin is small
+because there are only two spare diodes in a cluster.
+
 A spare flop taken into use needs more than its tied inputs: its clock moves from the spare clock
 to a functional clock net and its ``RESET_B`` from the tie to a reset, while its scan input,
 scan enable and place on its chain stay as they are. Every spare flop sits on a ``clk_core``

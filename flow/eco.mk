@@ -21,8 +21,12 @@ $(ECO_RTL)/.patched: $(call sources,eco-rtl,$(wildcard $(PROJECT)/rtl/*.sv $(PRO
 # one metal-only stage on a routed level: $(call eco_metal,ORFS command,start,edits)
 ECO_METAL = $(FLOW_ROOT)/common/eco_metal.tcl
 ECO_SPARE_REACH = 150
+# Spare diodes are few, so the stage's margin only covers the gate's own
+# Metal1 that OpenROAD's ratio leaves out (0.95 of 200 on release 1.3's worst
+# gate), with room for the router's changes.
+ECO_ANTENNA_MARGIN = 5
 eco_metal = $(call stage,$(1),$(ECO_METAL),10_eco_metal) ECO_START=$(2) ECO_EDITS=$(3) \
-  ECO_SPARE_REACH=$(ECO_SPARE_REACH) PYTHON=$(PYTHON)
+  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) PYTHON=$(PYTHON)
 
 # lane: faster pins on the thinnest path
 LANE_ECO_BUILD = $(PROJECT)/build/cir_lane_eco

@@ -78,7 +78,7 @@ proc spare_is_free {inst} {
 }
 
 # nearest free spare of a function to a point in database units
-proc spare_near {function point} {
+proc spare_near {function point {purpose ""}} {
   set best NULL
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -92,8 +92,9 @@ proc spare_near {function point} {
     }
   }
   if {$best eq "NULL" || $best_distance > $::spare_reach} {
-    utl::error FLW 120 [format "no free spare %s within %.0f um of (%.1f, %.1f)" $function \
-      $::env(ECO_SPARE_REACH) [expr {[lindex $point 0] / $::micron}] [expr {[lindex $point 1] / $::micron}]]
+    utl::error FLW 120 [format "no free spare %s within %.0f um of (%.1f, %.1f)%s" $function \
+      $::env(ECO_SPARE_REACH) [expr {[lindex $point 0] / $::micron}] [expr {[lindex $point 1] / $::micron}] \
+      [expr {$purpose eq "" ? "" : " for $purpose"}]]
   }
   lappend ::spares_taken [$best getName]
   $best setDoNotTouch 0
@@ -130,10 +131,78 @@ proc new_net {name} {
   return $net
 }
 
+# gates near the antenna limit
+# check_antennas passes a ratio right up to the limit and leaves out the
+# gate's own Metal1, which the kit's deck counts. In release 1.3's top it
+# passed a gate at 199.40 that the strict probe read at 200.35. Each net with
+# a gate whose cumulative ratio on a metal layer comes within
+# ECO_ANTENNA_MARGIN percent of its limit is listed with its worst gate.
+proc antenna_close_nets {report} {
+  check_antennas -verbose -report_file $report
+  set floor [expr {1 - $::env(ECO_ANTENNA_MARGIN) / 100.0}]
+  set close [dict create]
+  set net ""
+  set pin ""
+  set layer ""
+  set ratio ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+      set ratio ""
+      continue
+    }
+    if {![string match *Metal* $layer]} continue
+    if {$ratio eq "" && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {$ratio ni {"" done} && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$limit > 0 && $ratio >= $limit * $floor} {
+        set share [expr {$ratio / $limit}]
+        if {![dict exists $close $net] || $share > [lindex [dict get $close $net] 0]} {
+          dict set close $net [list $share $pin $layer $ratio $limit]
+        }
+      }
+      set ratio done
+    }
+  }
+  close $stream
+  if {$net eq ""} { utl::error FLW 131 "antenna report $report names no net" }
+  return $close
+}
+
 # the level's edits
 # Constraints that name the changed logic come after them.
 global_route -start_incremental
 source $::env(ECO_EDITS)
+
+# Each net near the limit takes the nearest free spare diode to its worst
+# gate, and its wires go. The database keeps the report's escaped names.
+proc diode_close_nets {close stage} {
+  set stream [open $::reports/eco_metal_antenna_margin.rpt a]
+  dict for {name entry} $close {
+    lassign $entry share pin layer ratio limit
+    set net [$::block findNet $name]
+    set inst [$::block findInst [file dirname $pin]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$net eq "NULL" || $term eq "NULL"} { utl::error FLW 132 "antenna report names $name and $pin, which do not exist" }
+    lassign [$term getAvgXY] found x y
+    if {!$found} { lassign [point_of $inst] x y }
+    puts $stream "$stage $name $pin $layer $ratio of $limit"
+    flush $stream
+    set diode [spare_near diode [list $x $y] "net $name at $pin"]
+    move_pin $diode A $net
+    puts $stream "  [$diode getName]"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  close $stream
+  utl::info FLW 133 "$stage: [dict size $close] nets within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit take a spare diode"
+}
+set stream [open $reports/eco_metal_antenna_margin.rpt w]
+puts $stream "# nets within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit, their worst gate and the spare diode each takes"
+close $stream
+diode_close_nets [antenna_close_nets $reports/eco_metal_antenna_start.rpt] start
 proc read_eco_constraints {} {
   if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} { read_sdc $::env(ECO_SDC) }
 }
@@ -172,7 +241,9 @@ detailed_route {*}$route_args
 # antennas
 # Jumpers first, which change only the routing. A net that still breaks the
 # rule then takes the nearest free spare diode.
-if {[check_antennas]} {
+# A check_antennas without a report file of its own empties the last one
+# named, so each call names its own.
+if {[check_antennas -report_file $reports/eco_metal_antenna_routed.rpt]} {
   repair_antennas -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route {*}$route_args
 }
@@ -180,14 +251,14 @@ if {[check_antennas -report_file $reports/eco_metal_antenna.rpt]} {
   set stream [open $reports/eco_metal_antenna.rpt]
   set text [read $stream]
   close $stream
-  set nets [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $text]]
+  set nets [lsort -unique [lmap {match name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $text] { set name }]]
   set diodes 0
-  foreach {match name} $nets {
+  foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { utl::error FLW 126 "antenna report names net $name, which does not exist" }
     set driver [$net getFirstOutput]
     set point [expr {$driver eq "NULL" ? [point_of [[lindex [$net getITerms] 0] getInst]] : [point_of [$driver getInst]]}]
-    move_pin [spare_near diode $point] A $net
+    move_pin [spare_near diode $point "net $name"] A $net
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr diodes
@@ -196,7 +267,22 @@ if {[check_antennas -report_file $reports/eco_metal_antenna.rpt]} {
   utl::info FLW 128 "$diodes spare diodes connected"
   global_route
   detailed_route {*}$route_args
-  if {[check_antennas]} { utl::error FLW 129 "antenna violations remain after the spare diodes" }
+  if {[check_antennas -report_file $reports/eco_metal_antenna_diodes.rpt]} { utl::error FLW 129 "antenna violations remain after the spare diodes" }
+}
+
+# The detailed router rips up nets beyond the touched ones, so the routed
+# level is read again for nets near the limit, which take diodes in up to two
+# rounds before the stage stops.
+for {set round 1} {1} {incr round} {
+  set close [antenna_close_nets $reports/eco_metal_antenna_round$round.rpt]
+  if {![dict size $close]} break
+  if {$round > 2} {
+    utl::error FLW 134 "[dict size $close] nets stay within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit, such as [lindex [dict keys $close] 0]"
+  }
+  global_route -start_incremental
+  diode_close_nets $close "round $round"
+  global_route -end_incremental -congestion_report_file $reports/eco_metal_congestion_round$round.rpt
+  detailed_route {*}$route_args
 }
 
 # checks
@@ -226,7 +312,7 @@ utl::teeFileBegin $reports/eco_metal.rpt
 report_tns
 report_wns
 report_worst_slack -min
-check_antennas
+check_antennas -report_file $reports/eco_metal_antenna_end.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 4
 report_checks -corner fast -path_delay min -group_path_count 5 -format end
