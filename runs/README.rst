@@ -161,6 +161,11 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-27    cir_lane    0ecfe7b     sign-off        +0.138    0.00      +0.075    0       0      release 1.3.1, PASS, 30 pass
 2026-12-27    top         0ecfe7b     sign-off        +0.170    0.00      +0.044    0       0      faults fail (design list)
 2026-12-27    top         a97953c     sign-off        +0.170    0.00      +0.044    0       0      release 1.3.1, OPEN (mutants)
+2026-12-27    top         (working)   clock tree      \-        \-        \-                        trial, spine cut 2, 0.248 below
+2026-12-27    top         (working)   global route    -0.23     \-        +0.07                     trial, spine cut 2 (-0.04 with 3)
+2026-12-27    cir_lane    (working)   clock tree      \-        \-        \-                        trial, no spare buffers, 151 ps
+2026-12-27    cir_lane    (working)   clock tree      \-        \-        \-                        trial, spare gate on free clock
+2026-12-27    top         (working)   metal ECO       +0.17     0.00      +0.04     0       0      trial, 7 spare diodes, strict 0
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
