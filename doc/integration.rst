@@ -21,7 +21,7 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.3.1 (commit a97953c) has these latest arrivals at the slow corner,
+The routed block of release 1.3.1 (commit 99e1d4d) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
 ``insertion-top``). The neighbours should be balanced to them. The lanes' core figures are set by
 a spare flop, which sees no clock edge outside test mode, and their latest functional register
@@ -232,8 +232,8 @@ wires. A metal-only change is made as described in *Masthead-CIR specification*,
 ECO.
 
 Release 1.3.1 is such a change. Its top uses two spares of the spine, an ``sg13g2_a21oi_1`` and
-an ``sg13g2_inv_1``, as the hold latch on the lanes' ring reset, listed as in use in the spare
-map. Its lane uses no spare: it swaps like pins of gates on the accumulate adder's thinnest path
+an ``sg13g2_inv_1``, as the hold latch on the lanes' ring reset, and seven spare diodes on the
+nets whose antenna ratio came within 5% of the limit, all listed as in use in the spare map. Its lane uses no spare: it swaps like pins of gates on the accumulate adder's thinnest path
 and routes that path's long nets at twice the spacing. The hand-off constraints of the top
 include ``masthead_cir_ring_hold.sdc``, which cuts the latch's loop for timing at the a21oi's
 ``A2`` input. A chip-level timing run must read it with the top's constraints, or the timer
@@ -242,7 +242,8 @@ breaks the loop where it chooses and may leave the lanes' ring reset untimed.
 To make a further change, a script in the manner of ``flow/masthead_cir/eco_ring_hold.tcl`` is
 run by ``flow/common/eco_metal.tcl`` on the released database: it finds the logic by query,
 takes the nearest free spare of each function (``spare_near``), moves pins (``move_pin``) and
-leaves the routing, the antenna repair and the check that no cell moved to the stage. The new
+leaves the routing, the antenna repair, the spare diodes for nets near the antenna limit and the
+check that no cell moved to the stage. The new
 netlist is then proved against the synthesis of the changed RTL with ``equiv``, and the stage's
 list of spares in use is handed to the spare check.
 
@@ -260,13 +261,14 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views come from the final databases of release 1.3.1 (commit a97953c), the metal-only ECO
+The views come from the final databases of release 1.3.1 (commit 99e1d4d), the metal-only ECO
 of release 1.3 (commit 1a4ea5c), which ``make signoff`` builds from RTL in an empty build folder
 before the ECO stages. Against release 1.2.2, both levels hold spare cells and decap, and every
 data net meets 1.0 ns. The lane's GDS and netlist carry the ECO's swapped pins and re-spaced
 wires on the accumulate adder, so its Liberty's setup arcs into the SRAMs' data pins are
 unchanged but its routed lane is release 1.3.1's. The top's GDS and netlist carry the hold
-latch on the lanes' ring reset, and its constraints include ``masthead_cir_ring_hold.sdc``. The
+latch on the lanes' ring reset and the seven spare diodes, and its constraints include
+``masthead_cir_ring_hold.sdc``. The
 LEF of each level gives each signal pin the gate and diffusion areas of the cells on its net,
 through the lanes for the top's ports. The spare maps (``*_spares.csv``) list every spare with
 its place and whether it is in use. The lane's whole sign-off run and its release run end PASS,

@@ -770,7 +770,7 @@ proves the new netlist against the synthesis of the changed RTL, which stands as
 ``eco/`` and is applied to a copy.
 ``make signoff`` builds the release's base from its RTL first and then the ECO stages.
 
-Release 1.3.1 makes two such changes. In the lane, the thinnest setup path is the accumulate
+Release 1.3.1 makes three such changes. In the lane, the thinnest setup path is the accumulate
 adder's read-modify-write (design review P1), whose slowest gates have no larger size. No spare
 lies near enough to split a load there: the nearest spare of each function is 54 to 131 um from
 the gates of that path. In the placement estimate of release 1.3's lane, 14 of the 16 splits
@@ -793,6 +793,11 @@ copy hold. Synthesis of the fixed RTL takes that module as a black box, because 
 crashes on its loop, and appends the module's own netlist, which is two kit cells already. The
 loop is listed for sign-off and cut for timing at the a21oi's feedback input
 (``flow/masthead_cir/eco_ring_hold.sdc``), which every mode of the top reads.
+
+The top's stage also gives spare diodes to the seven nets that come within the antenna margin in
+release 1.3, among them ``_00926_``, whose gate the strict probe read at 200.35. The diodes stand
+53 to 90 um from the gates, and the strict probe finds no marker on release 1.3.1's GDS. The lane has no net within the
+margin; its closest gate is at 89% of its limit.
 
 RTL freeze
 ----------

@@ -103,3 +103,45 @@ only the timed ring reset run can tell from the old gate. No test of the bench c
 draw above 23 of 30. The RTL's own assertions catch 14 (``cir_lane.sv`` stops on the macro
 access rule), but mutants run without them. The testbench is locked for this release, so it
 stays as it is.
+
+Release runs
+------------
+
+Both releases were made again with ``make -j2 signoff NUM_CORES=8`` on clean clones beside the
+locked limits, each with an empty build folder of its own, side by side on the machine.
+
+The run of 1a4ea5c (release 1.3) rebuilt both levels byte for byte as the runs of 08fdafe and
+0ecfe7b did, from synthesis to the final databases and netlists. Its lane's whole run ended
+SIGNOFF PASS (29 passed) and its top's SIGNOFF OPEN on the mutation bar alone (30 passed, 25 of
+30 caught), and every own check passed but ``insertion-top`` (0.313 ns).
+
+The run of 99e1d4d (release 1.3.1) built the same base byte for byte and then the metal-only
+stages, in 201 minutes. The lane's stage found no net within the antenna margin and gave the
+database of release 1.3.1's first build. The top's stage took the latch's two spares and seven
+diodes::
+
+    [INFO FLW-0133] start: 7 nets within 5% of their antenna limit take a spare diode
+    [INFO FLW-0125] 9 spares taken, 18 nets to route again
+
+No net came within the margin after routing. The lane's whole run ended SIGNOFF PASS (30
+passed), the top's SIGNOFF OPEN on the mutation bar alone (31 passed, 23 of 30 caught), and
+every own check passed but ``insertion-top`` (0.315 ns). ``signoff run --release`` by hand in the
+same checkout, as ``make release`` runs it, passed the lane (31 passed) and failed the top on the
+mutation bar alone (32 passed). The strict probe on the top's GDS::
+
+    strict antenna probe of /work/r23/build/masthead_cir_eco/final/6_final.gds (limit 200)
+    0 markers
+    ANTENNA STRICT PASS
+
+==========================  =================  =================  =================
+figure                      release 1.3        1.3.1, first       1.3.1
+==========================  =================  =================  =================
+commit                      1a4ea5c            a97953c            99e1d4d
+top setup, hold (ns)        +0.168, +0.043     +0.170, +0.044     +0.170, +0.044
+lane setup, hold (ns)       +0.053, +0.074     +0.138, +0.075     +0.138, +0.075
+top spares in use           0                  2                  9
+strict antenna probe        200.35             200.35             no marker
+spine below lanes' latest   0.313 ns           0.317 ns           0.315 ns
+top mutants caught          25 of 30           23 of 30           23 of 30
+block full load (mW)        150.90             150.89             150.89
+==========================  =================  =================  =================

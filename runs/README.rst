@@ -166,6 +166,10 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-27    cir_lane    (working)   clock tree      \-        \-        \-                        trial, no spare buffers, 151 ps
 2026-12-27    cir_lane    (working)   clock tree      \-        \-        \-                        trial, spare gate on free clock
 2026-12-27    top         (working)   metal ECO       +0.17     0.00      +0.04     0       0      trial, 7 spare diodes, strict 0
+2026-12-27    cir_lane    1a4ea5c     sign-off        +0.053    0.00      +0.074    0       0      empty build again, PASS, 29
+2026-12-27    top         1a4ea5c     sign-off        +0.168    0.00      +0.043    0       0      release 1.3, OPEN (mutants)
+2026-12-27    cir_lane    99e1d4d     sign-off        +0.138    0.00      +0.075    0       0      release 1.3.1, PASS, 30 pass
+2026-12-27    top         99e1d4d     sign-off        +0.170    0.00      +0.044    0       0      release 1.3.1, OPEN (mutants)
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -208,6 +212,9 @@ Records:
   trials and review, and the release run of release 1.3
 * ``2026-12-26-metal-eco.rst``: the metal-only ECO stage, three attempts at the lane's thinnest
   path, the hold latch of design review D10 on two spares, and the release run of release 1.3.1
+* ``2026-12-27-antenna-margin.rst``: the strict antenna net's cause and the ECO's spare diodes
+  for nets near the limit, three attempts at the spine's insertion rule, the top's mutation
+  survivors, and the release runs of releases 1.3 and 1.3.1 from empty build folders
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -217,8 +224,8 @@ Records:
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
 at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
-after its metal-only ECO in the release run of release 1.3.1, 0ecfe7b, written by
-``flow/common/picture.tcl``).
+after its metal-only ECO in the release run of release 1.3.1, 99e1d4d, written by
+``flow/common/picture.tcl`` and reduced to 48 colours).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
 of c55e8f6 at 400 pixels and reduced to 12 colours.

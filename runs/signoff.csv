@@ -23,11 +23,11 @@ masthead_cir,core_area_um2,5.66944e+06
 masthead_cir,die_area_um2,5.68924e+06
 masthead_cir,excepted_endpoints,2544
 masthead_cir,exceptions,19
-masthead_cir,hold_slack_ns,0.043989
+masthead_cir,hold_slack_ns,0.043994
 masthead_cir,max_delays_ns,7.518
 masthead_cir,period_ns,7.518
-masthead_cir,power_mw,163.016
-masthead_cir,setup_slack_ns,0.169879
+masthead_cir,power_mw,163.018
+masthead_cir,setup_slack_ns,0.169923
 masthead_cir,synth_cells,16908
 masthead_cir,timed_endpoints,24192
-masthead_cir,wire_length_um,2.0996e+06
+masthead_cir,wire_length_um,2.10057e+06
