@@ -111,9 +111,13 @@ Both releases were made again with ``make -j2 signoff NUM_CORES=8`` on clean clo
 locked limits, each with an empty build folder of its own, side by side on the machine.
 
 The run of 1a4ea5c (release 1.3) rebuilt both levels byte for byte as the runs of 08fdafe and
-0ecfe7b did, from synthesis to the final databases and netlists. Its lane's whole run ended
-SIGNOFF PASS (29 passed) and its top's SIGNOFF OPEN on the mutation bar alone (30 passed, 25 of
-30 caught), and every own check passed but ``insertion-top`` (0.313 ns).
+0ecfe7b did, from synthesis to the final databases and netlists, in 252 minutes, an hour of them
+at a lower priority than the other run. Its lane's whole run ended SIGNOFF PASS (29 passed) and
+its top's SIGNOFF OPEN on the mutation bar alone (30 passed, 25 of 30 caught), and every own
+check passed but ``insertion-top`` (0.313 ns). ``make release`` then passed the lane (30 passed)
+and failed the top on the mutation bar alone (31 passed), in 23 minutes. The strict probe and the timed ring reset run
+were not made again on it, since its databases are those of release 1.3's first record, where
+they found the one net at 200.35 and D10's rise in 34 and 13 steps.
 
 The run of 99e1d4d (release 1.3.1) built the same base byte for byte and then the metal-only
 stages, in 201 minutes. The lane's stage found no net within the antenna margin and gave the
@@ -127,7 +131,9 @@ No net came within the margin after routing. The lane's whole run ended SIGNOFF 
 passed), the top's SIGNOFF OPEN on the mutation bar alone (31 passed, 23 of 30 caught), and
 every own check passed but ``insertion-top`` (0.315 ns). ``signoff run --release`` by hand in the
 same checkout, as ``make release`` runs it, passed the lane (31 passed) and failed the top on the
-mutation bar alone (32 passed). The strict probe on the top's GDS::
+mutation bar alone (32 passed). ``make ring-reset-timing`` passed at both corners, 541 steps
+each, with no rise of the lanes' ring reset while the synchronized one was low, and D6 margins
+of 10,082 and 8,527 ps as before. The strict probe on the top's GDS::
 
     strict antenna probe of /work/r23/build/masthead_cir_eco/final/6_final.gds (limit 200)
     0 markers

@@ -8,27 +8,31 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz.
 
-Release 1.3.1 is commit a97953c. It is release 1.3 changed in metal alone, as a block owner
+Release 1.3.1 is commit 99e1d4d. It is release 1.3 changed in metal alone, as a block owner
 would change it after tapeout. In the lane, the thinnest setup path of release 1.3, the
 accumulate adder's read-modify-write, gains 120 ps through like pins swapped on its gates and
 its long nets routed at twice the spacing. The top takes the fix of design review D10, a hold
 latch on the lanes' ring reset made of two spare cells, and the timed ring reset run now counts
 no step in which the lanes' ring reset rises while the synchronized one is low, where release
-1.3 counted 34 and 13 (*Masthead-CIR specification*, Metal-only ECO). `make signoff` builds
-release 1.3 from its RTL and then the metal-only stages. The lane is signed off, and the top
-ends SIGNOFF OPEN on the mutation bar alone, with `frozen` and `equiv` against the fixed RTL
-passing (`runs/2026-12-26-metal-eco.rst`).
+1.3 counted 34 and 13 (*Masthead-CIR specification*, Metal-only ECO). The top's seven nets whose
+antenna ratio came within 5% of the limit take spare diodes, among them the net that the strict
+antenna probe found at 200.35 in release 1.3, and the probe finds none in release 1.3.1.
+`make signoff` builds release 1.3 from its RTL and then the metal-only stages. The lane is
+signed off, and the top ends SIGNOFF OPEN on the mutation bar alone, with `frozen` and `equiv`
+against the fixed RTL passing (`runs/2026-12-26-metal-eco.rst`,
+`runs/2026-12-27-antenna-margin.rst`). The first build of release 1.3.1, without the diodes, was
+commit a97953c.
 
 Release 1.3 is commit 1a4ea5c. It rebuilds both levels from RTL with spare cells for such
 changes, decap sized from each level's switched charge, and a 1.0 ns transition limit on every
 data net (*Masthead-CIR specification*, Spare cells, decap and design rules, reviewed as design
 review S1 to S8). Its lane is signed off, and its top ends SIGNOFF OPEN on the mutation bar
-alone, as in release 1.2.2. Of the project's own checks, `insertion-top` fails by 13 ps: the
-spine's latest core register sits 0.313 ns below the lanes' latest, against the plan's 0 to
-0.3 ns, because the lanes' latest register is now a spare flop that sees no functional clock.
-The strict antenna probe finds one net at a ratio of 200.35 against 200
-(`runs/2026-12-26-spares-decap.rst`). Release 1.2.2 is commit 12d9ae2. **The block is not signed
-off** (see Closed and open).
+alone, as in release 1.2.2. Of the project's own checks, `insertion-top` fails in both releases:
+the spine's latest core register sits 0.313 ns (1.3) and 0.315 ns (1.3.1) below the lanes'
+latest, against the plan's 0 to 0.3 ns, because the lanes' latest register is now a spare flop
+that sees no functional clock. Three attempts at it are recorded. The strict antenna probe finds one net at a
+ratio of 200.35 against 200 in release 1.3 (`runs/2026-12-26-spares-decap.rst`). Release 1.2.2
+is commit 12d9ae2. **The block is not signed off** (see Closed and open).
 
 ![routed top level of release 1.3.1, from its release run](runs/masthead_cir_routed.png)
 
@@ -48,10 +52,10 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-Rehearsals on clean clones with an empty HOME passed for each release, the last of a97953c in
-31 minutes beside two release runs; the commits after it change documents, `runs/` and the
-text of `signoff/pending` only. An earlier rehearsal of 2574f17 failed the planted fault, which
-a97953c fixed (`runs/2026-12-26-metal-eco.rst`).
+Rehearsals on clean clones with an empty HOME passed for each release, the last of 95d9d76 in
+57 minutes beside two release runs; the commits after it change documents and `runs/` only. An
+earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
+(`runs/2026-12-26-metal-eco.rst`).
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
 database (`make lane-eco`, `make top-eco`), which together are release 1.3, and then the
@@ -69,31 +73,36 @@ Note that `make -n` writes those stamps too. The whole runs write their figures 
 `runs/signoff.csv` (`--record`).
 
 The release run of release 1.3.1 was `make -j2 signoff NUM_CORES=8` on a clean clone of
-0ecfe7b beside the locked limits, with an empty build folder (171 min, beside other runs). Its
-lane's whole run ended SIGNOFF PASS. Its top's failed the planted fault only, because the top's
-design named the ECO's copy of the lane's RTL as well, which a97953c corrects; the top's whole
-run on a97953c, on the same databases in a checkout of its own (44 min), ended SIGNOFF OPEN on
-the mutation bar alone. Every own check passed but `insertion-top`, as in release 1.3.
-`make ring-reset-timing` (33 min) passed at both corners with no rise of the lanes' ring reset
-while the synchronized one was low and no image cleared or mixed, and `make antenna-strict`
-(16 min) found the same net at 200.35. `signoff run --release`, run by hand in the a97953c
-checkout as `make release` runs it, passed the lane (31 passed) and failed the top on its
-mutation bar alone (32 passed). The lane's first release run there failed `record` only, since
-that checkout's `runs/signoff.csv` still held release 1.2.2's lane figures; with the lane's
-recorded figures of the run it passed.
+99e1d4d beside the locked limits, with an empty build folder (201 min, beside the release run of
+release 1.3, trials and a CI rehearsal). It built release 1.3 from RTL byte for byte as release
+1.3's own runs did, from synthesis to the final databases of both levels, and then the
+metal-only stages. Its lane's whole run ended SIGNOFF PASS (30 passed) and its top's SIGNOFF
+OPEN on the mutation bar alone (31 passed, 23 of 30 mutants caught), and every own check passed
+but `insertion-top` (exit 2). `signoff run --release`, run by hand in that checkout as
+`make release` runs it while the own checks ran, passed the lane (31 passed, 32 min) and
+failed the top on its mutation bar alone (32 passed, 23 min). `make antenna-strict`, run as its
+recipe runs it on the top's GDS, found no marker (26 min). `make ring-reset-timing` (36 min)
+passed at both corners, 541 steps each, with no rise of the lanes' ring reset while the
+synchronized one was low and no failing step.
+The first build of release 1.3.1, a97953c, came from the release run of 0ecfe7b (171 min),
+whose top failed the planted fault because its design named the ECO's copy of the lane's RTL,
+and whose top was signed off again on a97953c on the same databases
+(`runs/2026-12-26-metal-eco.rst`).
 
-The release run of release 1.3 was `make -j2 signoff NUM_CORES=8` on a clean clone of 08fdafe
-beside the locked limits, with an empty build folder. It built the lane, whose whole run ended
-SIGNOFF PASS, and the top to its routed database, and stopped at the top's ECO stage on an
-output port among the electrical violators, which the stage looked up as a pin (85 min). With
-that fixed and the spare check's clock trace fixed, the run went on in the same folder on
-1a4ea5c (54 min), whose changes are inputs of neither the stages before the top's ECO nor the
-lane's sign-off runs: exit 2, every sign-off verdict PASS or OPEN and every own check passing
-but `insertion-top` (`runs/2026-12-26-spares-decap.rst`). `make release` then passed the lane
-(30 passed) and failed the top on its mutation bar alone (31 passed), in 52 min.
-`make antenna-strict` (21 min) found the one net at 200.35. `make ring-reset-timing`
-(30 min) passed at both corners and counted D10's rise of the lanes' ring reset in 34 (slow) and
-13 (fast) steps.
+The release run of release 1.3 was `make -j2 signoff NUM_CORES=8` on a clean clone of 1a4ea5c
+beside the locked limits, with an empty build folder (252 min, beside the release run of
+release 1.3.1). Both levels came out byte for byte as in the release runs of 08fdafe and
+0ecfe7b, from synthesis to the final databases. Its lane's whole run ended SIGNOFF PASS (29
+passed), its top's SIGNOFF OPEN on the mutation bar alone (30 passed, 25 of 30 caught), and
+every own check passed but `insertion-top` (exit 2). `make release` (23 min) then passed the
+lane (30 passed) and failed the top on its mutation bar alone (31 passed). Release 1.3's first
+record came
+from a run of 08fdafe that stopped at the top's ECO stage on an output port among the
+electrical violators and went on in the same folder on 1a4ea5c
+(`runs/2026-12-26-spares-decap.rst`). There `make release` passed the lane and failed the top
+on its mutation bar alone, `make antenna-strict` found the one net at 200.35, and
+`make ring-reset-timing` passed at both corners and counted D10's rise of the lanes' ring reset
+in 34 (slow) and 13 (fast) steps. The clean run gives the same databases, so these stand.
 
 The flow repeats: synthesis drops the source paths from the netlist (`SYNTH_REPEATABLE_BUILD`),
 so two checkouts in different folders give byte-identical netlists of both levels. The lanes of
@@ -102,7 +111,8 @@ at 8 threads, are byte-identical from synthesis to the final database and netlis
 global route's database (a few bytes in thread order, with the same routed result), and so is
 a trial lane of e1717f5's flow built at six threads from a1b5cec's placement. The tops of the two
 runs are byte-identical from synthesis to the final database as well, so release 1.3's
-databases were also built in one piece from an empty build folder. The metal-only
+databases were also built in one piece from an empty build folder. The release runs of 1a4ea5c and 99e1d4d gave those databases again,
+byte for byte, and the lane's metal-only stage of 99e1d4d the lane of a97953c. The metal-only
 stage of the lane gave a byte-identical database at 4 and 8 threads. Earlier releases showed the
 same (`runs/2026-12-26-spares-decap.rst`, `runs/2026-12-26-spine-cut.rst`).
 
@@ -167,14 +177,13 @@ design names for the spine and the wrappers.
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and uncertainty, hold at the fast corner. Release 1.3's figures come from its release run
-(`runs/2026-12-26-spares-decap.rst`), release 1.3.1's from `make -j2 signoff NUM_CORES=8` on a
-clean clone of 0ecfe7b with an empty build folder, whose top was signed off again on a97953c on
-the same databases (`runs/2026-12-26-metal-eco.rst`). "Own" means the project's own check, run
-by that `make signoff` unless the row says otherwise. "Same" marks a release 1.3.1 figure equal
-to release 1.3's.
+derates and uncertainty, hold at the fast corner. The figures come from the release runs of
+`make -j2 signoff NUM_CORES=8` on clean clones of 1a4ea5c and 99e1d4d with empty build folders
+(`runs/2026-12-27-antenna-margin.rst`), except where the row names another run. "Own" means the
+project's own check, run by that `make signoff` unless the row says otherwise. "Same" marks a
+release 1.3.1 figure equal to release 1.3's.
 
-| target | limit | release 1.3 (1a4ea5c) | release 1.3.1 (a97953c) | run |
+| target | limit | release 1.3 (1a4ea5c) | release 1.3.1 (99e1d4d) | run |
 |---|---|---|---|---|
 | bench, 12 runs on the RTL | pass, 40 s each | pass | pass | sign-off `bench`, both levels |
 | ring reset checker bound into the bench | pass | pass | pass; both bad inputs fail | own `ring-checks` (CI) |
@@ -185,7 +194,7 @@ to release 1.3's.
 | gate-level bench, synthesized and final netlists | pass | pass | pass | sign-off `gatesim` |
 | equivalence, final netlist against synthesis | pass | pass | pass, the top against the fixed RTL's synthesis | sign-off `equiv` |
 | frozen base layers, pins and outline against release 1.3 | unchanged | | 0 changes at both levels | sign-off `frozen` |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner; the lanes' ring reset rose while the synchronized one was low in 34 (slow) and 13 (fast) steps (D10) | pass, 541 steps at each corner, no such rise at either corner; D6 margin 10,082 and 8,527 ps | own `ring-reset-timing`, after the release run |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner; the lanes' ring reset rose while the synchronized one was low in 34 (slow) and 13 (fast) steps (D10) | pass, 541 steps at each corner, no such rise at either corner; D6 margin 10,082 and 8,527 ps | own `ring-reset-timing`, after the release run (release 1.3: after its first, on the same databases) |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,902 of its own | top 16,908 (the fixed RTL) | sign-off `size` |
 | lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | same | sign-off `goals` |
 | block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | same | sign-off `goals` |
@@ -200,13 +209,13 @@ to release 1.3's.
 | port budgets, constraints, crossings | pass | pass at both levels | pass | sign-off `sdc`, `crossings` |
 | core insertion inside a lane | 2.7 ns | 2.459 ns (a spare flop; 2.238 ns without them) | 2.458 ns | own `insertion-lane` |
 | SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.638 to 0.642 ns | 0.637 to 0.642 ns | same check |
-| core insertion from the block pin | 5.1 ns | 3.560 ns (spine), 3.808 to 3.874 ns (through the lanes) | 3.554 ns, 3.805 to 3.871 ns | own `insertion-top` |
-| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | **0.313 ns below** (0.092 ns without the spare flops) | **0.317 ns below** | same check, open |
+| core insertion from the block pin | 5.1 ns | 3.560 ns (spine), 3.808 to 3.874 ns (through the lanes) | 3.557 ns, 3.805 to 3.871 ns | own `insertion-top` |
+| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | **0.313 ns below** (0.092 ns without the spare flops) | **0.315 ns below** | same check, open |
 | sample insertion | 2.7 ns | 2.042 ns | 2.040 ns | same check |
 | flops behind clock gates | 90% | lane 97.4%, spine 93.3%, block 96.4% | same | own `insertion-*` |
 | lane utilization, routed, no fill or decap, spares counted | 54% within 1 | 54.48% | 54.48% | own `utilization-lane` |
 | plain channels between lanes | at most 60 um | 59.64 um | same | own `utilization-top` |
-| spare cells, share of the cell area and farthest register | about 2%, 150 um | lane 2.02%, 127.4 um; top 1.96%, 119.0 um | top 2 in use, both on the ECO's list | own `spares-*` |
+| spare cells, share of the cell area and farthest register | about 2%, 150 um | lane 2.02%, 127.4 um; top 1.96%, 119.0 um | top 9 in use (the latch's two cells and seven diodes), all on the ECO's list | own `spares-*` |
 | static IR drop at full load | lane 0.4%, top 1.2% | lane 0.068%; top 0.723% (lanes' current counted) | same | sign-off `ir` |
 | IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.950%, VSS 0.956% | same | own `ir-split` |
 | idle and detection standard-cell power against full load | 15% and 35% | idle 12.25%, detection 33.32% | same | own `power-ratios` |
@@ -214,7 +223,7 @@ to release 1.3's.
 | no control output unknown after reset | pass | pass (Icarus, four-state) | pass | own `reset-x` |
 | memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | pass | own `bist-netlist` |
 | DRC, LVS, antennas, routing | clean | clean at both levels | clean | both runs |
-| antennas in the GDS, kit deck without diode credit | ratio 200 | **one net at 200.35** | **the same net at 200.35** | own `antenna-strict` on the release run's GDS |
+| antennas in the GDS, kit deck without diode credit | ratio 200 | **one net at 200.35** | no marker | own `antenna-strict` on the release run's GDS (release 1.3: its first) |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
 counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table` on
@@ -224,24 +233,33 @@ release 1.3.1's run; release 1.3's differs by at most 0.004 mW):
 |---|---|---|---|---|---|---|
 | full load (`workload`) | 23.16 | 127.73 | 150.89 | 150.09 | 12.12 | 100% |
 | idle (`idle`) | 12.92 | 5.56 | 18.48 | 18.53 | 0.00 | 12.25% |
-| detection (`detection`) | 33.74 | 16.54 | 50.27 | 50.12 | 3.46 | 33.32% |
+| detection (`detection`) | 33.74 | 16.54 | 50.28 | 50.12 | 3.46 | 33.32% |
 
 The targets of release 1.3 hold the power of release 1.2: a full load of at most 156.3 mW and
 idle and detection no higher than 19.47 and 50.69 mW. The decap leaks 19.6 uW in each lane and
-13.3 uW in the spine, and the spares 0.1 uW at each level (`runs/2026-12-26-spares-decap.rst`).
+13.3 uW in the spine, and the spares 0.13 uW at each level, in every workload (`make power-breakdown`
+on release 1.3.1's runs).
 The SRAM figures rest on the kit's SRAM Liberty at the typical corner and are estimates.
 
 ## Closed and open
 
 **The block is not signed off.** The lane partition is: in the release runs of releases 1.3 and
-1.3.1 its whole run ends SIGNOFF PASS (30 passed) and so does `signoff run --release` (30 and 31
-passed). The top's whole run ends SIGNOFF OPEN on its mutation bar alone, with
+1.3.1 its whole run ends SIGNOFF PASS (29 and 30 passed) and so does `signoff run --release`
+(30 and 31 passed). The top's whole run ends SIGNOFF OPEN on its mutation bar alone, with
 timing in every mode, DRC, LVS, antennas, crossings, power, `levels` and, in release 1.3.1,
 `frozen` and `equiv` against the fixed RTL passing. `make signoff` ends with exit 2 in both,
 on `insertion-top` alone among the own checks, and `make release` fails at the top for the
-mutation bar. Release 1.3 is commit 1a4ea5c and release 1.3.1 commit a97953c; release 1.2.2 is
+mutation bar. Release 1.3 is commit 1a4ea5c and release 1.3.1 commit 99e1d4d; release 1.2.2 is
 commit 12d9ae2, release 1.2.1 commit 9fe3923, release 1.2 commit a3f4a4c, release 1.1 commit
 c55e8f6 and release 1.0 commit 89b525f.
+
+Closed in release 1.3.1 by its second build, 99e1d4d (`runs/2026-12-27-antenna-margin.rst`):
+the strict antenna probe with no marker, since the metal-only stage gives a spare diode to every
+net with a gate within 5% of its antenna limit (seven in the top, none in the lane), reviewed as
+design review A1 to A6 with all six fixed; both releases made again from empty build folders,
+with release 1.3's databases byte for byte those of its first record; `make power-breakdown`
+on the spares, decap and crossing cells, with the decap's and spares' leakage in its tables; the
+top's seven mutation survivors worked through, none of which changes a port.
 
 Closed in release 1.3.1 (`runs/2026-12-26-metal-eco.rst`): the metal-only ECO stage
 (`flow/common/eco_metal.tcl`), which adds, moves and removes no cell, with sign-off's `[frozen]`
@@ -292,25 +310,29 @@ clean, the hand-off views and the static drop maps.
 Open (the first two stand in `signoff/pending` with their figures, the rest in `runs/` and
 `doc/`):
 
-- The top's mutation bar over all modules: 25 of 30 against 26 in release 1.3, after three
-  attempts at the survivors (scan capture at the ports, planted SRAM faults, more patience for
-  the proofs), whose five survivors change no port under the specification
-  (`runs/2026-12-25-mutants-faults.rst`). Release 1.3.1's design names the fixed RTL, so its
-  draw differs and catches 23 of 30; its survivors have not been worked through yet.
-- `insertion-top`: the spine's latest core register 0.313 ns (release 1.3) and 0.317 ns
+- The top's mutation bar over all modules: 23 of 30 against 26 in release 1.3.1 and 25 of 30 in
+  release 1.3. None of release 1.3.1's seven survivors changes a port in a comparison with the
+  unmutated RTL over random frames, resets and BIST runs: five change power or a buffer that is
+  reloaded before it is read, one is a FIFO synchronizer bit whose equivalence proof release 1.3
+  found and release 1.3.1's run does not, and one is the D10 latch's feedback, which only the
+  timed ring reset run can tell apart (`runs/2026-12-27-antenna-margin.rst`). The testbench is
+  locked for these releases.
+- `insertion-top`: the spine's latest core register 0.313 ns (release 1.3) and 0.315 ns
   (release 1.3.1) below the lanes' latest, against the plan's 0 to 0.3 ns. The lanes' latest
-  `clk_core` register is now a spare flop on a clock buffer of its own, which sees no clock edge
-  in `func` and `bist`; without the spare flops the spine sits 0.092 ns below. Either the plan's
-  rule is restated for functional registers, with a review, or the spare flops' clock comes
-  earlier or the spine's later (`SPINE_CLOCK_CUT`).
-- The strict antenna probe finds one net of the spine at a ratio of 200.35 against 200 in
-  release 1.3 (`net14626`, the select of `_12265_`, a `sg13g2_mux2_1`, with no diode)
-  and in release 1.3.1. Sign-off's antenna check passes it. A spare diode would take it in metal.
+  `clk_core` register is a spare flop on a clock buffer of its own, which sees no clock edge in
+  `func` and `bist`, and the spine sits 0.097 ns below the latest functional register. Three
+  attempts at the clock tree stage missed: the spine one delay stage later (level with the
+  functional registers, and -0.23 ns at global route), the spare flops' buffers moved in metal
+  (later), and the lane's spare tree without its own buffers (151 ps of clock slew against 150)
+  or on the free clock (no gain). The first of the lane's variants with a stronger driver for the
+  far clusters is the fix for a next base.
+- Release 1.3's strict antenna probe finds one net at 200.35 against 200. The base flow repairs
+  with its 30% margin only on the global route, since `check_antennas` after detailed routing
+  takes no margin, so 48 nets of the top end between 70% and 100% of their limit. A margin on the
+  detailed routes needs a new base.
 - The timed ring reset run shows no rise of the lanes' ring reset in release 1.3.1, but the
   latch leaves a window of about 0.17 ns (slow) where the lanes' reset can carry a runt pulse or
   the latch can go metastable (design review L5); the simulator cannot show it.
-- `make power-breakdown` stops on release 1.3's databases: its tables have no row for spare
-  cells, the decap's leakage and the lane's `crossing_*` cells.
 - The top's thinnest setup path, now +0.168 ns, and the lane's read-modify-write path, which
   release 1.3.1's ECO took from +0.053 to +0.173 ns, have no margin fix in the base.
 - The macros' clock gates hang on the root gate's first buffer, the earliest net the stage
