@@ -258,7 +258,8 @@ the strict antenna probe with no marker, since the metal-only stage gives a spar
 net with a gate within 5% of its antenna limit (seven in the top, none in the lane), reviewed as
 design review A1 to A6 with all six fixed; both releases made again from empty build folders,
 with release 1.3's databases byte for byte those of its first record; `make power-breakdown`
-on the spares, decap and crossing cells, with the decap's and spares' leakage in its tables; the
+running again with spares, decap and crossing cells, the decap's and spares' leakage in its
+tables; the
 top's seven mutation survivors worked through, none of which changes a port.
 
 Closed in release 1.3.1 (`runs/2026-12-26-metal-eco.rst`): the metal-only ECO stage
@@ -320,12 +321,12 @@ Open (the first two stand in `signoff/pending` with their figures, the rest in `
 - `insertion-top`: the spine's latest core register 0.313 ns (release 1.3) and 0.315 ns
   (release 1.3.1) below the lanes' latest, against the plan's 0 to 0.3 ns. The lanes' latest
   `clk_core` register is a spare flop on a clock buffer of its own, which sees no clock edge in
-  `func` and `bist`, and the spine sits 0.097 ns below the latest functional register. Three
+  `func` and `bist`, and the spine sits about 0.1 ns below the latest functional register. Three
   attempts at the clock tree stage missed: the spine one delay stage later (level with the
   functional registers, and -0.23 ns at global route), the spare flops' buffers moved in metal
   (later), and the lane's spare tree without its own buffers (151 ps of clock slew against 150)
-  or on the free clock (no gain). The first of the lane's variants with a stronger driver for the
-  far clusters is the fix for a next base.
+  or on the free clock (no gain). The variant without own buffers, with a stronger driver for
+  the far clusters, is the candidate for a next base.
 - Release 1.3's strict antenna probe finds one net at 200.35 against 200. The base flow repairs
   with its 30% margin only on the global route, since `check_antennas` after detailed routing
   takes no margin, so 48 nets of the top end between 70% and 100% of their limit. A margin on the
