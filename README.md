@@ -52,8 +52,8 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-Rehearsals on clean clones with an empty HOME passed for each release, the last of 95d9d76 in
-57 minutes beside two release runs; the commits after it change documents and `runs/` only. An
+Rehearsals on clean clones with an empty HOME passed for each release, the last of e2dd959 in
+26 minutes; the commit after it changes this README only. An
 earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
 (`runs/2026-12-26-metal-eco.rst`).
 
