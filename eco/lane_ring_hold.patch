@@ -30,7 +30,7 @@ diff -ruN a/rtl/common/cir_reset_hold.sv b/rtl/common/cir_reset_hold.sv
 diff -ruN a/rtl/spine/cir_ring_spine.sv b/rtl/spine/cir_ring_spine.sv
 --- a/rtl/spine/cir_ring_spine.sv
 +++ b/rtl/spine/cir_ring_spine.sv
-@@ -192,8 +192,8 @@
+@@ -194,8 +194,8 @@
    // cannot clear them first. One register covers all three cycles, since an OR of registers
    // that hand over at one edge could glitch low there and pulse the lanes' asynchronous ring
    // reset. It samples update_rise like copy_take, so in a layout it can still rise after a
@@ -50,9 +50,9 @@ diff -ruN a/rtl/spine/cir_spine.sv b/rtl/spine/cir_spine.sv
    logic lane_copy_pending;
 +  logic lane_ring_hold_n;
    logic ring_seen_n;
+   logic sample_synced_n;
    logic sample_seen_n;
-   logic core_seen_sample_n;
-@@ -204,9 +205,15 @@
+@@ -213,9 +214,15 @@
    // The lanes' ring reset waits while a copy strobe is on its way to them. The hold is one
    // core register, set by an update that the core takes, so the combined reset falls once,
    // at the later of the two. A ring reset that asserts within the update's cancel path can

@@ -56,6 +56,15 @@ lef = "$lane_views/cir_lane.lef"
 gds = "build/cir_lane_eco/final/6_final.gds"
 lib = { slow = "$lane_views/cir_lane_slow.lib", typical = "$lane_views/cir_lane_typ.lib", fast = "$lane_views/cir_lane_fast.lib" }
 
+# The core sees the sample reset through a plain synchronizer, so that its view asserts at a
+# core edge. It comes before the reset entry of the same source, which would otherwise take it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_sample_n"]
+to = ["u_spine.u_sample_seen_sync.stage1"]
+modes = ["func", "bist"]
+reason = "the sample reset pin, low for at least 200 ns, enters a two-flop cir_sync on the core clock whose output clears the FIFO read side and stops its pops at one core edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_sample_n", "rst_ring_n"]

@@ -18,12 +18,11 @@ export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENT = 0.3
 
 # scan
-# The spine's chains follow the lanes' 32 at the block's scan ports: 2,709
+# The spine's chains follow the lanes' 32 at the block's scan ports: 2,719
 # core flops in five chains, 610 sample flops in two and 113 ring flops in one.
 # The registered threshold compare took the core flops past 5 x 540, and the
-# 41 spare flops and their clock enable take the 2,716 core flops of release
-# 1.2.2 to 2,758, 552 a chain. The spine's chains therefore use 560 of the 600
-# that a chain may hold.
+# 41 spare flops and their clock enable take them to 2,761, up to 553 a chain.
+# The spine's chains therefore use 560 of the 600 that a chain may hold.
 # The reset synchronizers are named *_reset, so their first stages need a
 # pattern of their own.
 export SCAN_FIRST_CHAIN = 32

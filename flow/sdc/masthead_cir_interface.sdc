@@ -69,8 +69,8 @@ set_false_path -hold -from [get_ports ring_update]
 
 # scan chains
 # Lane q holds chains 8q to 8q+6 on the core clock and 8q+7 on the ring clock.
-# The spine's 2,484 core, 569 sample and 113 ring flops take chains 32 to 36,
-# 37 and 38, and 39.
+# The spine's 2,761 core flops (42 of them spare), 610 sample flops and 113 ring
+# flops take chains 32 to 36, 37 and 38, and 39.
 set core_chains {32 33 34 35 36}
 set sample_chains {37 38}
 set ring_chains {39}

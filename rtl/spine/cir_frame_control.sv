@@ -191,12 +191,9 @@ module cir_frame_control
   assign detect_seen = detect_q;
 
   // FIFO read side cleared by a sample reset
-  cir_sync u_fifo_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(fifo_rst_n),
-    .q(fifo_up)
-  );
+  // The spine's view of the sample reset changes only at a core edge, so the read side
+  // clears, the pops stop and the abandon follows in the same cycle.
+  assign fifo_up = fifo_rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

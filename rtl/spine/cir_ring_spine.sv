@@ -65,6 +65,8 @@ module cir_ring_spine
   logic        ring_live;
   logic        pending_valid;
   logic        commit;
+  logic        core_seen_n;
+  logic [2:0]  snapshot_wait;
   logic        ready_toggle;
   logic        toggle_level;
   logic        toggle_last;
@@ -244,27 +246,42 @@ module cir_ring_spine
 
   cir_clock_gate u_snapshot_gate (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(ring_seen_n),
     .enable(copy_delay[4]),
     .test_enable(test_enable),
     .gated_clk(snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The snapshot and the toggle are cleared by the ring reset only, so a core reset never
+  // changes a snapshot that the ring may be loading, and cannot fake a load.
+  always_ff @(posedge snapshot_clk or negedge ring_seen_n) begin
+    if (!ring_seen_n) begin
       snapshot <= '0;
     end else begin
       snapshot <= status;
     end
   end
 
-  // The toggle is cleared by the ring reset only. A core reset then cannot fake a load,
-  // and a load in progress completes with the cleared snapshot.
+  // core reset seen on the core clock
+  cir_sync u_core_seen_sync (
+    .clk(clk_core),
+    .rst_n(ring_seen_n),
+    .d(core_rst_n),
+    .q(core_seen_n)
+  );
+
+  // A core reset that asserts while the snapshot is taken can leave it part cleared. The
+  // toggle therefore waits three cycles, by which time the synchronizer shows any reset
+  // that met the capture, and such a snapshot is never loaded.
   always_ff @(posedge clk_core or negedge ring_seen_n) begin
     if (!ring_seen_n) begin
+      snapshot_wait <= '0;
       ready_toggle <= 1'b0;
-    end else if (copy_delay[4]) begin
-      ready_toggle <= !ready_toggle;
+    end else begin
+      snapshot_wait <= {snapshot_wait[1:0], copy_delay[4] && core_seen_n};
+      if (snapshot_wait[2] && core_seen_n) begin
+        ready_toggle <= !ready_toggle;
+      end
     end
   end
 

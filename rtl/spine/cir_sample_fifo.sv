@@ -1,9 +1,10 @@
 // Sample FIFO between clk_sample and clk_core: 16 groups, Gray pointers through two-flop
 // synchronizers, each entry written through its own gated clock. The read side moves the
 // oldest entry into a read register as soon as that register is empty or being popped, so
-// the frame control sees registered data and a registered ready. A group that finds the
-// FIFO full is dropped and toggles an overrun flag, which the core side turns into a
-// one-cycle event. The read side also counts the groups taken since the FIFO was cleared.
+// the frame control sees registered data and a registered ready, gated by the read side's
+// reset. A group that finds the FIFO full is dropped and toggles an overrun flag, which the
+// core side turns into a one-cycle event. The read side also counts the groups taken since
+// the FIFO was cleared.
 module cir_sample_fifo
   import cir_pkg::*;
 (
@@ -48,6 +49,8 @@ module cir_sample_fifo
   logic                    overrun_seen;
   logic                    overrun_last;
   logic [GROUP_BITS-1:0]   read_group;
+  logic                    ready;
+  logic [31:0]             count;
   logic                    stored_ready;
   logic                    read_load;
   logic                    read_clk;
@@ -114,23 +117,23 @@ module cir_sample_fifo
   end
 
   assign stored_ready = read_gray != write_gray_synced;
-  assign read_load = stored_ready && (!read_ready || pop);
+  assign read_load = stored_ready && (!ready || pop);
   assign read_group = entry[read_binary[ADDRESS_BITS-1:0]];
 
   always_ff @(posedge clk_core or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
-      read_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       if (read_load) begin
         read_binary <= read_binary + 1'b1;
         read_gray <= to_gray(read_binary + 1'b1);
       end
       if (read_load) begin
-        read_ready <= 1'b1;
+        ready <= 1'b1;
       end else if (pop) begin
-        read_ready <= 1'b0;
+        ready <= 1'b0;
       end
     end
   end
@@ -160,9 +163,9 @@ module cir_sample_fifo
 
   always_ff @(posedge count_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      group_count <= '0;
+      count <= '0;
     end else begin
-      group_count <= group_count + 1'b1;
+      count <= count + 1'b1;
     end
   end
 
@@ -182,7 +185,13 @@ module cir_sample_fifo
     end
   end
 
-  assign overrun = overrun_seen != overrun_last;
+  // core-side outputs
+  // The timer does not follow a reset pin to its register's output, so the read side's
+  // outputs are also gated by the reset itself. A sample reset seen at a core edge then
+  // stops the pops and clears the count on timed paths in the cycle after that edge.
+  assign read_ready = ready && read_rst_n;
+  assign group_count = read_rst_n ? count : '0;
+  assign overrun = overrun_seen != overrun_last && read_rst_n;
 
   always_ff @(posedge clk_core) begin
     if (read_rst_n && pop) begin

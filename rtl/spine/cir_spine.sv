@@ -73,6 +73,7 @@ module cir_spine
   logic ring_rst_n_synced;
   logic lane_copy_pending;
   logic ring_seen_n;
+  logic sample_synced_n;
   logic sample_seen_n;
   logic core_seen_sample_n;
   logic write_source_n;
@@ -176,12 +177,20 @@ module cir_spine
     .rst_out_n(ring_seen_n)
   );
 
-  cir_reset_sync u_sample_seen_reset (
+  // The core sees a sample reset through a plain synchronizer, so that its view asserts
+  // at a core edge as well. An asynchronous assertion would clear the FIFO's read ready
+  // part way through a cycle, and registers that only the core reset clears could then
+  // take a pop that others miss. The core reset clears the view to a sample reset, so the
+  // read side leaves it two cycles after the core and a sample reset still low at the
+  // core's release is not seen a second time.
+  cir_sync u_sample_seen_sync (
     .clk(clk_core),
-    .rst_in_n(rst_sample_n),
-    .test_mode(test_mode),
-    .rst_out_n(sample_seen_n)
+    .rst_n(core_rst_n),
+    .d(rst_sample_n),
+    .q(sample_synced_n)
   );
+
+  assign sample_seen_n = test_mode ? rst_sample_n : sample_synced_n;
 
   cir_reset_sync u_core_seen_reset (
     .clk(clk_sample),
