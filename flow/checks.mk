@@ -8,7 +8,7 @@ RESET_X = $(PYTHON) $(PROJECT)/scripts/reset_x/reset_x.py
 .PHONY: checks scan-shift-lane scan-shift-top reset-x checks-bad-inputs
 
 checks:
-	status=0; for check in scan-shift-lane scan-shift-top reset-x bist-netlist; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	status=0; for check in scan-shift-lane scan-shift-top reset-x bist-netlist reset-crossings; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Each level's final database, or its placed one until the level is routed.
 # The databases are not prerequisites, so a check never starts the flow.
@@ -129,3 +129,63 @@ ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 antenna-strict:
 	$(PYTHON) $(PROJECT)/scripts/antenna_strict/antenna_strict.py --gds $(ANTENNA_STRICT_GDS) --top masthead_cir \
 	  --decks $(ANTENNA_DECKS) --out $(ANTENNA_STRICT_OUT) --limit 200 --threads 1
+
+# reset crossings
+# Every register, latch, clock gate and macro that a reset's assertion reaches
+# on its data side in the functional mode, on the final netlists. The top runs
+# with each lane instance as the lane's own netlist. The lane's resets come
+# from the spine's synchronizers, so each is given its synchronizer's clock.
+# Crossings that were reviewed stand with their reasons in reviewed.toml.
+RESET_CROSSINGS_BUILD ?= $(CHECKS_BUILD)/reset_crossings
+RESET_CROSSINGS_LANE ?= $(LANE_FINAL)/6_final.v
+RESET_CROSSINGS_TOP ?= $(TOP_FINAL)/6_final.v
+RESET_CROSSINGS_LIBS = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+RESET_CROSSINGS_SCRIPTS = $(PROJECT)/scripts/reset_crossings
+RESET_CROSSINGS = $(PYTHON) $(RESET_CROSSINGS_SCRIPTS)/reset_crossings.py $(addprefix --liberty ,$(RESET_CROSSINGS_LIBS)) \
+  --constant test_mode=0 --constant scan_en=0 --reviewed $(RESET_CROSSINGS_SCRIPTS)/reviewed.toml
+RESET_CROSSINGS_LANE_RUN = $(RESET_CROSSINGS) --top cir_lane --netlist $(RESET_CROSSINGS_LANE) \
+  --reset rst_core_n=clk_core --reset rst_ring_n=clk_ring
+RESET_CROSSINGS_TOP_RUN = $(RESET_CROSSINGS) --top masthead_cir --block cir_lane=$(RESET_CROSSINGS_LANE) \
+  --reset rst_core_n --reset rst_sample_n --reset rst_ring_n
+
+.PHONY: reset-crossings reset-crossings-bad-input
+
+reset-crossings:
+	status=0; \
+	$(RESET_CROSSINGS_LANE_RUN) --out $(RESET_CROSSINGS_BUILD)/cir_lane --report $(RESET_CROSSINGS_BUILD)/cir_lane.rpt || status=1; \
+	$(RESET_CROSSINGS_TOP_RUN) --netlist $(RESET_CROSSINGS_TOP) \
+	  --out $(RESET_CROSSINGS_BUILD)/masthead_cir --report $(RESET_CROSSINGS_BUILD)/masthead_cir.rpt || status=1; \
+	exit $$status
+
+# The bad input is the spine before the sample reset's view in the core was
+# made synchronous (2ae8782, with its ECO patch), synthesized here with the
+# lanes as black boxes. Its FIFO read side is cleared part way through a core
+# cycle, so read_ready must show up in the paths into registers that only the
+# core reset clears, and the reviewed entries of the new status snapshot
+# match nothing. A missing netlist and a reviewed list that does not parse
+# must stop the check.
+RESET_CROSSINGS_BAD = $(RESET_CROSSINGS_BUILD)/bad
+RESET_CROSSINGS_OLD_SPINE ?= 2ae8782
+
+reset-crossings-bad-input:
+	rm -rf $(RESET_CROSSINGS_BAD)
+	mkdir -p $(RESET_CROSSINGS_BAD)/old
+	git -C $(PROJECT) archive $(RESET_CROSSINGS_OLD_SPINE) rtl eco | tar -x -C $(RESET_CROSSINGS_BAD)/old
+	for patch in $(RESET_CROSSINGS_BAD)/old/eco/*.patch; do patch -p1 -s -d $(RESET_CROSSINGS_BAD)/old < $$patch || exit 1; done
+	SYNTH_RTL=$(RESET_CROSSINGS_BAD)/old/rtl SYNTH_NETLIST=$(RESET_CROSSINGS_BAD)/old_spine.v \
+	  SYNTH_LIBERTY=$(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  SYNTH_SRAM_LIBERTY=$(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  yosys -q -c $(RESET_CROSSINGS_SCRIPTS)/synth_top.tcl > $(RESET_CROSSINGS_BAD)/synth.log 2>&1
+	! $(RESET_CROSSINGS_TOP_RUN) --netlist $(RESET_CROSSINGS_BAD)/old_spine.v \
+	  --out $(RESET_CROSSINGS_BAD)/old_spine --report $(RESET_CROSSINGS_BAD)/old_spine.rpt > $(RESET_CROSSINGS_BAD)/old_spine.log
+	grep -E '^(rst_|RESET CROSSINGS)' $(RESET_CROSSINGS_BAD)/old_spine.rpt
+	grep -A1 '^FINDING rst_sample_n: u_spine.u_frame.taking' $(RESET_CROSSINGS_BAD)/old_spine.rpt | grep -q 'from u_spine.u_fifo.read_ready'
+	grep -q '^UNUSED reviewed entry' $(RESET_CROSSINGS_BAD)/old_spine.rpt
+	grep -q '^RESET CROSSINGS FAIL' $(RESET_CROSSINGS_BAD)/old_spine.rpt
+	! $(RESET_CROSSINGS_TOP_RUN) --netlist $(RESET_CROSSINGS_BAD)/no_such.v \
+	  --out $(RESET_CROSSINGS_BAD)/missing --report $(RESET_CROSSINGS_BAD)/missing.rpt > /dev/null
+	grep -q '^RESET CROSSINGS ERROR' $(RESET_CROSSINGS_BAD)/missing.rpt
+	printf '[[crossing]]\nlevel = "masthead_cir"\nreset = rst_core_n\n' > $(RESET_CROSSINGS_BAD)/unparsed.toml
+	! $(RESET_CROSSINGS_TOP_RUN) --netlist $(RESET_CROSSINGS_BAD)/old_spine.v --reviewed $(RESET_CROSSINGS_BAD)/unparsed.toml \
+	  --out $(RESET_CROSSINGS_BAD)/unparsed --report $(RESET_CROSSINGS_BAD)/unparsed.rpt > /dev/null
+	grep -q '^RESET CROSSINGS ERROR' $(RESET_CROSSINGS_BAD)/unparsed.rpt
