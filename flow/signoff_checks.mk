@@ -181,12 +181,14 @@ ir-split:
 # Insertion: the placed lane, whose clock nets have no tree and up to 1,008
 # loads, and the lane with a late derate of 1.25 in place of 1.05.
 # Utilization: the lane's floorplan, whose cells are not placed. Flat
-# timing: the lane with a late derate of 1.5, and a top folder with no
-# files. Power and drop: hand-made reports in tests/cases/signoff_reports,
-# with idle at 16.8% of full load and a VSS drop that sums to 2.05% at 1.25
-# times full load.
+# timing: the lane with a late derate of 1.5, the lane with a hold
+# uncertainty of 2 ns, which the slow corner's hold must fail too, and a
+# top folder with no files. Power and drop: hand-made reports in
+# tests/cases/signoff_reports, with idle at 16.8% of full load and a VSS
+# drop that sums to 2.05% at 1.25 times full load.
 BAD = $(OWNCHECKS_BUILD)/bad
 late_sdc = printf 'source $(FLOW_ROOT)/sdc/cir_lane_func.sdc\nset_timing_derate -late $(1) -cell_delay\nset_timing_derate -late $(1) -net_delay\n' > $(2)
+hold_sdc = printf 'source $(FLOW_ROOT)/sdc/cir_lane_func.sdc\nset_clock_uncertainty -hold $(1) [all_clocks]\n' > $(2)
 
 # $(call expect,command,log,report,verdict)
 expect = $(1) > $(2) 2>&1; status=$$?; cat $(3); test $$status -ne 0 && grep -q '^$(4)' $(3)
@@ -211,6 +213,10 @@ signoff-checks-bad-inputs: flat-timing-lane-views
 	$(call late_sdc,1.5,$(BAD)/cir_lane_func_slow.sdc)
 	$(call expect,$(FLAT_TIMING) --top cir_lane --top-run $(LANE_TEST_VIEWS) --instances --sdc $(BAD)/cir_lane_func_slow.sdc \
 	  --modes func --out $(BAD)/flat_timing_slow,$(BAD)/flat_timing_slow.log,$(BAD)/flat_timing_slow/summary.rpt,FLAT TIMING FAIL)
+	$(call hold_sdc,2.0,$(BAD)/cir_lane_func_hold.sdc)
+	$(call expect,$(FLAT_TIMING) --top cir_lane --top-run $(LANE_TEST_VIEWS) --instances --sdc $(BAD)/cir_lane_func_hold.sdc \
+	  --modes func --out $(BAD)/flat_timing_hold,$(BAD)/flat_timing_hold.log,$(BAD)/flat_timing_hold/summary.rpt,FLAT TIMING FAIL)
+	grep -q '^func  *slow_1p08V_125C  *hold  *-[0-9.]*  FAIL ' $(BAD)/flat_timing_hold/summary.rpt
 	$(call expect,$(FLAT_TIMING) --top-run $(BAD)/no_run --block-run $(BAD)/no_run --modes func --out $(BAD)/flat_timing_missing,\
 	  $(BAD)/flat_timing_missing.log,$(BAD)/flat_timing_missing/summary.rpt,FLAT TIMING FAIL)
 	$(call expect,$(PYTHON) $(PROJECT)/scripts/power_ratios/power_ratios.py --runs $(PROJECT)/tests/cases/signoff_reports \

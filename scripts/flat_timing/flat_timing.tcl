@@ -1,13 +1,13 @@
 # Flat timing of one mode at one corner, with every hardened block read as its own netlist and parasitics
 
 # settings
-foreach name {FLAT_TOP FLAT_NETLISTS FLAT_TOP_SPEF FLAT_LIBS FLAT_SDC FLAT_CHECK FLAT_REPORT} {
+foreach name {FLAT_TOP FLAT_NETLISTS FLAT_TOP_SPEF FLAT_LIBS FLAT_SDC FLAT_CHECKS FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "flat timing: $name is not set"
     exit 2
   }
 }
-set check $::env(FLAT_CHECK)
+set checks $::env(FLAT_CHECKS)
 set block_spefs [expr {[info exists ::env(FLAT_BLOCK_SPEFS)] ? $::env(FLAT_BLOCK_SPEFS) : ""}]
 set report_path $::env(FLAT_REPORT)
 
@@ -28,8 +28,10 @@ proc cannot_run {text} {
   finish ERROR 2
 }
 
-if {$check ni {setup hold}} { cannot_run "FLAT_CHECK is $check, not setup or hold" }
-foreach path [list {*}$::env(FLAT_LIBS) {*}$::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)] {
+foreach check $checks {
+  if {$check ni {setup hold}} { cannot_run "FLAT_CHECKS names $check, not setup or hold" }
+}
+foreach path [list {*}$::env(FLAT_LIBS) {*}$::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) {*}$::env(FLAT_SDC)] {
   if {![file isfile $path]} { cannot_run "$path does not exist" }
 }
 foreach {instance path} $block_spefs {
@@ -55,25 +57,13 @@ foreach {instance path} $block_spefs {
 
 # constraints on the built tree
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(FLAT_SDC)} message]} { cannot_run "the SDC does not read: $message" }
+foreach sdc $::env(FLAT_SDC) {
+  if {[catch {read_sdc $sdc} message]} { cannot_run "$sdc does not read: $message" }
+}
 set_propagated_clock [all_clocks]
 
-# lane read-modify-write across buffers
-# The top's constraints do not reach inside a lane, so the lane's own
-# exception is stated again for each instance: a macro's write never takes
-# the other buffer's read data (see the lane's interface constraints).
-foreach {instance path} $block_spefs {
-  foreach {from to} {u_sram_a_even u_sram_b_even u_sram_b_even u_sram_a_even u_sram_a_odd u_sram_b_odd u_sram_b_odd u_sram_a_odd} {
-    set launch [get_cells -quiet $instance/$from.u_macro]
-    set capture [get_cells -quiet $instance/$to.u_macro]
-    if {[llength $launch] != 1 || [llength $capture] != 1} { cannot_run "$instance has no macros $from and $to" }
-    set_false_path -from $launch -to $capture
-    say "false path $instance/$from to $instance/$to, as in the lane's constraints"
-  }
-}
-
-say "Flat timing of $::env(FLAT_TOP), $check"
-say "constraints $::env(FLAT_SDC)"
+say "Flat timing of $::env(FLAT_TOP), [join $checks { and }]"
+say "constraints [join $::env(FLAT_SDC) {, }]"
 say "libraries [join $::env(FLAT_LIBS) {, }]"
 say "parasitics $::env(FLAT_TOP_SPEF)"
 foreach {instance path} $block_spefs { say "  $instance: $path" }
@@ -107,20 +97,34 @@ foreach line [lrange $report_lines [expr {$found + 1}] [expr {$found + $listed}]
 say "unannotated drivers of loaded nets: $unannotated (and $loose that drive nothing)"
 
 # slack
-set side [expr {$check eq "setup" ? "max" : "min"}]
-set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
-set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
-set failing [sta::endpoint_violation_count $side]
-if {![string is double -strict $worst] || $worst > 1e20} { cannot_run "no path is timed for $check" }
-say [format "worst %s slack %.3f ns, total negative %.3f ns, %d failing endpoints" $check $worst $total $failing]
-say ""
-sta::redirect_string_begin
-report_checks -path_delay $side -group_path_count 10 -format end
-report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3
-set paths [sta::redirect_string_end]
-foreach line [split $paths \n] { lappend ::lines $line }
-say ""
-say [format "figure worst_slack_ns %.4f" $worst]
+# The endpoint named is that of the worst path over every path group.
+set failed [expr {$unannotated > 0}]
+set figures {}
+foreach check $checks {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
+  set failing [sta::endpoint_violation_count $side]
+  set worst_path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {![string is double -strict $worst] || $worst > 1e20 || $worst_path eq ""} { cannot_run "no path is timed for $check" }
+  set endpoint [get_full_name [get_property $worst_path endpoint]]
+  set path_slack [get_property $worst_path slack]
+  if {![string is double -strict $path_slack] || abs($path_slack - $worst) > 0.001} {
+    cannot_run "the worst $check path ends at $endpoint with $path_slack ns, not the worst slack of $worst ns"
+  }
+  say [format "worst %s slack %.3f ns at %s, total negative %.3f ns, %d failing endpoints" $check $worst $endpoint $total $failing]
+  say ""
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count 10 -format end
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  set paths [sta::redirect_string_end]
+  foreach line [split $paths \n] { lappend ::lines $line }
+  say ""
+  lappend figures [format "figure %s_worst_slack_ns %.4f" $check $worst] "figure ${check}_endpoint $endpoint"
+  if {$worst < 0} { set failed 1 }
+}
+
+foreach line $figures { say $line }
 say "figure unannotated_drivers $unannotated"
-if {$worst < 0 || $unannotated > 0} { finish FAIL 1 }
+if {$failed} { finish FAIL 1 }
 finish PASS 0
