@@ -117,9 +117,11 @@ in on each status read, for example by recirculating the bits it reads. It must 
 ``bist_start`` as 0 on all updates except the one that requests a run, since each commit with
 the bit set requests another run.
 
-A configuration written during a frame is held as pending, shown as ``update_pending``, and
-takes effect for the first frame that starts after the frame in progress has written its last
-symbol.
+A configuration written during a frame is held as pending, shown as ``update_pending``. It is
+committed in the first core cycle after a frame's last write in which no frame accumulates and
+``sync_detect`` is low, and takes effect for the frames that start after that cycle. Frames that
+each start before the previous frame's last write keep a frame accumulating in every cycle, so
+they keep the configuration pending, and any BIST request with it, until the chain ends.
 
 Memory BIST is requested by an update with ``bist_start`` set. From the request, new frames are
 refused, and the run starts once no buffer is in use. The march takes ten accesses per word of
@@ -148,7 +150,12 @@ The ranging unit takes records with ``res_valid`` and ``res_ready`` on ``clk_cor
 held until it is taken, and records leave in the order their frames ended. While a record
 waits, the next detection keeps its buffer, and a frame that then finds no free buffer is
 refused and counted in ``lost``. To lose no frames, the ranging unit must take each record
-before the following frame ends.
+before the following frame ends, and each frame must also last longer than the detection of
+the frame before it, from that frame's last group to its record. A frame of one symbol lasts
+about 270 core cycles, and a detection that searches the whole window takes up to 336 from the
+last group (*Masthead-CIR specification*, Detection). Of one-symbol frames sent back to back
+with such a search, some therefore find no free buffer and are refused, even when every record
+is taken at once.
 
 Group count and absolute time
 -----------------------------
@@ -187,9 +194,8 @@ leaves, and the ring host and test controller to the south. The block uses all l
 to TopMetal2, so no chip signal crosses it. Pin positions and layers are in *Masthead-CIR
 specification*, Floorplan.
 
-All 40 scan chains start and end at the south edge. On the current RTL the spine's chains 32 to
-39 hold at most 542 flops and each lane's at most 323, so the tester flushes the block in 542
-shift cycles.
+All 40 scan chains start and end at the south edge. The spine's chains 32 to 39 hold at most
+553 flops and each lane's at most 327, so the tester flushes the block in 553 shift cycles.
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and three on the south,
 each over one of the block's north-south trunks (the west margin, the spine and the east

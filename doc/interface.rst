@@ -142,7 +142,7 @@ Frames
 A *frame* accumulates whole symbols of 508 samples into one CIR buffer. It starts at
 ``sync_detect`` and ends at ``sync_sfd`` or at its length limit.
 
-Start. ``sync_detect`` starts a frame when no frame is accumulating, BIST is neither running
+Start. ``sync_detect`` starts a frame when no frame is taking groups, BIST is neither running
 nor requested, and a buffer is free (Buffers, below). Buffer A is used if it is free, else
 buffer B. The first group taken from the FIFO after the cycle of the strobe is sample 0 of
 symbol 0 and position 0 of the CIR. Its group count is the frame's group count G0. A frame
@@ -158,7 +158,8 @@ position k. Correlation C[n] is the window that starts at sample n::
     C[n] = sum over t = 0..126 of code[t] * s[n + 4t]
 
 so the I and Q parts are separate sums of requantized components, and position k of symbol m
-receives C[S_m + k]. Normally S_(m+1) = S_m + 508.
+receives C[S_m + k]. ``code[t]`` is the code of lane n mod 4, which receives that phase.
+Normally S_(m+1) = S_m + 508.
 
 A step request is a cycle with ``sync_symbol`` high and exactly one of ``sync_advance`` and
 ``sync_retard`` high. Both high is no request and does not cancel an earlier one. A request
@@ -195,22 +196,25 @@ abandons that frame and restarts it in the same buffer, at the group after the s
 offset 0 and first-symbol writes. Correlations of the abandoned frame still in the pipeline
 are discarded. Once the last group of a frame has been taken, a ``sync_detect`` starts a new
 frame (in the other buffer, if free) and the finished frame's last correlations drain into
-its own buffer as normal. A sample-side reset also abandons a frame that is taking groups
-(Resets). An abandoned frame sends no record and sets the ``abandoned`` bit of the next record.
+its own buffer as normal. A ``sync_detect`` in the cycle that takes the last group counts as
+after it, as a step request in the decision cycle does. A sample-side reset also abandons a
+frame that is taking groups (Resets). An abandoned frame sends no record and sets the
+``abandoned`` bit of the next record.
 
 Buffers
 -------
 
 Each buffer is *free*, *accumulating*, *waiting* (its last correlation written, the detector
 busy with the other buffer), *detecting*, or *held* (detection finished, the result register
-still full). A buffer becomes free when its results move into the result register. A
-``sync_detect`` that finds no free buffer is refused, and so is one that arrives while BIST is
-requested or running. A refused frame adds one to ``lost`` of the next record (saturating at
-15) and to the ring status count ``frames_lost`` (saturating at 255).
+still full). A buffer becomes free when its results move into the result register, so a
+``sync_detect`` in the cycle that ends with that load finds it free. A ``sync_detect`` that
+finds no free buffer is refused, and so is one that arrives while BIST is requested or
+running. A refused frame adds one to ``lost`` of the next record (saturating at 15) and to the
+ring status count ``frames_lost`` (saturating at 255).
 
-When a frame's last correlation has been written (the *buffer swap*), the detector starts on
-it if idle, else the buffer waits. The detector takes waiting buffers in the order they
-finished.
+When a frame's last correlation has been written (the *buffer swap*, at the eleventh core edge
+after the one that takes the frame's last group), the detector starts on it if idle, else the
+buffer waits. The detector takes waiting buffers in the order they finished.
 
 Detection
 ---------
@@ -309,9 +313,10 @@ Result record
      - a frame was abandoned since the previous record was formed
 
 A scaled magnitude is ``min(mag >> mag_shift, 65535)``, with ``mag_shift`` 0 to 8 (larger
-values read as 8). The event fields (``lost``, ``overrun``, ``abandoned``) collect events
-from the cycle after the previous record was formed up to the cycle in which this one is
-formed, then restart from zero. An event counts in the cycle after its strobe at the port.
+values read as 8). A record is formed in the cycle that ends with the edge that loads it. The
+event fields (``lost``, ``overrun``, ``abandoned``) collect events from the cycle after the
+previous record was formed up to the cycle in which this one is formed, then restart from zero.
+An event counts in the cycle after its strobe at the port.
 
 Result link
 -----------
@@ -359,16 +364,21 @@ between updates. An update does three things:
    last write of its last symbol), and the status shows ``update_pending`` while it waits.
    A commit is issued in a cycle with ``sync_detect`` low, and a frame whose ``sync_detect``
    comes after the commit cycle uses the new values in all four lanes.
-#. Five core cycles after its copy the spine takes a status snapshot and toggles a ready bit.
-   The ring domain synchronizes the toggle and loads the snapshot into the status bits of the
-   spine segment. The snapshot is in the ring within six ring cycles of ``ring_update``
-   falling. The ring's clock gates open on ``ring_shift`` or on that load.
+#. Five core cycles after its copy the spine takes a status snapshot. Each field may show or
+   leave out an event of that core cycle. Three core cycles after the snapshot the spine
+   toggles a ready bit, and the ring domain synchronizes the toggle and loads the snapshot
+   into the status bits of the spine segment. The snapshot is in the ring within six ring
+   cycles of ``ring_update`` falling. The ring's clock gates open on ``ring_shift`` or on that
+   load.
 
 A later update replaces a pending one that has not been committed. An update while the core
 sees the ring reset asserted is ignored. An update that rises while the ring domain is still
 in its internal reset and stays high past its release may be taken or ignored, but alike by
 every segment, and one that rises after the ring's release (its second ``clk_ring`` edge) is
 taken.
+
+``clk_ring`` may stop, low, between ring transactions once the six ring cycles after an update
+have passed.
 
 Lane segment (lane q, 254 bits, ring bits 254 (3 - q) + 0 to 254 (3 - q) + 253):
 
@@ -443,7 +453,7 @@ update ignores them and a shift passes them through.
    * - 72
      - ``frame_active``
      -
-     - a frame is accumulating
+     - a frame is accumulating, from ``sync_detect`` to the last write of its last symbol
    * - 73
      - ``detector_busy``
      -
@@ -469,9 +479,10 @@ update ignores them and a shift passes them through.
      -
      - frames abandoned since the core reset, saturating at 255
 
-Every status field is zero after a core reset. The snapshot of ``update_pending`` is taken one cycle after the earliest commit of the update
-that triggered it, so it reads 1 exactly when that update is still waiting for its commit, and
-0 when it was committed or dropped.
+Every status field is zero after a core reset, which the ring shows from the snapshot of the
+next update. The snapshot of ``update_pending`` is taken one cycle after the earliest commit of
+the update that triggered it, so it reads 1 exactly when that update is still waiting for its
+commit, and 0 when it was committed or dropped.
 
 Configuration registers (pending and active, in the core domain) are cleared by the core reset.
 The ring shift registers are cleared by the ring reset and keep their contents through a core
@@ -561,13 +572,13 @@ read would see that fault.
 Resets
 ------
 
-Each reset pin is asynchronous active low. Its assertion acts at once. Its release is
-synchronized by two flops in each domain that it resets. The core reset then passes one more
-release flop in the spine and in each lane, so every core register leaves the reset at the
-third rising edge of ``clk_core`` after the pin rises, and the cycle after that edge is the
-first normal core cycle. In test mode the pin drives the
-flops directly. Each reset must be low for at least 200 ns with all three clocks running,
-which covers five ring cycles and every synchronizer and handshake that it clears.
+Each reset pin is asynchronous active low. Its assertion acts at once, except on the core side
+of a sample reset (below). Its release is synchronized by two flops in each domain that it
+resets. The core reset then passes one more release flop in the spine and in each lane, so
+every core register leaves the reset at the third rising edge of ``clk_core`` after the pin
+rises, and the cycle after that edge is the first normal core cycle. In test mode the pin
+drives the flops directly. Each reset must be low for at least 200 ns with all three clocks
+running, which covers five ring cycles and every synchronizer and handshake that it clears.
 
 .. list-table::
    :header-rows: 1
@@ -577,19 +588,37 @@ which covers five ring cycles and every synchronizer and handshake that it clear
      - what the other domains see
    * - ``rst_sample_n``
      - sample capture, requantizer, FIFO write side
-     - the core side clears the FIFO read side and the group count, abandons a frame that
-       is taking groups and sets ``abandoned``; records, the ring and the configuration
-       are kept
+     - within three core cycles of the assertion (at edge E_s, below) the core side clears
+       the FIFO read side and the group count, abandons a frame that is taking groups and
+       sets ``abandoned``; records, the ring and the configuration are kept
    * - ``rst_core_n``
      - everything on ``clk_core`` in the spine and the lanes: frames, buffers' states,
        detector, result register, configuration, status, BIST
-     - the sample side clears its FIFO write side; the ring keeps its shift registers, and
-       a status load in progress completes with the reset values
+     - the sample side clears its FIFO write side; the ring keeps its shift registers, a
+       status load in progress completes with the snapshot taken before the reset, and a
+       snapshot whose capture meets the reset is not loaded, so the ring keeps its status
+       bits (below)
    * - ``rst_ring_n``
-     - the ring shift registers and the ring side of the status handshake
+     - the ring shift registers, the status snapshot and both sides of its handshake
      - the core ignores ``ring_update`` until the ring domain has left this reset;
        configuration and frames are kept, and an update under way is taken by every segment
        or dropped by every segment (below)
+
+The core side sees a sample reset through a two-flop synchronizer on ``clk_core`` and acts on
+it at one edge E_s, the second or third rising edge of ``clk_core`` after ``rst_sample_n``
+falls. The FIFO read side and the group count are cleared just after E_s, and no later edge
+takes a group until the release. A frame that is still taking groups in the cycle after E_s is
+abandoned, and a frame whose last group was taken at E_s or before completes with its record.
+A frame that starts while ``rst_sample_n`` is low takes group 0 after the release as its first
+group if its ``sync_detect`` is sampled at E_s or later, and is abandoned if it is sampled
+before E_s. The core reset sets the synchronizer's output to a sample reset, so the read side
+leaves a core reset two core cycles after the rest of the core, and a sample reset that is
+still low at the core's release is not acted on a second time.
+
+A core reset that asserts after an update is taken and before the core edge that follows its
+status snapshot stops that status load, and one that asserts later lets it complete. Near that
+edge either can occur, but the ring never loads a snapshot taken from status that the reset
+had cleared in part.
 
 The spine alone synchronizes ``ring_update`` and takes the update in one register. At the
 lanes' copy edge, two edges later, the core samples the ring reset for the copy check. A ring
@@ -635,8 +664,9 @@ Where requests meet
      - cannot happen: the commit waits for a cycle with ``sync_detect`` low; the frame uses
        the values active in the cycle of the strobe
    * - ring update during a frame
-     - copied to pending at once; committed after the frame's last write; the frame keeps
-       the old code and settings
+     - copied to pending at once; committed in the first cycle after a last write in which
+       no frame accumulates and ``sync_detect`` is low, so frames that each start before the
+       previous frame's last write keep it pending; the frame keeps the old code and settings
    * - ring update during detection
      - committed at once; detection uses the settings copied at its frame's start
    * - BIST request during a frame, a detection or with a buffer waiting or held

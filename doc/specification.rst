@@ -58,7 +58,8 @@ detector              spine  ``clk_core``    magnitudes, peak, noise, search, fi
 result register       spine  ``clk_core``    holds one record for the link
 ring segments         both   ``clk_ring``    spine 108 bits, ``cir_lane_code`` 254 bits
 BIST                  both   ``clk_core``    march in the spine, compare in ``cir_lane_bist``
-reset synchronizers   spine  each clock      ``cir_reset_sync``, one per domain
+reset synchronizers   spine  each clock      ``cir_reset_sync``, and ``cir_sync`` for the
+                                             core's view of the sample reset
 ====================  =====  ==============  ==================================================
 
 Pipeline
@@ -130,27 +131,37 @@ needs W + 7 = 11 bits (at most 1,016).
 Detection
 ---------
 
-The detector makes two passes over the 508 positions. The first forms the magnitudes and finds
-the peak and the noise floor. The second searches the window before the peak and captures the
-three magnitudes of the fit. Each pass reads one tap from every lane per cycle. The table is the
-plan for ``detect_cycles`` as defined in *Masthead-CIR interface*, Result link. The figures are
-estimates until the spine RTL is written, and the testbench reports the worst measured value.
+The detector reads one tap from every lane per cycle, in three passes over the buffer. The
+first reads all 127 taps and finds the peak and the noise floor. The second reads the search
+window from its earliest position and stops at the first magnitude above the threshold. The
+third reads the three positions of the fit. Each pass takes ten cycles after its last read to
+empty the read pipeline (the request register, the lane's read latency of 3, the spine's data
+register, three magnitude stages and the registered threshold compare). The table gives
+``detect_cycles`` as defined in *Masthead-CIR interface*, Result link, from the schedule of
+``cir_detector``.
 
-==================================================  ===================
-step                                                core cycles (plan)
-==================================================  ===================
-pass 1, 127 reads, read latency and magnitude pipe  135
-threshold, two products and the maximum             4
-pass 2, up to 127 reads and one neighbour read      136
-fit, 8-bit restoring divide                         10
-record, scaling, wrap rule and load                 3
-total                                               about 290
-==================================================  ===================
+==================================================  ===========
+step                                                core cycles
+==================================================  ===========
+pass 1, 127 reads and the pipeline                  137
+peak tree, two rounds of compare and select         4
+noise sum and threshold in 16-bit halves            22
+pass 2, up to 128 reads and the pipeline            138
+pass 3, three reads and the pipeline                13
+fit, 8-bit restoring divide                         9
+wrap rule and record load                           2
+total                                               325
+==================================================  ===========
 
-The limit is 1,024 cycles, so the plan keeps about 730 cycles in hand. The noise and peak
-scaling adds low and high 16-bit halves on consecutive cycles, which makes the threshold step
-22 cycles where it was 10, and the registered threshold compare adds a cycle to each pass's
-drain. The testbench reports the worst measured value, 230 cycles.
+Pass 2 reads floor((s + W) / 4) + 1 taps, with W = min(``search_len``, 507) and s the window's
+first position modulo 4, so a search of the whole window reads 127 or 128 taps. With thresholds
+that no position before the peak exceeds (for example ``noise_scale`` and ``peak_scale`` at
+255), every one of them is read and ``detect_cycles`` is 324 or 325. That is the worst case,
+and the limit of 1,024 leaves about 700 cycles in hand. A hit early in the window stops the
+reads about ten cycles after its own read, so typical data gives about 200. The buffer swap
+comes 11 cycles after the edge that takes the frame's last group (the lane's ``CORR_LATENCY``
+and the five-cycle pipeline), so a record comes at most 336 core cycles after the last group.
+The testbench's workload measures 230 cycles.
 
 The read buses meet at the centre of the spine, where wires of several hundred microns are
 normal, so every wide compare or multiplexer of the detector ends in a register. In the first
@@ -202,10 +213,23 @@ late in the block's tree, drove the root gates' enables directly and missed thei
 about 1 ns in flat timing, because a root gate is clocked at the start of its lane's branch. In test mode the pins drive the flops directly. What each reset alone
 does is specified in *Masthead-CIR interface*, Resets.
 
+Instead of ``cir_reset_sync``, the core side of the sample FIFO sees the sample reset through a
+plain two-flop synchronizer (``cir_sync``), so the read side and the frame control see its
+assertion at a core edge too, the second or third after the pin falls. An asynchronous assertion
+could clear the read register's ready flag part way through a cycle, and registers that only the
+core reset clears could then take a pop that the others miss. The status snapshot and its ready
+toggle are cleared by the ring reset alone. The toggle flips three core cycles after the
+snapshot, and only if a two-flop synchronizer of the core reset on ``clk_core`` then still shows
+no reset, so a snapshot whose capture met a core reset, and which may hold status that the
+reset had cleared in part, is never loaded into the ring. The core reset sets the sample
+reset's synchronizer, so the read side leaves a core reset two cycles after the rest of the
+core, before the first group can arrive.
+
 The minimum reset length (*Masthead-CIR interface*, Resets) is set by the slowest handshake that
 a reset must clear. A status load into the ring takes up to one ring cycle to launch the toggle,
 two to synchronize it and one to load, which is four ring cycles (160 ns). The sample synchronizers
-need two of their own cycles (16 ns), and the core release three (22.6 ns). We round the ring figure up to five ring
+need two of their own cycles (16 ns), and the core release and the core's view of a sample
+reset three core cycles each (22.6 ns). We round the ring figure up to five ring
 cycles, 200 ns. All clocks must run while a reset is low.
 
 Clock gating and insertion
@@ -558,11 +582,11 @@ stage of a synchronizer. After the first synthesis each lane has chains 0 to 6 o
 (313 to 319 flops each, 327 from release 1.3 with the spare flops) and chain 7 on ``clk_ring``
 (the 254-bit ring segment).
 
-The spine's 3,432 flops are 2,709 on ``clk_core``, 610 on ``clk_sample`` and 113 on
+The spine's 3,442 flops are 2,719 on ``clk_core``, 610 on ``clk_sample`` and 113 on
 ``clk_ring`` (counted by the flow's scan stage on the current RTL). The core flops need five
 chains and the sample flops two, which leaves one for the ring. The spine therefore has chains
-32 to 36 on ``clk_core`` (541 and 542 flops), 37 and 38 on ``clk_sample`` (305 each) and 39 on
-``clk_ring`` (113). The registered detector settings were limited to the critical ones to keep
+32 to 36 on ``clk_core`` (549 to 553 flops with the spare flops), 37 and 38 on ``clk_sample``
+(305 each) and 39 on ``clk_ring`` (113). The registered detector settings were limited to the critical ones to keep
 the core chains under the plan's 540, and the registered threshold compare of the detector then
 took them 9 flops past it, so the spine's chains are planned at 550. The lanes' chains are
 complete inside the lanes and pass through the top from port to port.
@@ -684,8 +708,8 @@ the timer then takes its clock as stopped in ``func`` and ``bist`` and the spare
 unclocked, which leaves their chain neighbours' scan inputs unconstrained.
 
 The spare flops add 33 flops to a lane (32 and the enable) and 42 to the spine. A lane's seven
-core chains grow from 318 to 323 flops to 327 each. The spine's five core chains grow from 544 to 552
-flops, so the spine's chain limit rises from 550 to 560, within the 600 that a chain may hold.
+core chains grow from 318 to 323 flops to 327 each. The spine's five core chains hold up to 553
+flops with them, so the spine's chain limit rises from 550 to 560, within the 600 that a chain may hold.
 
 **Decap.** The kit's decap cells are MOS capacitors between the rails. From their transistors
 in the kit's models (``scripts/decap/decap_capacitance.py``), ``sg13g2_decap_8`` gives 35.5 fF
