@@ -580,8 +580,10 @@ latch and release 1.3's routed top. L1 to L5 are its findings.
      - The mapping script traced the gate's inputs back through buffers only, and stopped at
        the ring reset synchronizer's test mux, so it found no synchronized reset (FLW-0146).
      - moderate
-     - The trace passes the mux by its functional input, and the latch's ``B1`` takes the
-       mux's output, so that in test mode the lanes still follow the pin.
+     - The latch's ``B1`` takes the net at which the core's own synchronizer of the ring
+       reset reads it (the test mux's output), traced back from that flop's reset pin through
+       buffers, since synthesis can also fold the mux into the gate. In test mode the lanes
+       still follow the pin.
      - the ECO stage of release 1.3.1
    * - L4
      - The loop needs sign-off entries that the plan lacked: a netlist rule allowing it, and a

@@ -812,7 +812,7 @@ In the top, the hold latch of design review D10 is mapped onto a spare ``sg13g2_
 spare ``sg13g2_inv_1`` of the nearest cluster. The gate that joins the synchronized ring reset
 and the copy hold keeps its place; its loads move to the inverter, whose net takes the RTL's
 name ``lane_rst_ring_n``, and the a21oi's ``B1`` takes the synchronized reset after the test
-mux. The fixed RTL is ``eco/lane_ring_hold.patch``, which adds ``cir_reset_hold`` behind the
+mux, on the net that the core's own synchronizer of the ring reset reads. The fixed RTL is ``eco/lane_ring_hold.patch``, which adds ``cir_reset_hold`` behind the
 copy hold. Synthesis of the fixed RTL takes that module as a black box, because ABC's mapping
 crashes on its loop, and appends the module's own netlist, which is two kit cells already. The
 loop is listed for sign-off and cut for timing at the a21oi's feedback input

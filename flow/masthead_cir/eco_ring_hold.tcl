@@ -4,18 +4,14 @@
 # new nets are the patched RTL's, so that equivalence cuts the loop at the
 # same net in both netlists.
 
-# Buffers are passed on the way back from a pin, and with through_mux set
-# also a test mux, by its functional input.
-proc ring_hold_driver {net {through_mux 0}} {
+# Buffers are passed on the way back from a pin.
+proc ring_hold_driver {net} {
   for {set hop 0} {$hop < 20} {incr hop} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { utl::error FLW 140 "net [$net getName] has no driver" }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_} $master]} {
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {$through_mux && [regexp {^sg13g2_mux2_} $master]} {
-      set net [[$inst findITerm A0] getNet]
     } else {
       return $driver
     }
@@ -36,17 +32,14 @@ set gate [$gate_pin getInst]
 set hold_net [$gate_pin getNet]
 utl::info FLW 144 "lanes' ring reset from [$gate getName] ([[$gate getMaster] getName]) on net [$hold_net getName]"
 
-# the synchronized ring reset at that gate's input
-# In test mode the synchronizer's mux passes the pin, and B1 takes the mux's
-# output, so that the lanes still follow the pin there.
-set synced_flop [$block findInst {u_spine.u_ring_reset.stage2$_DFF_PN0_}]
-if {$synced_flop eq "NULL"} { utl::error FLW 145 "no ring reset synchronizer u_spine.u_ring_reset.stage2" }
-set synced_net ""
-foreach term [$gate getITerms] {
-  if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-  if {[[ring_hold_driver [$term getNet] 1] getInst] eq $synced_flop} { set synced_net [$term getNet] }
-}
-if {$synced_net eq ""} { utl::error FLW 146 "[$gate getName] has no input from the ring reset synchronizer" }
+# the synchronized ring reset
+# It is the net at which the core's own synchronizer of the ring reset takes
+# it, since synthesis can fold the synchronizer's test mux into the gate
+# above. In test mode that net follows the pin, so the lanes still do too.
+set seen_flop [$block findInst {u_spine.u_ring_seen_reset.stage1$_DFF_PN0_}]
+if {$seen_flop eq "NULL"} { utl::error FLW 145 "no ring reset synchronizer u_spine.u_ring_seen_reset.stage1" }
+set synced_net [[ring_hold_driver [[$seen_flop findITerm RESET_B] getNet]] getNet]
+utl::info FLW 146 "synchronized ring reset on net [$synced_net getName]"
 
 # loads of the hold net, before the latch joins it
 set loads [lmap term [$hold_net getITerms] { if {[$term isOutputSignal]} continue; set term }]
