@@ -83,6 +83,77 @@ foreach {match sources x1 y1 x2 y2} $markers {
   }
 }
 
+# long clock leaves
+# A half of a leaf that the clock tree stage split in two can still hold a
+# register far from the others: one half held u_frame's lane_smp_q[0] and
+# lane_smp_q[14], 888 um apart, and their clock slew read 193 ps at the
+# typical corner against 150, or 248 ps at the slow corner. The next worst
+# leaf read 106 ps there. Each leaf whose registers still span more than
+# CLOCK_LEAF_SPAN and whose clock slews more than 0.15 ns at the slow corner
+# is cut at the widest gap between its registers along its longer side. The
+# part away from the driver gets a buffer like the driver at its centre, on
+# the driver's input net where that net's fanout allows, so it keeps its
+# depth.
+set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
+set leaf_slew_limit 0.15
+set leaf_parts 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks [lmap term [$net getITerms] { if {[[$term getMTerm] getName] ne "CLK"} continue; set term }]
+  if {[llength $sinks] < 2} continue
+  set xs [lmap term $sinks { lindex [$term getAvgXY] 1 }]
+  set ys [lmap term $sinks { lindex [$term getAvgXY] 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span_limit} continue
+  set slews [lmap term $sinks {
+    get_property [get_pins -of_objects [get_cells [[$term getInst] getName]] -filter "name==CLK"] slew_max
+  }]
+  if {[tcl::mathfunc::max {*}$slews] <= $leaf_slew_limit} continue
+  set axis [expr {$width > $height ? 1 : 2}]
+  set sinks [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $sinks]
+  set cut 1
+  set widest 0
+  for {set k 1} {$k < [llength $sinks]} {incr k} {
+    set gap [expr {[lindex [[lindex $sinks $k] getAvgXY] $axis] - [lindex [[lindex $sinks $k-1] getAvgXY] $axis]}]
+    if {$gap > $widest} { set widest $gap; set cut $k }
+  }
+  # Every load beyond the gap moves, the net's antenna diodes too.
+  set boundary [expr {([lindex [[lindex $sinks $cut-1] getAvgXY] $axis] + [lindex [[lindex $sinks $cut] getAvgXY] $axis]) / 2}]
+  set far [expr {[lindex [$driver getAvgXY] $axis] < $boundary}]
+  set part {}
+  foreach term [$net getITerms] {
+    if {$term eq $driver} continue
+    if {([lindex [$term getAvgXY] $axis] > $boundary) == $far} { lappend part $term }
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  set parent [expr {[llength [$input getITerms]] <= $::env(CTS_CLUSTER_SIZE) ? $input : $net}]
+  incr leaf_parts
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] eco_clock_$leaf_parts]
+  set leaf [odb::dbNet_create $block eco_clock_net_$leaf_parts]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  set x 0
+  set y 0
+  foreach term $part {
+    lassign [$term getAvgXY] found term_x term_y
+    set x [expr {$x + $term_x}]
+    set y [expr {$y + $term_y}]
+    $term disconnect
+    $term connect $leaf
+  }
+  $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 160 [format "%s spans %.0f um, %d of its loads moved to a buffer %s" [$net getName] \
+    [expr {double($width + $height) / $dbu}] [llength $part] [expr {$parent eq $input ? "beside its driver" : "one stage deeper"}]]
+}
+utl::info FLW 161 "$leaf_parts clock leaves cut"
+
 # setup
 # No resizer repair here. On this loaded routed database every resize crashed
 # the resizer's callback into the global router (SIGSEGV in
@@ -157,6 +228,7 @@ utl::teeStringBegin
 report_check_types -max_capacitance -max_slew -violators
 set violators [utl::teeStringEnd]
 set drivers [dict create]
+set port_drivers [dict create]
 # A violator is a pin or one of the top's ports, whose driver inside
 # takes the change.
 foreach {line name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
@@ -168,8 +240,42 @@ foreach {line name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $driver eq ""} continue
-  dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
+  set key [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  dict set drivers $key $driver
+  if {$port ne "NULL"} { dict set port_drivers $key $port }
 }
+
+# An output port far from its driver gets a repeater where its route turns
+# from the spine into the channel, at the driver's x and the port's y, since
+# a larger driver cannot make a long wire faster. Five result bits have
+# their registers up to 1,000 um south of their east pins, and a
+# sg13g2_buf_16 slewed 1.19 ns at res_data[16] over 1,570 um.
+set repeat_distance [expr {500 * $dbu}]
+set repeater_master [$db findMaster sg13g2_buf_8]
+set repeated 0
+dict for {key port} $port_drivers {
+  set driver [dict get $drivers $key]
+  lassign [$driver getAvgXY] found x y
+  set port_box [$port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  if {abs($port_x - $x) + abs($port_y - $y) <= $repeat_distance} continue
+  set net [$driver getNet]
+  incr repeated
+  set cell [odb::dbInst_create $block $repeater_master eco_repeat_$repeated]
+  set wire [odb::dbNet_create $block eco_repeat_net_$repeated]
+  $driver disconnect
+  $driver connect $wire
+  [$cell findITerm A] connect $wire
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $port_y
+  $cell setPlacementStatus PLACED
+  dict unset drivers $key
+  utl::info FLW 162 [format "%s is %.0f um from its driver %s, repeater added" [$port getName] \
+    [expr {double(abs($port_x - $x) + abs($port_y - $y)) / $dbu}] [[$driver getInst] getName]]
+}
+utl::info FLW 163 "$repeated repeaters before output ports"
+
 set strengthened 0
 set relieved 0
 foreach driver [dict values $drivers] {
