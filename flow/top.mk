@@ -71,7 +71,7 @@ $(TOP_BUILD)/routed/6_final.odb: $(TOP_BUILD)/grt.odb $(call sources,top-route,$
 	$(call stage,$(TOP_ORFS),$(FLOW_ROOT)/common/droute.tcl,8_route) ROUTE_OUTPUT=routed
 
 # ECO on the routed database: the router's last markers
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/routed/6_final.odb $(call sources,top-eco,$(TOP_SCRIPTS)/eco.tcl)
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/routed/6_final.odb $(call sources,top-eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/drc_markers.txt)
 	$(call stage,$(TOP_ORFS),$(TOP_SCRIPTS)/eco.tcl,9_eco)
 
 # GDS

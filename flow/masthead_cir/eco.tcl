@@ -62,12 +62,34 @@ set text [read $stream]
 close $stream
 set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text]
 utl::info FLW 91 "[expr {[llength $markers] / 6}] router markers"
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set boxes {}
 foreach {match sources x1 y1 x2 y2} $markers {
   # words, not a list, so that the escaped brackets of a name stay
   foreach source [regexp -all -inline {\S+} $sources] {
     if {[regexp {^net:(.*)$} $source -> name]} { lappend marker_nets $name }
   }
+  lappend boxes [list $x1 $y1 $x2 $y2]
+}
+
+# sign-off's DRC markers
+# The kit's deck finds spacings that the router's own check passes. Each
+# point in drc_markers.txt is taken like a router marker, and the nets of the
+# moved cells are routed again with them.
+set stream [open $::env(PROJECT_ROOT)/flow/masthead_cir/drc_markers.txt]
+set listed 0
+foreach line [split [read $stream] \n] {
+  set line [string trim [lindex [split $line #] 0]]
+  if {$line eq ""} continue
+  if {![regexp {^([\d.]+)\s+([\d.]+)$} $line -> x y]} { utl::error FLW 164 "drc_markers.txt: cannot read '$line'" }
+  incr listed
+  lappend boxes [list $x $y $x $y]
+}
+close $stream
+utl::info FLW 165 "$listed markers of sign-off's DRC"
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach marker $boxes {
+  lassign $marker x1 y1 x2 y2
   set box [list [expr {round(($x1 - 0.5) * $dbu)}] [expr {round(($y1 - 0.5) * $dbu)}] \
     [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
   foreach inst [$block getInsts] {
