@@ -55,6 +55,22 @@ insertion-top:
 	  INSERTION_LIBS="$(INSERTION_TOP_LIBS)" INSERTION_SPEF=$(INSERTION_TOP_SPEF) INSERTION_LANE_REPORT=$(INSERTION_LANE_REPORT) \
 	  INSERTION_REPORT=$(OWNCHECKS_BUILD)/insertion/masthead_cir.rpt $(INSERTION),$(OWNCHECKS_BUILD)/insertion/masthead_cir.log,$(OWNCHECKS_BUILD)/insertion/masthead_cir.rpt)
 
+# reference registers of the top's port budgets, at the slow and fast corners
+# The integration notes give their arrivals, to which the neighbours balance.
+REFERENCE = $(OPENROAD_RUN) $(PROJECT)/scripts/insertion/reference.tcl
+REFERENCE_REPORT = $(OWNCHECKS_BUILD)/insertion/masthead_cir_reference
+
+.PHONY: clock-reference
+
+clock-reference:
+	REFERENCE_DB=$(TOP_ROUTED_DB) REFERENCE_SDC=$(FLOW_ROOT)/sdc/masthead_cir_func.sdc REFERENCE_CORNER=slow \
+	  REFERENCE_LIBS="$(INSERTION_TOP_LIBS)" REFERENCE_SPEF=$(SIGNOFF_RUNS)/masthead_cir/parasitics/slow_1p08V_125C.spef \
+	  REFERENCE_REPORT=$(REFERENCE_REPORT)_slow.rpt $(REFERENCE)
+	REFERENCE_DB=$(TOP_ROUTED_DB) REFERENCE_SDC=$(FLOW_ROOT)/sdc/masthead_cir_func.sdc REFERENCE_CORNER=fast \
+	  REFERENCE_LIBS="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_RELEASE_VIEWS)/cir_lane_fast.lib" \
+	  REFERENCE_SPEF=$(SIGNOFF_RUNS)/masthead_cir/parasitics/fast_1p32V_m40C.spef \
+	  REFERENCE_REPORT=$(REFERENCE_REPORT)_fast.rpt $(REFERENCE)
+
 # utilization of the routed lane, channels and spine of the routed top
 UTILIZATION = $(OPENROAD_RUN) $(PROJECT)/scripts/utilization/utilization.tcl
 

@@ -14,6 +14,7 @@ NAMES = {
     "update_level": r"u_spine\.u_ring\.u_update_sync\.q\$",
     "update_last": r"u_spine\.u_ring\.update_last\$",
     "ring_reset": r"u_spine\.u_ring_reset\.stage2\$",
+    "ring_reset_reader": r"u_spine\.u_ring_seen_reset\.stage1\$_DFF_PN0_$",
 }
 VECTORS = {
     "spine_pending": (r"u_spine\.u_ring\.pending\[(\d+)\]\$", 53),

@@ -142,15 +142,22 @@ class Flat:
                 pending.append(source)
         return keep, boundary
 
-    def synchronizer_output(self, flop):
-        """The test mode multiplexer after a reset synchronizer's second flop, whose output
-        is the synchronizer's in functional mode"""
-        net = self.cells[flop][1]["Q"]
-        muxes = [cell for cell, (master, pins) in self.cells.items()
-                 if master.startswith("sg13g2_mux2") and net in (pins.get("A0"), pins.get("A1"))]
-        if len(muxes) != 1:
-            raise ValueError(f"{len(muxes)} multiplexers after {flop}")
-        return muxes[0], "X"
+    def synchronizer_output(self, reader):
+        """The synchronized ring reset in functional mode, as the cell output that drives the
+        reset pin of the core's own synchronizer of it (reader), past buffers. Synthesis can
+        fold the test mode multiplexer after the synchronizer into the gates that follow it,
+        so the multiplexer itself is not looked for."""
+        net = self.cells[reader][1]["RESET_B"]
+        for _ in range(20):
+            driver = self.drivers.get(net)
+            if driver is None:
+                raise ValueError(f"the reset pin of {reader} has no driver")
+            cell, pin = driver
+            master, pins = self.cells[cell]
+            if not master.startswith("sg13g2_buf_"):
+                return cell, pin
+            net = pins["A"]
+        raise ValueError(f"no gate within 20 buffers of the reset pin of {reader}")
 
     def lane_pin_driver(self, lane, pin):
         """The cell output that drives a lane's input pin"""
