@@ -544,7 +544,7 @@ def main():
         flat = Flat(arguments.top_netlist.read_text(), arguments.lane_netlist.read_text(), model_text)
         keep, boundary = flat.reduce()
         named, vectors = probes.ring_cells(keep)
-        ring_reset = flat.synchronizer_output(named["ring_reset"])
+        ring_reset = flat.synchronizer_output(named["ring_reset_reader"])
         if ring_reset[0] not in keep:
             raise RunError(f"the ring reset output {ring_reset[0]} is not in the reduced netlist")
         lane_resets = [flat.lane_pin_driver(lane, "rst_ring_n") for lane in range(LANES)]
