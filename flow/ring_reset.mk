@@ -38,3 +38,33 @@ ring-reset-timing-bad-input:
 	! $(RING_RESET) --corners slow --range e2 --steps 4 --corrupt-lane 2 \
 	  --out $(RING_RESET_BUILD)/bad --report $(RING_RESET_BUILD)/bad_input.rpt
 	grep -q 'lane 2 old' $(RING_RESET_BUILD)/bad_input.rpt
+
+# Timed netlist run of a sample reset across the core cycle that pops a frame's
+# last group, and of a core reset across the ring edge that loads a status
+# snapshot and the core edge that takes it, on the same netlists and
+# parasitics. The ranges are the script's own, from that cycle and those edges.
+SAMPLE_RESET_BUILD ?= $(PROJECT)/build/checks/sample_reset_timing
+SAMPLE_RESET_REPORT ?= $(PROJECT)/build/checks/sample_reset_timing.rpt
+SAMPLE_RESET = $(PYTHON) $(PROJECT)/scripts/sample_reset_timing/sample_reset_timing.py \
+  --top-netlist $(RING_RESET_TOP_NETLIST) --lane-netlist $(RING_RESET_LANE_NETLIST) \
+  --top-parasitics $(RING_RESET_TOP_PARASITICS) --lane-parasitics $(RING_RESET_LANE_PARASITICS) \
+  --threads $(RING_RESET_THREADS)
+
+.PHONY: sample-reset-timing sample-reset-timing-bad-input
+
+sample-reset-timing:
+	$(SAMPLE_RESET) --corners $(RING_RESET_CORNERS) --out $(SAMPLE_RESET_BUILD) --report $(SAMPLE_RESET_REPORT)
+
+# Bad input, the two hazards that the spine's mend removed put back in the
+# netlist. With the spine's view of the sample reset taken ahead of its
+# synchronizer, the read side clears part way through a cycle, and a fall near
+# the end of the last group's cycle leaves a frame with neither a record nor an
+# abandon. With the snapshot cleared by the core reset, a core reset just ahead
+# of the load edge loads a snapshot that is partly cleared.
+sample-reset-timing-bad-input:
+	! $(SAMPLE_RESET) --corners slow --sweeps frame --frame-from-ps 6000 --frame-to-ps 9500 --corrupt sample-view \
+	  --out $(SAMPLE_RESET_BUILD)/bad_view --report $(SAMPLE_RESET_BUILD)/bad_view.rpt
+	grep -q 'records and frames_abandoned up by' $(SAMPLE_RESET_BUILD)/bad_view.rpt
+	! $(SAMPLE_RESET) --corners slow --sweeps load --load-from-ps -4500 --load-to-ps -1500 --load-step-ps 10 \
+	  --corrupt snapshot-reset --out $(SAMPLE_RESET_BUILD)/bad_snapshot --report $(SAMPLE_RESET_BUILD)/bad_snapshot.rpt
+	grep -q 'cleared: .*; kept: ' $(SAMPLE_RESET_BUILD)/bad_snapshot.rpt

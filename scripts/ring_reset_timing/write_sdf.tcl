@@ -52,10 +52,22 @@ foreach pin $::env(ARRIVAL_PINS) {
 }
 
 # The fall of the synchronized ring reset after rst_ring_n falls, through the
-# clear arcs of the synchronizer, not its test mode bypass
+# clear arcs of the synchronizer, not its test mode bypass. RESET_PORT can name
+# another reset pin, and RESET_THROUGH more flop outputs that the path must
+# pass in order, where a reset crosses several stages with a bypass each.
+set reset_port rst_ring_n
+if {[info exists ::env(RESET_PORT)]} {
+  set reset_port $::env(RESET_PORT)
+}
+set through [list -through [get_pins $::env(RESET_FLOP_PIN)]]
+if {[info exists ::env(RESET_THROUGH)]} {
+  foreach pin $::env(RESET_THROUGH) {
+    lappend through -through [get_pins $pin]
+  }
+}
 sta::redirect_string_begin
-report_checks -unconstrained -path_delay $::env(PATH_DELAY) -from [get_ports rst_ring_n] \
-  -through [get_pins $::env(RESET_FLOP_PIN)] -fall_through [get_pins $::env(RESET_PIN)] -digits 4
+report_checks -unconstrained -path_delay $::env(PATH_DELAY) -from [get_ports $reset_port] \
+  {*}$through -fall_through [get_pins $::env(RESET_PIN)] -digits 4
 set report [sta::redirect_string_end]
 set arrival none
 foreach line [split $report "\n"] {
