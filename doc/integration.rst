@@ -21,26 +21,39 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.3.1 (commit 99e1d4d) has these latest arrivals at the slow corner,
+The routed block of release 1.4 (commit fbb7f31) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
-``insertion-top``). The neighbours should be balanced to them. The lanes' core figures are set by
-a spare flop, which sees no clock edge outside test mode, and their latest functional register
-comes about 0.22 ns earlier.
+``insertion-top``). The lanes' core figures are set by a spare flop, which sees no clock edge
+outside test mode, and their latest functional register comes about 0.22 ns earlier. They
+bound the insertion, and the packet-sync and ranging units are not balanced to them.
 
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.554                  3.805 to 3.871           3.871
-``clk_sample``  2.040                  none                     2.040
-``clk_ring``    2.456                  2.277 to 2.361           2.456
+``clk_core``    3.552                  3.765 to 3.919           3.919
+``clk_sample``  2.241                  none                     2.241
+``clk_ring``    2.269                  2.353 to 2.428           2.428
 ==============  =====================  =======================  ===============
 
-The three clocks are mutually asynchronous and need no phase relation. The packet-sync and
-ranging units must be balanced to the block's measured core-clock insertion, because the
-``sync_*`` and ``res_*`` budgets count from the mean clock arrival at the block's registers. The
-``clk_ring`` budgets count the same way, so the ring host should be balanced to the block as
-well. The sample budget counts from the ``clk_sample`` pin, so the chip must route
-``clk_sample`` beside the 48 sample bits and keep their skew inside the front end's own budget.
+The three clocks are mutually asynchronous and need no phase relation. The ``sync_*`` and
+``res_*`` budgets count from the arrival at one reference register, the spine's core register
+nearest the mean of the spine's core registers (the lanes are block instances), and the
+``ring_*`` budgets count the same way on ``clk_ring``. The packet-sync and ranging units and the
+ring host must be balanced to that register's arrival, which the table gives midway between
+its early and late arrivals with the derates, as the budgets take it (``make clock-reference``
+on the same run). Balanced to the latest register instead, a neighbour on ``clk_core`` would
+deliver every ``sync_*`` input about 0.8 ns later than was timed and take that much from the
+ranging unit's hold margin on ``res_data`` and ``res_valid``.
+
+==============  ==========================================  ===========  ===========
+clock           reference register                          slow (ns)    fast (ns)
+==============  ==========================================  ===========  ===========
+``clk_core``    a FIFO read register (``u_fifo.read_i``)    3.116        1.359
+``clk_ring``    a spine ring segment register               2.047        0.910
+==============  ==========================================  ===========  ===========
+
+The sample budget counts from the ``clk_sample`` pin, so the chip must route ``clk_sample``
+beside the 48 sample bits and keep their skew inside the front end's own budget.
 
 In shift mode the tester drives all clock pins at 25 MHz.
 
@@ -237,10 +250,11 @@ decap cells are fixed in place and must not be moved, since they hold Metal1 und
 wires. A metal-only change is made as described in *Masthead-CIR specification*, Metal-only
 ECO.
 
-Release 1.3.1 is such a change. Its top uses two spares of the spine, an ``sg13g2_a21oi_1`` and
-an ``sg13g2_inv_1``, as the hold latch on the lanes' ring reset, and seven spare diodes on the
-nets whose antenna ratio came within 5% of the limit, all listed as in use in the spare map. Its lane uses no spare: it swaps like pins of gates on the accumulate adder's thinnest path
-and routes that path's long nets at twice the spacing. The hand-off constraints of the top
+Release 1.4 ends in such a change at both levels. Its top uses two spares of the spine, an
+``sg13g2_a21oi_1`` and an ``sg13g2_inv_1``, as the hold latch on the lanes' ring reset, and four
+spare diodes on the nets whose antenna ratio came within 5% of the limit, all listed as in use in
+the spare map. Its lane uses no spare: it swaps like pins of gates on the accumulate adder's
+thinnest path and routes that path's long nets at twice the spacing. The hand-off constraints of the top
 include ``masthead_cir_ring_hold.sdc``, which cuts the latch's loop for timing at the a21oi's
 ``A2`` input. A chip-level timing run must read it with the top's constraints, or the timer
 breaks the loop where it chooses and may leave the lanes' ring reset untimed.
@@ -267,18 +281,16 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views come from the final databases of release 1.3.1 (commit 99e1d4d), the metal-only ECO
-of release 1.3 (commit 1a4ea5c), which ``make signoff`` builds from RTL in an empty build folder
-before the ECO stages. Against release 1.2.2, both levels hold spare cells and decap, and every
-data net meets 1.0 ns. The lane's GDS and netlist carry the ECO's swapped pins and re-spaced
-wires on the accumulate adder, so its Liberty's setup arcs into the SRAMs' data pins are
-unchanged but its routed lane is release 1.3.1's. The top's GDS and netlist carry the hold
-latch on the lanes' ring reset and the seven spare diodes, and its constraints include
-``masthead_cir_ring_hold.sdc``. The
+The views come from the final databases of release 1.4 (commit fbb7f31), which ``make signoff``
+builds from RTL before the metal-only stages. Both levels hold spare cells and decap, and every
+data net meets 1.0 ns. The lane is release 1.3.1's: its GDS and netlist carry the ECO's swapped
+pins and re-spaced wires on the accumulate adder. The top is built from the spine's RTL of
+release 1.4, and its GDS and netlist carry the hold latch on the lanes' ring reset and the four
+spare diodes, and its constraints include ``masthead_cir_ring_hold.sdc``. The
 LEF of each level gives each signal pin the gate and diffusion areas of the cells on its net,
 through the lanes for the top's ports. The spare maps (``*_spares.csv``) list every spare with
-its place and whether it is in use. The lane's whole sign-off run and its release run end PASS,
-while the top's whole run ends OPEN on its mutation bar. The top's abstract and Liberty are
+its place and whether it is in use. The lane's whole sign-off run ends PASS, while the top's
+whole run ends OPEN on its mutation bar. The top's abstract and Liberty are
 written from its routed database with the lanes inside.
 
 =================  ================================================  ===========================
@@ -294,11 +306,11 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ================================================  ===========================
 
-At full load the block draws 163.0 mW at the typical corner by sign-off's count (each lane at
-35.0 mW), about 135 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.69% on
-VDD and 0.72% on VSS at that power, and the lane's adds 0.07% on VDD and 0.04% on VSS. In the
-bench's idle workload the standard cells draw 12.25% of their full-load power, and in detection
-33.32%. The drop maps and the power table are in the project's run records.
+At full load the block draws 163.9 mW at the typical corner by sign-off's count (each lane at
+35.0 mW), about 137 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.73% on
+VDD and 0.77% on VSS at that power, and the lane's adds 0.07% on VDD and 0.04% on VSS. In the
+bench's idle workload the standard cells draw 12.74% of their full-load power, and in detection
+33.93%. The drop maps and the power table are in the project's run records.
 
 What is still open at hand-off, the top's mutation bar, is listed in the README with its
 figures.

@@ -605,9 +605,11 @@ running, which covers five ring cycles and every synchronizer and handshake that
        or dropped by every segment (below)
 
 The core side sees a sample reset through a two-flop synchronizer on ``clk_core`` and acts on
-it at one edge E_s, the second or third rising edge of ``clk_core`` after ``rst_sample_n``
-falls. The FIFO read side and the group count are cleared just after E_s, and no later edge
-takes a group until the release. A frame that is still taking groups in the cycle after E_s is
+it at one edge E_s, the second or third rising edge of ``clk_core`` at that synchronizer after
+the fall reaches it. The clock reaches the synchronizer about 1.2 (fast corner) to 2.6 ns (slow
+corner) later than the reset does, so counted at the pins E_s is the first, second or third
+rising edge after the fall. The FIFO read side and the group count are cleared just after E_s,
+and no later edge takes a group until the release. A frame that is still taking groups in the cycle after E_s is
 abandoned, and a frame whose last group was taken at E_s or before completes with its record.
 A frame that starts while ``rst_sample_n`` is low takes group 0 after the release as its first
 group if its ``sync_detect`` is sampled at E_s or later, and is abandoned if it is sampled

@@ -818,10 +818,10 @@ crashes on its loop, and appends the module's own netlist, which is two kit cell
 loop is listed for sign-off and cut for timing at the a21oi's feedback input
 (``flow/masthead_cir/eco_ring_hold.sdc``), which every mode of the top reads.
 
-The top's stage also gives spare diodes to the seven nets that come within the antenna margin in
-release 1.3, among them ``_00926_``, whose gate the strict probe read at 200.35. The diodes stand
-53 to 90 um from the gates, and the strict probe finds no marker on release 1.3.1's GDS. The lane has no net within the
-margin; its closest gate is at 89% of its limit.
+The top's stage also gives a spare diode to each net that comes within the antenna margin. On
+release 1.4's top these are four nets, whose diodes stand 37 to 87 um from the gates, and none is
+that close after routing. The lane has no net within the margin; its closest gate is at 89% of
+its limit.
 
 RTL freeze
 ----------

@@ -170,6 +170,12 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-27    top         1a4ea5c     sign-off        +0.168    0.00      +0.043    0       0      release 1.3, OPEN (mutants)
 2026-12-27    cir_lane    99e1d4d     sign-off        +0.138    0.00      +0.075    0       0      release 1.3.1, PASS, 30 pass
 2026-12-27    top         99e1d4d     sign-off        +0.170    0.00      +0.044    0       0      release 1.3.1, OPEN (mutants)
+2026-12-27    cir_lane    4f28c20     sign-off        +0.138    0.00      +0.075    0       0      empty build, 1.3.1's lane, PASS
+2026-12-27    top         4f28c20     global route    -0.10     -0.18     +0.08     0                mended spine, first placement
+2026-12-27    top         4f28c20     metal ECO       \-        \-        \-                        latch's trace, FLW-0140, stopped
+2026-12-27    top         28235c4     sign-off        +0.172    0.00      +0.036    0       1      FAIL clocks, electrical, drc
+2026-12-27    top         33c178a     sign-off        \-        \-        \-        0       1      clocks and electrical pass, M2.b
+2026-12-27    top         fbb7f31     sign-off        +0.157    0.00      +0.037    0       0      release 1.4, OPEN (mutants)
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -215,6 +221,9 @@ Records:
 * ``2026-12-27-antenna-margin.rst``: the strict antenna net's cause and the ECO's spare diodes
   for nets near the limit, three attempts at the spine's insertion rule, the top's mutation
   survivors, and the release runs of releases 1.3 and 1.3.1 from empty build folders
+* ``2026-12-27-sample-reset.rst``: the sample reset's crossing into the core and the status
+  snapshot mended, the reset-crossing listing, the top built again from the mended RTL with its
+  three ECO fixes, and the sign-off of release 1.4
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -224,7 +233,7 @@ Records:
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
 at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
-after its metal-only ECO in the release run of release 1.3.1, 99e1d4d, written by
+after its metal-only ECO in the build of release 1.4, fbb7f31, written by
 ``flow/common/picture.tcl`` and reduced to 48 colours).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
