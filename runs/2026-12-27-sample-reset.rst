@@ -153,6 +153,13 @@ top's own cells take about 0.9 mW more in each workload. Detection is 0.82 mW ov
 that releases 1.2 to 1.3.1 held; the cause was not looked into.
 
 
+The timed ring reset run stopped at first on the new netlist (``ValueError: 0 multiplexers after
+u_spine.u_ring_reset.stage2$_DFF_PN0_``), for the same folded test mux as the latch's trace. It
+now takes the synchronized ring reset at the reset pin of ``u_ring_seen_reset``'s first stage as
+well. On release 1.4 it passes at both corners, 541 steps each (35 min on four processes), with
+no step in which a lane's ring reset rose while the spine's synchronized one was low, and a D6
+margin of 10,731 ps (slow) and 8,753 ps (fast).
+
 Flat timing
 -----------
 
