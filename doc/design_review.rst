@@ -667,3 +667,53 @@ diodes taken off their nets or spares already taken. A1 to A6 are its findings.
      - The diode is sought from the pin itself. No macro pin is near its limit in either level,
        since the pins have diffusion credit.
      - not covered by a run
+
+The sample reset's view in the core and the new status handshake (release 1.4) went to two more
+reviewers, with the requirements, the interface and the changed RTL: one worked the interface's
+new reset text through the RTL in a simulation of its own, the other wrote the reset-crossing
+listing and timed the new paths in OpenSTA. V1 to V3 are their findings, and V4 that of the
+timed sample reset run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - V1
+     - The core's view of the sample reset was cleared by the core reset to "no sample reset".
+       With both resets low and ``rst_core_n`` released first, the view asserted two cycles
+       after the release and abandoned a frame that ``sync_detect`` had started in the first
+       cycle after it.
+     - serious
+     - The core reset sets the view to a sample reset, so the read side leaves a core reset
+       two cycles after the rest of the core and a sample reset still low is not acted on
+       twice.
+     - the reviewer's one-off simulation, not kept; no bench run releases the core reset
+       first
+   * - V2
+     - The pops were to stop in the cycle after the view's edge through the read side's reset
+       pin and its register's output, a path that the timer does not follow, so no timing
+       check covered it (+1.37 ns estimated before placement).
+     - moderate
+     - The FIFO gates ``read_ready``, the group count and the overrun event by its read reset,
+       so the stop is a timed path.
+     - sign-off's timing of release 1.4
+   * - V3
+     - The synchronized write pointer can show its jump to zero one core edge before the view
+       asserts, and the read side then loads a stale entry at the view's edge.
+     - minor
+     - None: the read side is cleared just after that edge and the gated ``read_ready`` keeps
+       the frame control from seeing it. It rests on both synchronizers having two stages.
+     - not covered by a run: the simulations model no metastability
+   * - V4
+     - The interface counted E_s as the second or third edge after the fall, but the clock
+       reaches the synchronizer 2.6 ns (slow) after the reset does, so at the pins a fall up to
+       2.6 ns after an edge is taken at that edge.
+     - minor
+     - The interface counts E_s at the synchronizer, and gives the first to third edge at the
+       pins.
+     - ``make sample-reset-timing``
