@@ -50,9 +50,8 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-Rehearsals on clean clones with an empty HOME passed for each release, the last of 46e238c in
-27 minutes; the commits after it change the timed netlist runs, which CI does not run, and
-documents. An earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
+Rehearsals on clean clones with an empty HOME passed for each release, the last of 409d332 in
+25 minutes; the commits after it change documents only. An earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
 (`runs/2026-12-26-metal-eco.rst`).
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
@@ -228,7 +227,7 @@ commit a3f4a4c, release 1.1 commit c55e8f6 and release 1.0 commit 89b525f.
 Closed in release 1.4 (`runs/2026-12-27-sample-reset.rst`): the sample reset's view in the core
 at a core edge, so that a frame ends with its record or with `abandoned` and its buffer free,
 whatever the reset meets; the status snapshot, which a core reset no longer changes while the
-ring may load it; `make reset-crossings`, which fails on the old spine with 218 findings and
+ring may load it, both reviewed as design review V1 to V4; `make reset-crossings`, which fails on the old spine with 218 findings and
 passes on both final netlists; the interface's Resets table with the edge at which the core acts
 on a sample reset; flat timing with hold at the slow corner in every mode and without the false
 paths between the lanes' buffers, which matched no path; the detection time's worst case from
