@@ -32,10 +32,12 @@ ring-reset-timing-next:
 	  --out $(RING_RESET_BUILD)/next --report $(RING_RESET_BUILD)/next.rpt
 
 # Bad input: lane 2 keeps its old bits in every new image, so each update
-# that commits leaves a mixed image. Four steps after E1, where the update is
-# taken, must fail.
+# that commits leaves a mixed image. A ring reset between E1 and E3 drops the
+# update, so the four steps start 1 ns after E3 at the pin (two core periods
+# after E1, 15.04 ns), where every segment has copied and the update commits.
+# They must fail.
 ring-reset-timing-bad-input:
-	! $(RING_RESET) --corners slow --range e2 --steps 4 --corrupt-lane 2 \
+	! $(RING_RESET) --corners slow --from-ps 16100 --to-ps 16250 --corrupt-lane 2 \
 	  --out $(RING_RESET_BUILD)/bad --report $(RING_RESET_BUILD)/bad_input.rpt
 	grep -q 'lane 2 old' $(RING_RESET_BUILD)/bad_input.rpt
 
