@@ -7,7 +7,7 @@ ECO_BUILD = $(PROJECT)/build/eco
 ECO_RTL = $(ECO_BUILD)/rtl
 ECO_PATCHES = $(sort $(wildcard $(PROJECT)/eco/*.patch))
 
-.PHONY: eco-rtl lane-eco-metal lane-eco-gds lane-eco-views top-eco-synth top-eco-metal top-eco-gds top-eco-views
+.PHONY: eco-rtl lane-eco-metal lane-eco-gds lane-eco-views lane-pin-antenna top-eco-synth top-eco-metal top-eco-gds top-eco-views
 
 eco-rtl: $(ECO_RTL)/.patched
 
@@ -20,6 +20,7 @@ $(ECO_RTL)/.patched: $(call sources,eco-rtl,$(wildcard $(PROJECT)/rtl/*.sv $(PRO
 
 # one metal-only stage on a routed level: $(call eco_metal,ORFS command,start,edits)
 ECO_METAL = $(FLOW_ROOT)/common/eco_metal.tcl
+LEVEL_ANTENNA = $(FLOW_ROOT)/common/level_antenna.tcl
 ECO_SPARE_REACH = 150
 # Spare diodes are few, so the stage's margin only covers the gate's own
 # Metal1 that OpenROAD's ratio leaves out (0.95 of 200 on release 1.3's worst
@@ -54,6 +55,7 @@ $(LANE_ECO_VIEWS)/cir_lane.lef $(LANE_ECO_VIEWS)/cir_lane.v: $(LANE_ECO_VIEWS)/c
 lane-eco-metal: $(LANE_ECO_BUILD)/final/6_final.odb
 lane-eco-gds: $(LANE_ECO_BUILD)/final/6_final.gds
 lane-eco-views: $(foreach view,cir_lane.lef cir_lane_slow.lib cir_lane_typ.lib cir_lane_fast.lib,$(LANE_ECO_VIEWS)/$(view))
+lane-pin-antenna: $(LANE_PIN_ANTENNA)
 
 # top: the hold latch on the lanes' ring reset (design review D10)
 # The top times and merges the ECO'd lane. Its pins are frozen, so the top's
@@ -86,9 +88,39 @@ $(TOP_ECO_BUILD)/synth/1_synth.v: $(ECO_RTL)/.patched $(LANE_ABSTRACT) $(call so
 	  write_verilog -noattr $(@D)/cir_reset_hold.v"
 	cat $(TOP_ECO_NETLIST) $(@D)/cir_reset_hold.v > $@
 
-$(TOP_ECO_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/6_final.odb $(LANE_ECO_VIEWS)/cir_lane_slow.lib \
-  $(call sources,top-eco-metal,$(ECO_METAL) $(TOP_ECO_EDITS) $(TOP_ECO_SDC) $(FLOW_COMMON))
-	$(call eco_metal,$(TOP_ECO_ORFS),$<,$(TOP_ECO_EDITS)) ECO_SDC=$(TOP_ECO_SDC)
+# The lanes' wires from each input pin to its gates, which the top's antenna
+# check cannot see in the abstract
+LANE_PIN_ANTENNA = $(LANE_ECO_VIEWS)/cir_lane_antenna.txt
+$(LANE_PIN_ANTENNA): $(LANE_ECO_BUILD)/final/6_final.odb $(call sources,lane-pin-antenna,$(FLOW_ROOT)/common/pin_antenna.tcl)
+	$(call stage,$(LANE_ECO_ORFS),$(FLOW_ROOT)/common/pin_antenna.tcl,pin_antenna) PIN_ANTENNA_TABLE=$@
+
+$(TOP_ECO_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/6_final.odb $(LANE_ECO_VIEWS)/cir_lane_slow.lib $(LANE_PIN_ANTENNA) \
+  $(call sources,top-eco-metal,$(ECO_METAL) $(LEVEL_ANTENNA) $(TOP_ECO_EDITS) $(TOP_ECO_SDC) $(FLOW_COMMON))
+	$(call eco_metal,$(TOP_ECO_ORFS),$<,$(TOP_ECO_EDITS)) ECO_SDC=$(TOP_ECO_SDC) ECO_BLOCK_ANTENNA="cir_lane $(LANE_PIN_ANTENNA)"
+
+# Bad inputs of the pin table's reader: a table without the row of
+# acc_q[2], and one with a line that does not parse. The lane's own table
+# must be read, and each bad one must stop the reader.
+LEVEL_ANTENNA_BAD = $(ECO_BUILD)/level_antenna_bad
+.PHONY: level-antenna-bad-input
+level-antenna-bad-input: $(LANE_PIN_ANTENNA)
+	rm -rf $(LEVEL_ANTENNA_BAD)
+	mkdir -p $(LEVEL_ANTENNA_BAD)
+	grep -v '^acc_q\[2\] ' $(LANE_PIN_ANTENNA) > $(LEVEL_ANTENNA_BAD)/missing_row.txt
+	cp $(LANE_PIN_ANTENNA) $(LEVEL_ANTENNA_BAD)/unread_line.txt
+	echo 'acc_q[3] hold9913/A 0.1092 Metal3 12.5' >> $(LEVEL_ANTENNA_BAD)/unread_line.txt
+	echo 'read_db $(TOP_ECO_BUILD)/final/6_final.odb; set ::block [ord::get_db_block]; source $(LEVEL_ANTENNA)' \
+	  > $(LEVEL_ANTENNA_BAD)/read.tcl
+	ADDITIONAL_LEFS=$(LANE_ECO_VIEWS)/cir_lane.lef ECO_BLOCK_ANTENNA="cir_lane $(LANE_PIN_ANTENNA)" \
+	  openroad -exit -no_init -no_splash $(LEVEL_ANTENNA_BAD)/read.tcl > $(LEVEL_ANTENNA_BAD)/table.log 2>&1
+	grep -q FLW-0182 $(LEVEL_ANTENNA_BAD)/table.log
+	for case in missing_row:FLW-0183 unread_line:FLW-0180; do \
+	  table=$${case%%:*}; message=$${case##*:}; \
+	  ! ADDITIONAL_LEFS=$(LANE_ECO_VIEWS)/cir_lane.lef ECO_BLOCK_ANTENNA="cir_lane $(LEVEL_ANTENNA_BAD)/$$table.txt" \
+	    openroad -exit -no_init -no_splash $(LEVEL_ANTENNA_BAD)/read.tcl > $(LEVEL_ANTENNA_BAD)/$$table.log 2>&1 || exit 1; \
+	  grep -q "$$message" $(LEVEL_ANTENNA_BAD)/$$table.log || exit 1; \
+	  echo "$$table: stopped with $$message"; \
+	done
 
 $(TOP_ECO_BUILD)/final/6_final.gds: $(TOP_ECO_BUILD)/final/6_final.odb $(LANE_ECO_BUILD)/final/6_final.gds
 	$(TOP_ECO_ORFS) do-gds

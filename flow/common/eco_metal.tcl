@@ -137,6 +137,17 @@ proc new_net {name} {
 # passed a gate at 199.40 that the strict probe read at 200.35. Each net with
 # a gate whose cumulative ratio on a metal layer comes within
 # ECO_ANTENNA_MARGIN percent of its limit is listed with its worst gate.
+
+# A hardened level's pin counts as its gates' area with no wire. Where the
+# level has a pin table, level_antenna.tcl adds the wires inside it.
+if {[info exists ::env(ECO_BLOCK_ANTENNA)]} {
+  source $::env(PROJECT_ROOT)/flow/common/level_antenna.tcl
+} else {
+  proc pin_ratios {pin entries} { return $entries }
+}
+
+# Each pin's entries are its metal layers with their cumulative ratio and
+# limit, in the report's order.
 proc antenna_close_nets {report} {
   check_antennas -verbose -report_file $report
   set floor [expr {1 - $::env(ECO_ANTENNA_MARGIN) / 100.0}]
@@ -145,10 +156,29 @@ proc antenna_close_nets {report} {
   set pin ""
   set layer ""
   set ratio ""
+  set entries {}
   set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+  while 1 {
+    set more [expr {[gets $stream line] >= 0}]
+    set next_net [expr {$more && [regexp {^Net:\s+(\S+)} $line -> found_net]}]
+    set next_pin [expr {$more && [regexp {^\s+Pin:\s+(\S+)} $line -> found_pin]}]
+    if {!$more || $next_net || $next_pin} {
+      foreach entry [pin_ratios $pin $entries] {
+        lassign $entry layer ratio limit
+        if {$limit > 0 && $ratio >= $limit * $floor} {
+          set share [expr {$ratio / $limit}]
+          if {![dict exists $close $net] || $share > [lindex [dict get $close $net] 0]} {
+            dict set close $net [list $share $pin $layer $ratio $limit]
+          }
+        }
+      }
+      set entries {}
+      if {!$more} break
+      if {$next_net} { set net $found_net }
+      if {$next_pin} { set pin $found_pin }
+      set layer ""
+      continue
+    }
     if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
       set ratio ""
       continue
@@ -157,12 +187,7 @@ proc antenna_close_nets {report} {
     if {$ratio eq "" && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
       set ratio $value
     } elseif {$ratio ni {"" done} && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
-      if {$limit > 0 && $ratio >= $limit * $floor} {
-        set share [expr {$ratio / $limit}]
-        if {![dict exists $close $net] || $share > [lindex [dict get $close $net] 0]} {
-          dict set close $net [list $share $pin $layer $ratio $limit]
-        }
-      }
+      lappend entries [list $layer $ratio $limit]
       set ratio done
     }
   }
