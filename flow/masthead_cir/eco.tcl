@@ -176,28 +176,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 161 "$leaf_parts clock leaves cut"
 
-# clock delay buffers
-# The tree stage balances with sg13g2_buf_16 delay buffers, each driving one
-# or two buffers close by, and they run ungated in every workload. At
-# sg13g2_buf_8 a stage keeps its delay within about 0.04 ns and draws about
-# half the power. A buffer whose output would then slew more than 0.1 ns at
-# the slow corner keeps its size.
-set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
-set delay_buffers 0
-set delay_kept 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
-  set strong [$inst getMaster]
-  $inst swapMaster $delay_master
-  if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.1} {
-    $inst swapMaster $strong
-    incr delay_kept
-    continue
-  }
-  incr delay_buffers
-}
-utl::info FLW 177 "$delay_buffers clock delay buffers resized to sg13g2_buf_8, $delay_kept kept"
-
 # lane clock pins
 # The tree stage balances each lane's clk_core pin together with the spine
 # branches on its leaf, and it can leave one pin well after the other three,
