@@ -171,10 +171,119 @@ foreach net [$block getNets] {
   }
   $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
   $buffer setPlacementStatus PLACED
+
+  # The loads left on the driver can still lie far from it, so the driver
+  # moves to their centre when the farthest is more than half the span away.
+  set rest [lmap term [$net getITerms] { if {$term eq $driver} continue; set term }]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach 0
+  set x 0
+  set y 0
+  foreach term $rest {
+    lassign [$term getAvgXY] found term_x term_y
+    set reach [expr {max($reach, abs($term_x - $driver_x) + abs($term_y - $driver_y))}]
+    set x [expr {$x + $term_x}]
+    set y [expr {$y + $term_y}]
+  }
+  if {[llength $rest] && $reach > $span_limit / 2} {
+    [$driver getInst] setLocation [expr {$x / [llength $rest]}] [expr {$y / [llength $rest]}]
+    lappend moved [$driver getInst]
+    utl::info FLW 178 [format "%s moves to the centre of its %d loads left, the farthest %.0f um away" \
+      [[$driver getInst] getName] [llength $rest] [expr {double($reach) / $dbu}]]
+  }
   utl::info FLW 160 [format "%s spans %.0f um, %d of its loads moved to a buffer %s" [$net getName] \
     [expr {double($width + $height) / $dbu}] [llength $part] [expr {$parent eq $input ? "beside its driver" : "one stage deeper"}]]
 }
 utl::info FLW 161 "$leaf_parts clock leaves cut"
+
+# lane clock pins
+# The tree stage balances each lane's clk_core pin together with the spine
+# branches on its leaf, and it can leave one pin well after the other three,
+# which moves the lanes' latest register away from the spine's. A pin later
+# than every other lane's by more than 0.05 ns gets a buffer like its leaf
+# driver, fed from higher up its own chain of buffers, above no other lane's
+# pin. The stages skipped are those whose delays at the slow corner bring the
+# pin nearest the other lanes' mean and inside their spread. The arrivals are
+# read again on the final parasitics at the end of the stage.
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm clk_core]
+  if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend lane_pins $term }
+}
+if {[llength $lane_pins] != 4} { utl::error FLW 166 "[llength $lane_pins] lane clk_core pins, not 4" }
+proc arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {$value eq "" || $value eq "INF"} { utl::error FLW 167 "no clock arrival at $pin" }
+  return $value
+}
+proc lane_arrivals {pins} {
+  set arrivals [dict create]
+  foreach term $pins { dict set arrivals [[$term getInst] getName] [arrival [[$term getInst] getName]/clk_core] }
+  return $arrivals
+}
+
+# each pin's chain of buffers, leaf first
+set chains [dict create]
+foreach term $lane_pins {
+  set chain {}
+  set net [$term getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict set chains $term $chain
+}
+
+set spread 0.05
+set arrivals [lane_arrivals $lane_pins]
+set lane_fixes 0
+foreach term $lane_pins {
+  set lane [[$term getInst] getName]
+  set others [lmap other $lane_pins { if {$other eq $term} continue; dict get $arrivals [[$other getInst] getName] }]
+  set now [dict get $arrivals $lane]
+  set late [expr {$now - [tcl::mathfunc::max {*}$others]}]
+  if {$late <= $spread} continue
+  set target [expr {[tcl::mathop::+ {*}$others] / double([llength $others])}]
+  set low [expr {[tcl::mathfunc::max {*}$others] - $spread}]
+  set high [expr {[tcl::mathfunc::min {*}$others] + $spread}]
+  set shared {}
+  foreach other $lane_pins { if {$other ne $term} { lappend shared {*}[dict get $chains $other] } }
+  set chain [dict get $chains $term]
+  set leaf [lindex $chain 0]
+  set best [list "" [expr {abs($now - $target)}] 0.0]
+  for {set skip 1} {$skip + 1 < [llength $chain]} {incr skip} {
+    set feed [lindex $chain [expr {$skip + 1}]]
+    if {$feed in $shared} break
+    if {[llength [[[$feed findITerm X] getNet] getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+    set saved [expr {[arrival [[lindex $chain 1] getName]/X] - [arrival [$feed getName]/X]}]
+    set predicted [expr {$now - $saved}]
+    if {$predicted < $low || $predicted > $high} continue
+    set distance [expr {abs($predicted - $target)}]
+    if {$distance < [lindex $best 1]} { set best [list $feed $distance $saved] }
+  }
+  lassign $best feed distance saved
+  if {$feed eq ""} {
+    utl::warn FLW 169 [format "%s/clk_core %.3f ns after the other lanes' latest, and no buffer of its own chain brings it within %.2f ns of them" \
+      $lane $late $spread]
+    continue
+  }
+  incr lane_fixes
+  set buffer [odb::dbInst_create $block [$leaf getMaster] eco_lane_clock_$lane_fixes]
+  set wire [odb::dbNet_create $block eco_lane_clock_net_$lane_fixes]
+  $wire setSigType CLOCK
+  [$buffer findITerm A] connect [[$feed findITerm X] getNet]
+  [$buffer findITerm X] connect $wire
+  $term disconnect
+  $term connect $wire
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 174 [format "%s/clk_core %.3f ns after the other lanes' latest, fed from %s to save %.3f ns against their mean of %.3f ns" \
+    $lane $late [$feed getName] $saved $target]
+}
+utl::info FLW 175 "$lane_fixes lane clock pins moved up their chains"
 
 # setup
 # No resizer repair here. On this loaded routed database every resize crashed
@@ -466,6 +575,14 @@ read_corner_spefs $::env(RESULTS_DIR)/final
 read_constraints
 set_propagated_clock [all_clocks]
 utl::teeFileBegin $::env(BUILD_DIR)/reports/eco.rpt
+set arrivals [lane_arrivals $lane_pins]
+dict for {lane value} $arrivals { puts [format "%s/clk_core arrives at %.3f ns (slow)" $lane $value] }
+set arrivals [dict values $arrivals]
+if {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] > 2 * $spread} {
+  file delete $::env(BUILD_DIR)/final/6_final.odb
+  utl::error FLW 176 [format "the lanes' clk_core pins spread over %.3f ns, more than %.2f" \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [expr {2 * $spread}]]
+}
 report_tns
 report_wns
 report_worst_slack -min
