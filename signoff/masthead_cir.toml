@@ -13,14 +13,14 @@ patience = 4
 lane_views = "build/cir_lane_eco/views"
 workload = "test=workload"
 
-# Release 1.3.1: the metal-only ECO of release 1.3's routed top, compared with
-# the synthesis of the fixed RTL
+# The metal-only stage on the top after its ECO stage, compared with the
+# synthesis of the fixed RTL
 [files]
 synth = "build/masthead_cir_eco/synth/1_synth.v"
 odb = "build/masthead_cir_eco/final/6_final.odb"
 gds = "build/masthead_cir_eco/final/6_final.gds"
 
-# Release 1.3's routed top, which make rebuilds from rtl/ and the flow
+# The top after its ECO stage, which make rebuilds from rtl/ and the flow
 [frozen]
 start = "build/masthead_cir/final/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
