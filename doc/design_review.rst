@@ -717,3 +717,107 @@ timed sample reset run.
      - The interface counts E_s at the synchronizer, and gives the first to third edge at the
        pins.
      - ``make sample-reset-timing``
+
+The top's ECO of release 1.4.1, which balances the lanes' clock pins, and the metal-only stage's
+count of the wires inside a lane went to one more reviewer, with the requirements, the changed
+scripts and release 1.4's reports and netlists. E1 to E7 are the findings. A second reviewer
+took a step of the same ECO that resized the clock tree's delay buffers to save power (E8 and
+E9). That step stopped the release build and was taken out.
+The stage's later move of a clock leaf's driver towards the registers left on it (FLW-0178)
+went to a third reviewer with the routed databases of release 1.4.1 (E10 and E11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - A lane pin 0.052 ns after the others, where skipping one stage saves 0.114 ns, would be
+       moved to 0.062 ns before them, further off than it started and not caught by the
+       trigger, which looks only for a late pin.
+     - moderate
+     - A stage is taken only if the pin's predicted arrival lies within 0.05 ns of every other
+       lane and nearer their mean than it already is. Otherwise the pin stays and the stage
+       warns (FLW-0169).
+     - the top's ECO stage in the release run
+   * - E2
+     - The prediction leaves out the load that the new buffer adds to its feed, so lane 2 came
+       0.024 ns later than predicted in the trial, and nothing read the arrivals again.
+     - moderate
+     - The stage reads the four arrivals on its final parasitics and fails if they spread over
+       more than 0.1 ns (FLW-0176), deleting its database.
+     - ``eco.rpt`` of the release run
+   * - E3
+     - A feed higher up the chain can drive the other lanes' branches too, which the new load
+       then delays, so the mean that the choice rested on moves.
+     - minor
+     - No feed above another lane's pin is taken.
+     - the top's ECO stage in the release run
+   * - E4
+     - The leaf that lane 2 leaves also feeds the chain of delay buffers to the FIFO's count
+       gate, whose registers are the spine's latest, and their arrival moves unchecked.
+     - minor
+     - None in the stage: ``insertion-top`` measures the spine's latest register against the
+       lanes' on the final database.
+     - ``make insertion-top``
+   * - E5
+     - The stage's setup and hold repairs time lane 2 on parasitics from before the new buffer
+       is routed.
+     - minor
+     - None in the stage: sign-off times every mode at both corners on the final database.
+     - sign-off ``slack`` of the release run
+   * - E6
+     - A lane gate joined to its pin only above the top's last layer at that pin is never
+       counted with the lane's higher layers (a net at 188 at Metal3 could read 192 at Metal4).
+     - minor
+     - The lane's layers above the top's last one are counted with the top's last ratio and
+       limit.
+     - not covered by a run: on release 1.4 the six such pins have diode credit there
+   * - E7
+     - Without a table, or with one that misses a pin or gives another gate area than the
+       abstract, the stage would fall back to OpenROAD's ratio without a word.
+     - moderate
+     - The stage stops on a hardened level without a table (FLW-0185), on a pin without a row
+       (FLW-0183), on a line it cannot read (FLW-0180) and on a gate area that the abstract
+       does not give (FLW-0181).
+     - ``make level-antenna-bad-input``
+   * - E8
+     - Every net on a resized delay buffer is routed again, the lanes' leaf nets and the tree's
+       upper nets among them. In the 8-thread build they came back longer (``u_lane1``'s leaf
+       net 0.139 to 0.271 pF), and the lanes' clock pins spread over 0.365 ns.
+     - serious
+     - The step is taken out. Resizing only the buffers whose nets hold nothing but delay
+       buffers would leave those nets alone, but is estimated to save about 0.68 mW, short
+       of the detection target.
+     - the stage's own check (FLW-0176) in that build
+   * - E9
+     - The slew bound was read on the old wires, so two resized buffers would end over it; the
+       resized cells cleared 44 pF of decap around them that they did not need; the result
+       depended on the order of the loop.
+     - minor
+     - None: the step is taken out.
+     - not covered by a run
+   * - E10
+     - The stage's hold repair times the moved driver on the parasitics read before any edit, so
+       ``u_spine.u_frame.lane_smp_q[14]/SCD`` was repaired for a hold of 0.022 ns while the
+       move made its clock 0.13 ns later at the fast corner. Its hold ends at +0.001 ns at
+       sign-off, under the stage's own margin of 0.03 ns, and nothing stops the stage.
+     - moderate
+     - None in release 1.4.1. The cut and the move belong ahead of the stage's extraction, or
+       the stage should fail on a final hold under its margin.
+     - sign-off ``slack`` (+0.001 ns)
+   * - E11
+     - With one register left, its centre is the register itself, so the driver moved 485 um and
+       left 570 um of wire on its feed's net: 465 ps of slew at the driver's input and 290 ps at
+       the four other buffers there (slow corner), against 108 and 130 ps before, and six
+       registers under those buffers 0.145 ns later. No check reads slew at a clock buffer's
+       input.
+     - moderate
+     - None in release 1.4.1. A trial build that stopped the driver halfway between its feed
+       and the register read 366 ps at its input and 286 ps at the other four buffers, since
+       the feed's net still carries most of the wire, and was not taken.
+     - not covered by a run

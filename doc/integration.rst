@@ -21,7 +21,7 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.4 (commit fbb7f31) has these latest arrivals at the slow corner,
+The routed block of release 1.4.1 (commit cf12a0d) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
 ``insertion-top``). The lanes' core figures are set by a spare flop, which sees no clock edge
 outside test mode, and their latest functional register comes about 0.22 ns earlier. They
@@ -30,9 +30,9 @@ bound the insertion, and the packet-sync and ranging units are not balanced to t
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.552                  3.765 to 3.919           3.919
-``clk_sample``  2.241                  none                     2.241
-``clk_ring``    2.269                  2.353 to 2.428           2.428
+``clk_core``    3.674                  3.765 to 3.830           3.830
+``clk_sample``  2.240                  none                     2.240
+``clk_ring``    2.269                  2.354 to 2.429           2.429
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The ``sync_*`` and
@@ -42,14 +42,14 @@ nearest the mean of the spine's core registers (the lanes are block instances), 
 ring host must be balanced to that register's arrival, which the table gives midway between
 its early and late arrivals with the derates, as the budgets take it (``make clock-reference``
 on the same run). Balanced to the latest register instead, a neighbour on ``clk_core`` would
-deliver every ``sync_*`` input about 0.8 ns later than was timed and take that much from the
+deliver every ``sync_*`` input about 0.7 ns later than was timed and take that much from the
 ranging unit's hold margin on ``res_data`` and ``res_valid``.
 
 ==============  ==========================================  ===========  ===========
 clock           reference register                          slow (ns)    fast (ns)
 ==============  ==========================================  ===========  ===========
-``clk_core``    a FIFO read register (``u_fifo.read_i``)    3.116        1.359
-``clk_ring``    a spine ring segment register               2.047        0.910
+``clk_core``    ``u_rotator`` (slow), ``u_frame`` (fast)    3.117        1.359
+``clk_ring``    a spine ring segment register               2.048        0.911
 ==============  ==========================================  ===========  ===========
 
 The sample budget counts from the ``clk_sample`` pin, so the chip must route ``clk_sample``
@@ -281,11 +281,11 @@ views. The block is not, and its open items are listed in the README. A chip-lev
 can use the kit's SRAM model. The project's own model in ``tb/sram/`` answers in the same way
 when no fault plusarg is given (``make sram-model``) and can plant cell faults for BIST tests.
 
-The views come from the final databases of release 1.4 (commit fbb7f31), which ``make signoff``
+The views come from the final databases of release 1.4.1 (commit cf12a0d), which ``make signoff``
 builds from RTL before the metal-only stages. Both levels hold spare cells and decap, and every
 data net meets 1.0 ns. The lane is release 1.3.1's: its GDS and netlist carry the ECO's swapped
 pins and re-spaced wires on the accumulate adder. The top is built from the spine's RTL of
-release 1.4, and its GDS and netlist carry the hold latch on the lanes' ring reset and the four
+release 1.4, and its GDS and netlist carry the hold latch on the lanes' ring reset and five
 spare diodes, and its constraints include ``masthead_cir_ring_hold.sdc``. The
 LEF of each level gives each signal pin the gate and diffusion areas of the cells on its net,
 through the lanes for the top's ports. The spare maps (``*_spares.csv``) list every spare with
@@ -306,11 +306,13 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ================================================  ===========================
 
-At full load the block draws 163.9 mW at the typical corner by sign-off's count (each lane at
+At full load the block draws 164.0 mW at the typical corner by sign-off's count (each lane at
 35.0 mW), about 137 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.73% on
 VDD and 0.77% on VSS at that power, and the lane's adds 0.07% on VDD and 0.04% on VSS. In the
-bench's idle workload the standard cells draw 12.74% of their full-load power, and in detection
-33.93%. The drop maps and the power table are in the project's run records.
+bench's idle workload the standard cells draw 12.76% of their full-load power, and in detection
+33.94%. The drop maps and the power table are in the project's run records.
 
-What is still open at hand-off, the top's mutation bar, is listed in the README with its
-figures.
+What is still open at hand-off is listed in the README with its figures: the top's mutation
+bar, the detection power of 51.54 mW against its target of 50.69 mW, the slew of 465 ps at the
+input of the clock buffer ``clock_leaf_73`` in the spine, and the top's hold of +0.001 ns into
+``u_spine.u_frame.lane_smp_q[14]`` at the fast corner.

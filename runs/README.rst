@@ -176,6 +176,10 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-27    top         28235c4     sign-off        +0.172    0.00      +0.036    0       1      FAIL clocks, electrical, drc
 2026-12-27    top         33c178a     sign-off        \-        \-        \-        0       1      clocks and electrical pass, M2.b
 2026-12-27    top         fbb7f31     sign-off        +0.157    0.00      +0.037    0       0      release 1.4, OPEN (mutants)
+2026-12-28    top         ca28604     ECO             \-        \-        \-        \-      \-     delay buffers resized, FLW-0176
+2026-12-28    top         7263ab5     sign-off        \-        \-        \-        0       0      lane pin step, FAIL clocks
+2026-12-28    cir_lane    cf12a0d     sign-off        +0.138    0.00      +0.075    0       0      release 1.4.1, PASS, 30 pass
+2026-12-28    top         cf12a0d     sign-off        +0.155    0.00      +0.001    0       0      release 1.4.1, OPEN (mutants)
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -224,6 +228,9 @@ Records:
 * ``2026-12-27-sample-reset.rst``: the sample reset's crossing into the core and the status
   snapshot mended, the reset-crossing listing, the top built again from the mended RTL with its
   three ECO fixes, and the sign-off of release 1.4
+* ``2026-12-28-top-figures.rst``: the causes of release 1.4's four worse figures, the lane clock
+  pin step, the lane's wires in the antenna count, the bad input's new steps, the delay buffers'
+  resizing tried and taken out, and the sign-off of release 1.4.1
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -233,7 +240,7 @@ Records:
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
 at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
-after its metal-only ECO in the build of release 1.4, fbb7f31, written by
+after its metal-only ECO in the build of release 1.4.1, cf12a0d, written by
 ``flow/common/picture.tcl`` and reduced to 48 colours).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``
