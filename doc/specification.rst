@@ -773,6 +773,14 @@ the stage never touched, so after routing the nets within the margin take diodes
 in up to two rounds, and the stage stops if any is still that close. The margin is small
 because there are only two spare diodes in a cluster.
 
+A net into a lane pin reaches its gates inside the lane, and OpenROAD reads no metal area of a
+block pin, so at the top it counts only the top's own wires. The stage therefore adds the lane's
+wires from the pin to each gate, as the cumulative ratio on each layer that
+``make lane-pin-antenna`` writes from the routed lane, to the top's metal over that gate's area,
+and takes the worst gate. A lane layer above the top's last one on the net counts with the top's
+last ratio. The stage stops on a hardened level without a table, a pin without a row or a line
+that it cannot read (``make level-antenna-bad-input``).
+
 A spare flop taken into use needs more than its tied inputs: its clock moves from the spare clock
 to a functional clock net and its ``RESET_B`` from the tie to a reset, while its scan input,
 scan enable and place on its chain stay as they are. Every spare flop sits on a ``clk_core``

@@ -187,9 +187,14 @@ input and 286 ps at the other four buffers, with the spine 0.184 ns below the la
 feed's net still carried most of the wire, so the trial was stopped before its sign-off ended
 and not taken.
 
-What was not run
-----------------
+Runs after the build, and what was not run
+------------------------------------------
 
+The timed ring reset run passed at both corners (541 steps each, D6 margins of 10,996 and
+8,861 ps), the timed sample reset run passed (981 steps a corner, 1,152 status loads) and both
+its bad inputs failed as they must. The first ring reset run on this build stopped on its own
+time-out (``vvp timed out after 1800 s``) while two other top builds loaded the machine, and the
+run was made again once they had stopped.
 ``signoff run --release`` was not run for release 1.4.1, and no release run of cf12a0d on a
 clean clone was made, so the byte-for-byte repetition from an empty build folder is not shown.
 The comparison of the top's mutation survivors with the unmutated RTL was not made again. No

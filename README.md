@@ -8,31 +8,30 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz.
 
-Release 1.4 is commit fbb7f31, from which the figures below come. Its
-spine sees a sample reset only at its own clock edges: the core side takes `rst_sample_n`
-through a plain two-flop synchronizer, so the FIFO read side clears, the pops stop and a frame
-that is still taking groups is abandoned in one core cycle, the second or third after the pin
-falls. A core reset no longer clears the status snapshot, so a status load that meets it
-completes with the old snapshot, and a snapshot whose capture met it is never loaded
-(*Masthead-CIR interface*, Resets). Before, the assertion of a sample reset reached registers
-that only the core reset clears part way through a core cycle, which could leave a buffer
-accumulating for good or send a record from an abandoned buffer. `make reset-crossings` lists
-every register that a reset's assertion reaches and fails on the old spine.
+Release 1.4.1 is commit cf12a0d, from which the figures below come. It is release 1.4's
+design, whose spine sees a sample reset only at its own clock edges: the core side takes
+`rst_sample_n` through a plain two-flop synchronizer, so the FIFO read side clears, the pops
+stop and a frame that is still taking groups is abandoned in one core cycle, the second or
+third after the pin falls. A core reset does not clear the status snapshot, so a status load
+that meets it completes with the old snapshot, and a snapshot whose capture met it is never
+loaded (*Masthead-CIR interface*, Resets). `make reset-crossings` lists every register that a
+reset's assertion reaches.
 
 The lane is release 1.3.1's: its RTL is unchanged, and make builds release 1.3's lane and its
-metal-only stage again. The top is built again from the mended RTL on that lane and ends in the
-metal-only stage of release 1.3.1 (the hold latch of design review D10 on two spares and spare
-diodes for nets near their antenna limit). The lane is signed off, and the top ends SIGNOFF OPEN
-on its mutation bar alone (`runs/2026-12-27-sample-reset.rst`). Of the project's own checks,
-`insertion-top` fails: the spine's latest core register sits 0.367 ns below the lanes' latest,
-against the plan's 0 to 0.3 ns, because the lanes' latest register is a spare flop that sees no
-functional clock. The commits after fbb7f31 fix the timed ring reset run for the new netlist,
-add the timed sample reset run and `make clock-reference`, and change documents and records;
-none changes what `make signoff` builds. Releases 1.3.1 (99e1d4d) and 1.3 (1a4ea5c) stay
-buildable from their commits.
+metal-only stage again. The top is built from the RTL on that lane, and its ECO stage and
+metal-only stage now mend what release 1.4's new top layout had made worse
+(`runs/2026-12-28-top-figures.rst`). The ECO stage gives a lane clock pin that arrives late
+behind extra delay buffers a buffer fed from higher up its own chain, and moves a clock leaf's
+driver to the centre of the registers left on it, so the spine's latest core register is again
+within the plan's band below the lanes' latest. The metal-only stage counts a lane's own wires
+from its pin to its gates into the antenna ratio of the top's net, from a table written on the
+routed lane, so the net that the strict probe found gets its spare diode. The timed ring reset
+run's bad input steps where the netlist commits the update, and fails as it must. The lane is
+signed off, and the top ends SIGNOFF OPEN on its mutation bar alone. Detection power is still
+over its target.
 **The block is not signed off** (see Closed and open).
 
-![routed top level of release 1.4](runs/masthead_cir_routed.png)
+![routed top level of release 1.4.1](runs/masthead_cir_routed.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), the RTL in `rtl/`, the reference model in `model/`, the testbench in
@@ -50,8 +49,9 @@ reset checker bound into the bench (`make ring-checks`), the coverage check, the
 fault of review R7, the mutation check, the lane from synthesis through placement with the
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
-Rehearsals on clean clones with an empty HOME passed for each release, the last of 409d332 in
-25 minutes; the commits after it change documents only. An earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
+Rehearsals on clean clones with an empty HOME passed for each release, the last of ae48e6b in
+32 minutes, beside other runs; the commits after it change documents and records only. An
+earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
 (`runs/2026-12-26-metal-eco.rst`).
 
 `make signoff` rebuilds both levels to GDS, each ending in its scripted ECO stage on the routed
@@ -69,23 +69,20 @@ checkout with its build folder restored redoes only the stages whose sources cha
 `make -n` writes those stamps too. The whole runs write their figures to `runs/signoff.csv`
 (`--record`).
 
-Release 1.4's figures come from one build folder that started empty on this machine, with 8
+Release 1.4.1's figures come from one build folder that started empty on this machine, with 8
 threads a run: `make lane-views`, then `make -j2 top-scan lane-eco-views lane-eco-gds`, then
-`make -j2 signoff`. That last make was made three more times as the top's three ECO fixes went
-in (`runs/2026-12-27-sample-reset.rst`), and by the stamps each remade the top from the stage
-that had changed. The final one, on fbb7f31's flow, remade the top from its ECO stage: the
-lane's whole run ended SIGNOFF PASS (30 passed), the top's SIGNOFF OPEN on the mutation bar
-alone (31 passed, 24 of 30 mutants caught), and every own check passed but `insertion-top`
-(exit 2). No release run of
-fbb7f31 on a clean clone has been made yet, so the byte-for-byte repetition that the releases
-up to 1.3.1 showed from empty build folders (`runs/2026-12-27-antenna-margin.rst`) is not shown
-for release 1.4. The lane's figures all equal release 1.3.1's, but its databases were not
-compared with that release's, whose build folder is not on this machine.
+`make -j2 top-route lane-pin-antenna` and `make -j2 signoff`, all on cf12a0d's flow. The lane's
+whole run ended SIGNOFF PASS (30 passed), the top's SIGNOFF OPEN on the mutation bar alone (31
+passed, 24 of 30 mutants caught), and every own check passed (`VERDICTS PASS`, exit 0). No
+release run of cf12a0d on a clean clone has been made, so the byte-for-byte repetition that the
+releases up to 1.3.1 showed from empty build folders (`runs/2026-12-27-antenna-margin.rst`) is
+not shown for release 1.4.1.
 
-Releases 1.3.1 (99e1d4d), 1.3 (1a4ea5c), 1.2.2 (12d9ae2), 1.2.1 (9fe3923), 1.2 (a3f4a4c) and
-1.1 (c55e8f6) stay buildable from their commits: `git checkout 99e1d4d` and `make signoff` build
-release 1.3.1. For release 1.1, `git checkout c55e8f6` and `make signoff` build release 1.0's
-base from its RTL and then the functional ECO of its top (`make top-eco-final` there).
+Releases 1.4 (fbb7f31), 1.3.1 (99e1d4d), 1.3 (1a4ea5c), 1.2.2 (12d9ae2), 1.2.1 (9fe3923), 1.2
+(a3f4a4c) and 1.1 (c55e8f6) stay buildable from their commits: `git checkout 99e1d4d` and
+`make signoff` build release 1.3.1. For release 1.1, `git checkout c55e8f6` and `make signoff`
+build release 1.0's base from its RTL and then the functional ECO of its top
+(`make top-eco-final` there).
 
 The bench, the gate-level runs and the mutants simulate the SRAMs with the project's own model
 (`tb/sram/`), written from the macro's datasheet, in which a plusarg plants a stuck-at,
@@ -148,12 +145,12 @@ it, and the patch, made again on the new spine, still adds the latch in metal.
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and uncertainty, hold at the fast corner. The figures come from release 1.4's build on
-this machine (`make -j2 signoff NUM_CORES=8` on fbb7f31's flow, above), except where the row
+derates and uncertainty, hold at the fast corner. The figures come from release 1.4.1's build on
+this machine (`make -j2 signoff NUM_CORES=8` on cf12a0d's flow, above), except where the row
 names another run. "Own" means the project's own check, run by that `make signoff` unless the
 row says otherwise.
 
-| target | limit | release 1.4 (fbb7f31) | run |
+| target | limit | release 1.4.1 (cf12a0d) | run |
 |---|---|---|---|
 | bench, 12 runs on the RTL | pass, 40 s each | pass | sign-off `bench`, both levels |
 | ring reset checker bound into the bench | pass | pass | own `ring-checks` (CI) |
@@ -165,64 +162,78 @@ row says otherwise.
 | equivalence, final netlist against synthesis | pass | pass, the top against the fixed RTL's synthesis | sign-off `equiv` |
 | frozen base layers, pins and outline against the base | unchanged | 0 changes at both levels | sign-off `frozen` |
 | reset assertions reaching other domains' registers | none unreviewed | none at either level (4,536 reviewed at the top, 571 in the lane); the spine of 2ae8782 fails with 218 | own `reset-crossings` |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner, no rise of the lanes' ring reset while the synchronized one was low; D6 margin 10,731 and 8,753 ps | own `ring-reset-timing`, run after the build |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner, no rise of the lanes' ring reset while the synchronized one was low; D6 margin 10,996 and 8,861 ps | own `ring-reset-timing`, run after the build |
 | sample reset across a frame's last group, core reset across a status load, timed netlist | record or abandon; whole snapshot | pass at both corners: 981 steps each, every frame completed or abandoned as E_s decides, no mixed snapshot in 1,152 steps; both bad inputs fail | own `sample-reset-timing`, run after the build |
+| ring reset bad input, lane 2 keeping its old bits | fails | fails in 4 of 4 steps (slow corner) | own `ring-reset-timing-bad-input`, run after the build |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,942 of its own | sign-off `size` |
 | lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | sign-off `goals` |
 | block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | sign-off `goals` |
-| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 163.94 mW | sign-off `goals`, top run |
-| setup, all modes | 0 ns | lane +0.138 ns, top +0.157 ns | both runs |
-| hold, all modes | 0 ns | lane +0.075 ns, top +0.037 ns | both runs |
-| flat timing across the hierarchy, every mode, setup at slow and hold at slow and fast | 0 ns | setup +0.138 ns, hold +0.212 ns (slow) and +0.036 ns (fast), pass | own `flat-timing` |
-| clock slew | 150 ps | lane 98.8 ps, top 119.6 ps | sign-off `clocks` |
-| data transition at every corner | 1.0 ns | top 0.933 ns worst | sign-off `electrical` |
+| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 163.98 mW | sign-off `goals`, top run |
+| setup, all modes | 0 ns | lane +0.138 ns, top +0.155 ns | both runs |
+| hold, all modes | 0 ns | lane +0.075 ns, top +0.001 ns (scan data into `u_spine.u_frame.lane_smp_q[14]`, fast corner; release 1.4 +0.037 ns) | both runs |
+| flat timing across the hierarchy, every mode, setup at slow and hold at slow and fast | 0 ns | setup +0.138 ns, hold +0.212 ns (slow) and +0.001 ns (fast), pass | own `flat-timing` |
+| clock slew | 150 ps | lane 98.8 ps, top 78.4 ps | sign-off `clocks` |
+| data transition at every corner | 1.0 ns | top 0.942 ns worst | sign-off `electrical` |
 | slew, capacitance, port buffers | kit limits | met at both levels | sign-off `electrical` |
 | port budgets, constraints, crossings | pass | pass at both levels | sign-off `sdc`, `crossings` |
 | core insertion inside a lane | 2.7 ns | 2.458 ns (a spare flop) | own `insertion-lane` |
 | SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.637 to 0.641 ns | same check |
-| core insertion from the block pin | 5.1 ns | 3.552 ns (spine), 3.765 to 3.919 ns (through the lanes) | own `insertion-top` |
-| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | **0.367 ns below** | same check, open |
-| sample insertion | 2.7 ns | 2.241 ns | same check |
+| core insertion from the block pin | 5.1 ns | 3.674 ns (spine), 3.765 to 3.830 ns (through the lanes) | own `insertion-top` |
+| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.156 ns below (`lane_smp_q[14]`; the next spine register 0.300 ns below) | same check |
+| sample insertion | 2.7 ns | 2.240 ns | same check |
 | flops behind clock gates | 90% | spine 93.3%, block 96.4% | own `insertion-*` |
 | lane utilization, routed, no fill or decap, spares counted | 54% within 1 | 54.48% | own `utilization-lane` |
 | plain channels between lanes | at most 60 um | 59.64 um | own `utilization-top` |
-| spare cells in use | on the ECO's list | top 6 (the latch's two cells and four diodes), lane none | own `spares-*` |
+| spare cells in use | on the ECO's list | top 7 (the latch's two cells and five diodes), lane none | own `spares-*` |
 | static IR drop at full load | lane 0.4%, top 1.2% | lane 0.068%; top 0.768% (lanes' current counted) | sign-off `ir` |
 | IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.995%, VSS 1.013% | own `ir-split` |
-| idle and detection standard-cell power against full load | 15% and 35% | idle 12.74%, detection 33.93% | own `power-ratios` |
+| idle and detection standard-cell power against full load | 15% and 35% | idle 12.76%, detection 33.94% | own `power-ratios` |
 | scan shift through every chain, and the test-mode exit order | pass | pass on both final netlists | own `scan-shift-*` |
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
 | memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | own `bist-netlist` |
 | DRC, LVS, antennas, routing | clean | clean at both levels | both runs |
-| antennas in the GDS, kit deck without diode credit | ratio 200 | **one net at 227.53** (10 markers, on a gate inside `u_lane1`), open | own `antenna-strict`, run after the build |
+| antennas in the GDS, kit deck without diode credit | ratio 200 | 0 markers | own `antenna-strict`, run after the build |
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
 counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table` on
-release 1.4's runs):
+release 1.4.1's runs):
 
 | workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.3.1 (mW) | 16 SRAMs (mW) | against full load |
 |---|---|---|---|---|---|---|
-| full load (`workload`) | 24.08 | 127.73 | 151.82 | 150.89 | 12.12 | 100% |
-| idle (`idle`) | 13.79 | 5.56 | 19.35 | 18.48 | 0.00 | 12.74% |
-| detection (`detection`) | 34.98 | 16.54 | 51.51 | 50.28 | 3.46 | 33.93% |
+| full load (`workload`) | 24.13 | 127.73 | 151.86 | 150.89 | 12.12 | 100% |
+| idle (`idle`) | 13.82 | 5.56 | 19.38 | 18.48 | 0.00 | 12.76% |
+| detection (`detection`) | 35.00 | 16.54 | 51.54 | 50.28 | 3.46 | 33.94% |
 
 The targets of release 1.3 hold the power of release 1.2: a full load of at most 156.3 mW and
-idle and detection no higher than 19.47 and 50.69 mW. Release 1.4 holds the first two, and its
-detection power is **0.82 mW over** its target (see Closed and open). The lanes are unchanged,
-and the top's own cells draw 0.9 mW more in every workload. The SRAM figures rest on the kit's
-SRAM Liberty at the typical corner and are estimates.
+idle and detection no higher than 19.47 and 50.69 mW. Release 1.4.1 holds the first two, and its
+detection power is **0.85 mW over** its target (see Closed and open). The lanes are unchanged,
+and the top's own cells draw 0.90 to 1.27 mW more than release 1.3.1's, most of it in the
+top's clock tree. The SRAM figures rest on the kit's SRAM Liberty at the typical corner and are
+estimates.
 
 ## Closed and open
 
-**The block is not signed off.** The lane partition is: in release 1.4's build its whole run
-ends SIGNOFF PASS (30 passed), as in releases 1.3 and 1.3.1, whose `signoff run --release`
-passed as well (not run for release 1.4). The top's whole run ends SIGNOFF OPEN on its mutation
-bar alone, with timing in every mode, DRC, LVS, antennas, crossings, power, `levels`, `frozen`
-and `equiv` against the fixed RTL passing. `make signoff` ends with exit 2 on `insertion-top`
-alone among the own checks, and `make release` would fail at the top for the mutation bar (not
-run for release 1.4). Release 1.4 is commit fbb7f31, release 1.3.1 commit 99e1d4d and release
-1.3 commit 1a4ea5c; release 1.2.2 is commit 12d9ae2, release 1.2.1 commit 9fe3923, release 1.2
-commit a3f4a4c, release 1.1 commit c55e8f6 and release 1.0 commit 89b525f.
+**The block is not signed off.** The lane partition is: in release 1.4.1's build its whole run
+ends SIGNOFF PASS (30 passed), as in releases 1.3 to 1.4, and release 1.3.1's
+`signoff run --release` passed as well (not run since). The top's whole run ends SIGNOFF OPEN
+on its mutation bar alone, with timing in every mode, DRC, LVS, antennas, crossings, power,
+`levels`, `frozen` and `equiv` against the fixed RTL passing. `make signoff` passes every own
+check, and `make release` would fail at the top for the mutation bar (not run for release
+1.4.1). Release 1.4.1 is commit cf12a0d, release 1.4 commit fbb7f31, release 1.3.1 commit
+99e1d4d and release 1.3 commit 1a4ea5c; release 1.2.2 is commit 12d9ae2, release 1.2.1 commit
+9fe3923, release 1.2 commit a3f4a4c, release 1.1 commit c55e8f6 and release 1.0 commit 89b525f.
+
+Closed in release 1.4.1 (`runs/2026-12-28-top-figures.rst`): `insertion-top`, with the four
+lanes' clock pins at 1.307 to 1.372 ns and the spine's latest core register 0.156 ns below the
+lanes' latest, by the top's ECO stage taking lane 2's pin up its own chain of delay buffers and
+moving a clock leaf's driver to the registers left on it; the strict antenna probe with no
+marker, by the metal-only stage counting the lane's own wires behind a lane pin
+(`make lane-pin-antenna`, `make level-antenna-bad-input`), which gave the flagged net a spare
+diode; the timed ring reset run's bad input, whose steps now lie where the netlist commits the
+update, so that it fails on the released netlist in 4 of 4 steps; the review of the ECO step and
+the antenna count (design review E1 to E7). The cause of the detection power's rise was found in
+the top's clock tree, and a fix by smaller delay buffers was tried and taken out (design review
+E8 and E9); detection stays open below.
 
 Closed in release 1.4 (`runs/2026-12-27-sample-reset.rst`): the sample reset's view in the core
 at a core edge, so that a frame ends with its record or with `abandoned` and its buffer free,
@@ -292,46 +303,42 @@ Closed before: everything listed for releases 1.0 and 1.1 in their run records
 specification with the review findings R1 to R11, C1 to C5 and D1 to D11, both levels routed
 clean, the hand-off views and the static drop maps.
 
-Open (the first two and the strict antenna net stand in `signoff/pending` with their figures,
-the rest in `runs/` and `doc/`):
+Open (the first stands in `signoff/pending` with its figure, the rest in `runs/` and `doc/`):
 
-- The top's mutation bar over all modules: 24 of 30 against 26 in release 1.4, 23 of 30 in
-  release 1.3.1 and 25 of 30 in release 1.3. Release 1.4's six survivors are six of release
+- The top's mutation bar over all modules: 24 of 30 against 26 in releases 1.4 and 1.4.1, 23 of
+  30 in release 1.3.1 and 25 of 30 in release 1.3. The six survivors are six of release
   1.3.1's seven, which a comparison with release 1.3.1's unmutated RTL over random frames,
   resets and BIST runs found to change no port: five change power or a buffer that is reloaded
   before it is read, and one is the D10 latch's feedback, which only the timed ring reset run can
   tell apart (`runs/2026-12-27-antenna-margin.rst`). That comparison was not made again on
   release 1.4's RTL. The seventh, a FIFO synchronizer bit without its reset, is proved
   equivalent again. The testbench is locked for these releases.
-- `insertion-top`: the spine's latest core register 0.367 ns below the lanes' latest, against
-  the plan's 0 to 0.3 ns. The lanes' latest `clk_core` register is a spare flop on a clock
-  buffer of its own, which sees no clock edge in `func` and `bist`, 0.22 ns after the latest
-  functional one, and in release 1.4 lane 2's clock pin is reached 0.12 to 0.16 ns after the
-  other three. Three attempts at the clock tree stage of release 1.3.1 missed: the spine one
-  delay stage later (-0.23 ns at global route), the spare flops' buffers moved in metal (later),
-  and the lane's spare tree without its own buffers (151 ps of clock slew against 150) or on the
-  free clock (no gain) (`runs/2026-12-27-antenna-margin.rst`).
-- The strict antenna probe finds one net at 227.53 against 200 (10 markers) on a gate inside
-  `u_lane1`, whose net reaches it from the top over 71 of Metal2 and 152 of Metal3 with no diode
-  counted below Metal4. Sign-off's antenna check and the kit's deck pass it, and the metal-only
-  stage's margin, which reads OpenROAD's ratio, gave it no diode. It stands in `signoff/pending`.
-- `make ring-reset-timing-bad-input` no longer fails on release 1.4's netlist: in the four steps
-  that it runs after the edge that takes the update, every update is still cancelled, so the
-  corrupted lane never shows. Its range would have to move after the lanes' copy edge; it was
-  left as it is.
-- Detection power: 51.51 mW against release 1.2's 50.69 mW, which releases 1.3 and 1.3.1 held
-  (50.28 mW). The top's own cells draw about 0.9 mW more in every workload than in release
-  1.3.1, with 1.2% more cell area and 4% more wire from the new placement; idle (19.35 mW
-  against 19.47) and full load hold. The cause was not looked into further. The requirements'
-  ratios (12.74% and 33.93%) hold.
+- Detection power: 51.54 mW against release 1.2's 50.69 mW, which releases 1.3 and 1.3.1 held
+  (50.28 mW), and 0.03 mW over release 1.4's 51.51 mW from the lane pin's new clock buffer. The
+  top's clock tree on release 1.4's placement has more and deeper branches than release 1.3.1's
+  (114 delay buffers against 102, every one an ungated `sg13g2_buf_16`): all its clock cells
+  draw 1.07 mW more in detection. Resizing the delay buffers in the ECO stage saved 1.117 mW on
+  fixed wires, but rerouting their nets spread the lanes' clock pins over 0.365 ns, and the step
+  was taken out. Idle (19.38 mW against 19.47) and full load hold, and so do the requirements'
+  ratios (12.76% and 33.94%).
+- The leaf driver's move that closes `insertion-top` puts the long wire ahead of the moved
+  buffer: `clock_leaf_73`'s input, 570 um from its feed, slews 465 ps at the slow corner, and
+  the four other buffers on that net 290 ps (design review E11). Sign-off's clock slew limit
+  counts register pins only (78.4 ps worst), so no check reads these. The 0.156 ns figure rests
+  on that slow wire, and the spine's next register lies 0.300 ns below the lanes' latest.
+- The top's worst hold, +0.001 ns at the fast corner on scan data into
+  `u_spine.u_frame.lane_smp_q[14]`, whose clock the same move made 0.13 ns later after the
+  stage's hold repair had timed it on the old parasitics (design review E10). Release 1.4's was
+  +0.037 ns.
 - The base flow repairs antennas with its 30% margin only on the global route, since
   `check_antennas` after detailed routing takes no margin; the metal-only stage gives spare
-  diodes to the nets within 5% of the limit (four in release 1.4's top). Release 1.3's strict
+  diodes to the nets within 5% of the limit (five in release 1.4.1's top, one of them counted
+  with the lane's own wires behind its pin). Release 1.3's strict
   probe found one net at 200.35 against 200. A margin on the detailed routes needs a new base.
 - The timed ring reset run shows no rise of the lanes' ring reset, but the
   latch leaves a window of about 0.17 ns (slow) where the lanes' reset can carry a runt pulse or
   the latch can go metastable (design review L5); the simulator cannot show it.
-- The top's thinnest setup path, now +0.157 ns, and the lane's read-modify-write path, which
+- The top's thinnest setup path, now +0.155 ns, and the lane's read-modify-write path, which
   release 1.3.1's ECO took from +0.053 to +0.173 ns, have no margin fix in the base.
 - The macros' clock gates hang on the root gate's first buffer, the earliest net the stage
   takes, so the aim of the clock tree stage is 0.10 to 0.15 ns out of reach (FLW-0071, design
