@@ -7,14 +7,17 @@ file mkdir $::env(BUILD_DIR)/reports $::env(BUILD_DIR)/final
 # parasitics of the routed top
 # Extraction rewrites the wires that it measures, so it runs in a session of
 # its own and the edits start from intact wires.
+proc extract_apart {database prefix} {
+  set extraction $::env(OBJECTS_DIR)/extract_[file tail $prefix].tcl
+  set file [open $extraction w]
+  puts $file "source $::env(PROJECT_ROOT)/flow/common/stage.tcl"
+  puts $file "read_db $database"
+  puts $file "write_corner_spefs $prefix"
+  close $file
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
+}
 set routed_spef $::env(RESULTS_DIR)/routed
-set extraction $::env(OBJECTS_DIR)/extract_routed.tcl
-set file [open $extraction w]
-puts $file "source $::env(PROJECT_ROOT)/flow/common/stage.tcl"
-puts $file "read_db $start"
-puts $file "write_corner_spefs $routed_spef"
-close $file
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
+extract_apart $start $routed_spef
 
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read once the routed parasitics are in.
@@ -285,6 +288,108 @@ foreach term $lane_pins {
 }
 utl::info FLW 175 "$lane_fixes lane clock pins moved up their chains"
 
+# spine clock leaves
+# The tree stage builds every buffer here from sg13g2_buf_16, far more drive
+# than a leaf of at most eight registers needs, and that drive is switched in
+# every workload. Each leaf driver that reaches no lane takes sg13g2_buf_8.
+# Where a register's clock then moves by more than leaf_shift, late at the
+# slow corner or early at the fast one, the nearest smaller leaf driver above
+# it goes back to sg13g2_buf_16, or else those beside its path, whose smaller
+# inputs sped up the net that it shares with them. The check repeats, since
+# each change moves the neighbours.
+set db [ord::get_db]
+set leaf_shift 0.03
+set small_leaf [$db findMaster sg13g2_buf_8]
+set large_leaf [$db findMaster sg13g2_buf_16]
+proc clock_net {inst} {
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} { return "" }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { return "" }
+  return [$output getNet]
+}
+set ::lane_nets {}
+proc reaches_lane {net} {
+  if {[dict exists $::lane_nets [$net getName]]} { return [dict get $::lane_nets [$net getName]] }
+  set found 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} { set found 1; break }
+    set output [clock_net $inst]
+    if {$output ne "" && [reaches_lane $output]} { set found 1; break }
+  }
+  dict set ::lane_nets [$net getName] $found
+  return $found
+}
+
+# every register clock pin of the top with its arrivals
+set clock_pins {}
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || [clock_net $inst] ne ""} continue
+  lappend clock_pins $term
+}
+proc clock_arrivals {terms} {
+  lmap term $terms {
+    set pin [get_pins [[$term getInst] getName]/CLK]
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+  }
+}
+set clock_before [clock_arrivals $clock_pins]
+
+set downsized {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $large_leaf} continue
+  set output [clock_net $inst]
+  if {$output eq "" || [reaches_lane $output] || [reaches_lane [[$inst findITerm A] getNet]]} continue
+  set sinks [lmap term [$output getITerms] { if {[[$term getMTerm] getName] ne "CLK"} continue; set term }]
+  if {[llength $sinks]} { lappend downsized $inst }
+}
+set leaves [llength $downsized]
+foreach inst $downsized { $inst swapMaster $small_leaf }
+set small [dict create]
+foreach inst $downsized { dict set small [$inst getName] 1 }
+
+for {set round 0} {$round < 6} {incr round} {
+  set back [dict create]
+  foreach term $clock_pins was $clock_before is [clock_arrivals $clock_pins] {
+    lassign $was late early
+    lassign $is now_late now_early
+    if {abs($now_late - $late) <= $leaf_shift && abs($now_early - $early) <= $leaf_shift} continue
+    # nearest smaller leaf driver above the register, else those beside its path
+    set net [$term getNet]
+    set found ""
+    set beside {}
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[dict exists $small [$inst getName]]} { set found $inst; break }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+      if {![llength $beside]} {
+        foreach load [$net getITerms] {
+          if {[dict exists $small [[$load getInst] getName]]} { lappend beside [$load getInst] }
+        }
+      }
+    }
+    if {$found ne ""} {
+      dict set back [$found getName] $found
+    } else {
+      foreach inst $beside { dict set back [$inst getName] $inst }
+    }
+  }
+  if {![dict size $back]} break
+  dict for {name inst} $back {
+    $inst swapMaster $large_leaf
+    dict unset small $name
+  }
+}
+if {$round == 6} { utl::error FLW 186 "spine clock leaves: registers still move by more than $leaf_shift ns after six rounds" }
+utl::info FLW 179 "[dict size $small] of $leaves spine clock leaves take sg13g2_buf_8 after $round rounds"
+
 # setup
 # No resizer repair here. On this loaded routed database every resize crashed
 # the resizer's callback into the global router (SIGSEGV in
@@ -295,7 +400,6 @@ utl::info FLW 175 "$lane_fixes lane clock pins moved up their chains"
 # gates that drive them. Only a gate that slews more than 0.25 ns into its
 # load takes its next size here, through the database, before the global
 # router is started in this session.
-set db [ord::get_db]
 set slow_slew 0.25
 set sized 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -corner slow] {
@@ -451,30 +555,36 @@ set_max_transition 1.0 [current_design]
 set delay_cells {sg13g2_dlygate4sd1_1 0.095 sg13g2_dlygate4sd2_1 0.125 sg13g2_dlygate4sd3_1 0.23}
 set hold_margin 0.03
 set setup_room 1.5
-set delayed 0
-foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]] {
-  set hold [get_property $pin slack_min]
-  if {$hold eq "" || $hold >= $hold_margin} continue
-  if {[get_property $pin slack_max] < $setup_room} continue
-  set term [sta::sta_to_db_pin $pin]
-  set inst [$term getInst]
-  set net [$term getNet]
-  foreach {delay_name gain} $delay_cells {
-    if {$hold + $gain >= $hold_margin} break
+set ::delayed 0
+proc add_hold_cells {delay_cells hold_margin setup_room} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SCD]] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $hold_margin} continue
+    if {[get_property $pin slack_max] < $setup_room} continue
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    set net [$term getNet]
+    foreach {delay_name gain} $delay_cells {
+      if {$hold + $gain >= $hold_margin} break
+    }
+    if {$hold + $gain < $hold_margin} { utl::warn FLW 105 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, more than $delay_name covers" }
+    incr ::delayed
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_name] eco_hold_$::delayed]
+    set wire [odb::dbNet_create $block eco_hold_net_$::delayed]
+    $term disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $wire
+    $term connect $wire
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    lappend added $cell
+    utl::info FLW 100 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, $delay_name added"
   }
-  if {$hold + $gain < $hold_margin} { utl::warn FLW 105 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, more than $delay_name covers" }
-  set delay_master [$db findMaster $delay_name]
-  incr delayed
-  set cell [odb::dbInst_create $block $delay_master eco_hold_$delayed]
-  set wire [odb::dbNet_create $block eco_hold_net_$delayed]
-  $term disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $wire
-  $term connect $wire
-  $cell setLocation {*}[$inst getLocation]
-  $cell setPlacementStatus PLACED
-  utl::info FLW 100 "[$inst getName]/[[$term getMTerm] getName] holds [format %.3f $hold] ns, $delay_name added"
+  return $added
 }
+add_hold_cells $delay_cells $hold_margin $setup_room
 
 # touched cells
 set touched [dict create]
@@ -495,7 +605,9 @@ foreach inst [$block getInsts] {
 }
 set wanted [dict create]
 foreach inst [dict values $touched] { dict set wanted [$inst getName] [$inst getLocation] }
-utl::info FLW 107 "[clear_decap_near [dict values $wanted] $::env(ECO_DECAP_CLEARANCE)] decap cells cleared for them"
+# A smaller leaf driver fits where it stands, so it clears no decap.
+set growing [lmap {name location} $wanted { if {[dict exists $small $name]} continue; set location }]
+utl::info FLW 107 "[clear_decap_near $growing $::env(ECO_DECAP_CLEARANCE)] decap cells cleared for them"
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 dict for {name location} $wanted {
@@ -555,6 +667,55 @@ while {[check_antennas] && $round < 2} {
   global_connect
   detailed_route {*}$route_args
   incr round
+}
+
+# hold on the routed wires
+# The hold repair above reads the wires from before the edits, so a moved or
+# added clock buffer is timed on its old net. In release 1.4.1 the moved leaf
+# driver made lane_smp_q[14]'s clock 0.13 ns later at the fast corner, after
+# its scan input had been repaired, and left its hold at +0.001 ns. The
+# routed result is therefore extracted apart and timed again, and an input
+# still within the margin gets its delay cell here, with one more route.
+set interim $::env(OBJECTS_DIR)/eco_routed.odb
+write_db $interim
+extract_apart $interim $::env(RESULTS_DIR)/eco_routed
+read_corner_spefs $::env(RESULTS_DIR)/eco_routed
+set late_cells [add_hold_cells $delay_cells $hold_margin $setup_room]
+utl::info FLW 187 "[llength $late_cells] delay cells after the route"
+if {[llength $late_cells]} {
+  remove_fill
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $late_cells} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  clear_decap_near [lmap cell $late_cells { $cell getLocation }] $::env(ECO_DECAP_CLEARANCE)
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  foreach cell $late_cells {
+    foreach term [$cell getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  pin_access
+  global_route -congestion_iterations 30 -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < 2} {
+    remove_fill
+    repair_antennas -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_args
+    incr round
+  }
 }
 
 # checks
