@@ -724,7 +724,10 @@ scripts and release 1.4's reports and netlists. E1 to E7 are the findings. A sec
 took a step of the same ECO that resized the clock tree's delay buffers to save power (E8 and
 E9). That step stopped the release build and was taken out.
 The stage's later move of a clock leaf's driver towards the registers left on it (FLW-0178)
-went to a third reviewer with the routed databases of release 1.4.1 (E10 and E11).
+went to a third reviewer with the routed databases of release 1.4.1 (E10 and E11). Release
+1.4.2's smaller spine clock leaves (FLW-0179) and the stage's second hold round (FLW-0187) went
+to a fourth reviewer with the script, its trial on fixed wires and the stage's own routed
+databases (E12 to E14).
 
 .. list-table::
    :header-rows: 1
@@ -807,9 +810,10 @@ went to a third reviewer with the routed databases of release 1.4.1 (E10 and E11
        move made its clock 0.13 ns later at the fast corner. Its hold ends at +0.001 ns at
        sign-off, under the stage's own margin of 0.03 ns, and nothing stops the stage.
      - moderate
-     - None in release 1.4.1. The cut and the move belong ahead of the stage's extraction, or
-       the stage should fail on a final hold under its margin.
-     - sign-off ``slack`` (+0.001 ns)
+     - Release 1.4.2: the stage extracts its routed result apart, times it again and gives an
+       input still within 0.03 ns its delay cell, with one more route (FLW-0187). The top's
+       hold at sign-off is +0.016 ns.
+     - sign-off ``slack`` (+0.001 ns in release 1.4.1, +0.016 ns in release 1.4.2)
    * - E11
      - With one register left, its centre is the register itself, so the driver moved 485 um and
        left 570 um of wire on its feed's net: 465 ps of slew at the driver's input and 290 ps at
@@ -820,4 +824,33 @@ went to a third reviewer with the routed databases of release 1.4.1 (E10 and E11
      - None in release 1.4.1. A trial build that stopped the driver halfway between its feed
        and the register read 366 ps at its input and 286 ps at the other four buffers, since
        the feed's net still carries most of the wire, and was not taken.
+     - not covered by a run
+   * - E12
+     - Every smaller leaf driver counts as touched, so both its nets lose their wires, the parent
+       net too, and 797 nets are routed again against 27 before. On the stage's routed result
+       1,023 of 3,519 register clocks moved by more than the step's 0.03 ns, the worst
+       (``u_fifo.g_entry[15].stored[14]``) 0.348 ns later at the slow corner, since its parent
+       net came back with 0.395 pF of wire against 0.230 pF. One scan input then missed hold by
+       0.054 ns.
+     - serious
+     - The second hold round found that input and four more and repaired them (FLW-0187), and
+       sign-off judges setup, slew and insertion on the final database: setup +0.081 ns
+       (release 1.4.1 +0.155 ns), the sample insertion 2.493 ns (2.240 ns) against 2.7 ns. Not
+       fixed in release 1.4.2. A leaf placed with its input pin over the old one would keep the
+       parent net's wire.
+     - sign-off ``slack``, own ``insertion-top``
+   * - E13
+     - The smaller leaf drivers are not locked while the added cells are legalized, so two of
+       them moved 47.9 and 21.1 um after the arrival check (FLW-0098).
+     - moderate
+     - None in release 1.4.2. They belong with the locked cells.
+     - sign-off ``slack`` and ``clocks`` on the final database
+   * - E14
+     - The check sends back the nearest smaller driver above a moved register. A trunk delay
+       buffer that also drives registers counts as a leaf, so registers below a smaller
+       ``delaybuf_48_clk_core`` sent back six leaves under it and not the buffer itself. Tried
+       one at a time on the same wires, 182 of the 223 leaves sent back could stay smaller,
+       about 1 mW.
+     - minor
+     - None: detection is within its target without them.
      - not covered by a run

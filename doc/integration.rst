@@ -21,7 +21,7 @@ clock           source                            frequency   insertion inside t
 ``clk_ring``    ring host                         25 MHz      no limit
 ==============  ================================  ==========  ===============================
 
-The routed block of release 1.4.1 (commit cf12a0d) has these latest arrivals at the slow corner,
+The routed block of release 1.4.2 (commit 8151881) has these latest arrivals at the slow corner,
 with the 5% late derate and the parasitics of its top's sign-off run (own check
 ``insertion-top``). The lanes' core figures are set by a spare flop, which sees no clock edge
 outside test mode, and their latest functional register comes about 0.22 ns earlier. They
@@ -30,9 +30,9 @@ bound the insertion, and the packet-sync and ranging units are not balanced to t
 ==============  =====================  =======================  ===============
 clock           spine registers (ns)   lane registers (ns)      latest (ns)
 ==============  =====================  =======================  ===============
-``clk_core``    3.674                  3.765 to 3.830           3.830
-``clk_sample``  2.240                  none                     2.240
-``clk_ring``    2.269                  2.354 to 2.429           2.429
+``clk_core``    3.687                  3.770 to 3.842           3.842
+``clk_sample``  2.493                  none                     2.493
+``clk_ring``    2.266                  2.355 to 2.429           2.429
 ==============  =====================  =======================  ===============
 
 The three clocks are mutually asynchronous and need no phase relation. The ``sync_*`` and
@@ -306,13 +306,13 @@ constraints        ``*_func.sdc``, ``*_shift.sdc``, ``*_bist.sdc``,
                    ``*_interface.sdc``
 =================  ================================================  ===========================
 
-At full load the block draws 164.0 mW at the typical corner by sign-off's count (each lane at
-35.0 mW), about 137 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.73% on
-VDD and 0.77% on VSS at that power, and the lane's adds 0.07% on VDD and 0.04% on VSS. In the
-bench's idle workload the standard cells draw 12.76% of their full-load power, and in detection
-33.94%. The drop maps and the power table are in the project's run records.
+At full load the block draws 162.7 mW at the typical corner by sign-off's count (each lane at
+35.0 mW), about 136 mA per rail at 1.20 V. Its own static drop from the taps inward is 0.72% on
+VDD and 0.71% on VSS at that power, and the lane's adds 0.07% on VDD and 0.04% on VSS. In the
+bench's idle workload the standard cells draw 12.24% of their full-load power, and in detection
+32.09%. The drop maps and the power table are in the project's run records.
 
 What is still open at hand-off is listed in the README with its figures: the top's mutation
-bar, the detection power of 51.54 mW against its target of 50.69 mW, the slew of 465 ps at the
-input of the clock buffer ``clock_leaf_73`` in the spine, and the top's hold of +0.001 ns into
-``u_spine.u_frame.lane_smp_q[14]`` at the fast corner.
+bar, the slew of 465 ps at the input of the clock buffer ``clock_leaf_73`` in the spine, and the
+clock arrivals that the top's ECO stage moved by routing the smaller clock leaves' nets again,
+which leave the top's setup at +0.081 ns and the sample insertion at 2.493 ns.

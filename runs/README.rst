@@ -180,6 +180,8 @@ date          level       commit      stage           WNS (ns)  TNS (ns)  hold  
 2026-12-28    top         7263ab5     sign-off        \-        \-        \-        0       0      lane pin step, FAIL clocks
 2026-12-28    cir_lane    cf12a0d     sign-off        +0.138    0.00      +0.075    0       0      release 1.4.1, PASS, 30 pass
 2026-12-28    top         cf12a0d     sign-off        +0.155    0.00      +0.001    0       0      release 1.4.1, OPEN (mutants)
+2026-12-28    top         8151881     ECO             \-        \-        +0.03     0       0      580 smaller leaves, 2nd hold round
+2026-12-28    top         8151881     sign-off        +0.081    0.00      +0.016    0       0      release 1.4.2, OPEN (mutants)
 ============  ==========  ==========  ==============  ========  ========  ========  ======  =====  ===========================
 
 Records:
@@ -231,6 +233,8 @@ Records:
 * ``2026-12-28-top-figures.rst``: the causes of release 1.4's four worse figures, the lane clock
   pin step, the lane's wires in the antenna count, the bad input's new steps, the delay buffers'
   resizing tried and taken out, and the sign-off of release 1.4.1
+* ``2026-12-28-detection-power.rst``: the top's clock leaves taken to smaller drivers, the ECO
+  stage's second hold round, and the sign-off of release 1.4.2 with detection within its target
 * ``ir_map.rst``: the static drop maps of both levels
 * ``power_table.rst``: power by workload at both levels, written by ``make power-table``
 
@@ -239,8 +243,9 @@ Records:
 
 Pictures, reduced to 480 pixels wide: ``cir_lane_placed.png`` and ``masthead_cir_placed.png``
 (placed databases of the b09b3c8 runs), ``masthead_cir_global_route.png`` (the top's 360 um spine
-at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (each level
-after its metal-only ECO in the build of release 1.4.1, cf12a0d, written by
+at global route, 2862447), and ``cir_lane_routed.png`` and ``masthead_cir_routed.png`` (the lane
+after its metal-only ECO in the build of release 1.4.1, cf12a0d, and the top after its
+metal-only ECO in the build of release 1.4.2, 8151881, written by
 ``flow/common/picture.tcl`` and reduced to 48 colours).
 ``masthead_cir_eco_cells.png`` shows the spine around the ring control in release 1.1's ECO with
 the new cells in green and the new flops named, written by ``flow/masthead_cir/eco_picture.tcl``

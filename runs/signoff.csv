@@ -18,16 +18,16 @@ cir_lane,wire_length_um,1.09974e+06
 masthead_cir,bench_detect_cycles,230
 masthead_cir,bench_power_from_ns,47089
 masthead_cir,bench_power_to_ns,119713
-masthead_cir,cell_area_um2,531861
+masthead_cir,cell_area_um2,519310
 masthead_cir,core_area_um2,5.66944e+06
 masthead_cir,die_area_um2,5.68924e+06
 masthead_cir,excepted_endpoints,3458
 masthead_cir,exceptions,19
-masthead_cir,hold_slack_ns,0.001329
+masthead_cir,hold_slack_ns,0.01576
 masthead_cir,max_delays_ns,7.518
 masthead_cir,period_ns,7.518
-masthead_cir,power_mw,163.983
-masthead_cir,setup_slack_ns,0.154513
+masthead_cir,power_mw,162.657
+masthead_cir,setup_slack_ns,0.081075
 masthead_cir,synth_cells,16942
 masthead_cir,timed_endpoints,24226
-masthead_cir,wire_length_um,2.18867e+06
+masthead_cir,wire_length_um,2.20711e+06

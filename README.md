@@ -8,7 +8,7 @@ requantizes the samples, steers every correlation to its lane and tap through a 
 finds the noise floor, the peak and the first path to 1/256 sample, and sends a 128-bit record.
 The block is built in IHP SG13G2 at 133 MHz.
 
-Release 1.4.1 is commit cf12a0d, from which the figures below come. It is release 1.4's
+Release 1.4.2 is commit 8151881, from which the figures below come. It is release 1.4's
 design, whose spine sees a sample reset only at its own clock edges: the core side takes
 `rst_sample_n` through a plain two-flop synchronizer, so the FIFO read side clears, the pops
 stop and a frame that is still taking groups is abandoned in one core cycle, the second or
@@ -27,11 +27,13 @@ within the plan's band below the lanes' latest. The metal-only stage counts a la
 from its pin to its gates into the antenna ratio of the top's net, from a table written on the
 routed lane, so the net that the strict probe found gets its spare diode. The timed ring reset
 run's bad input steps where the netlist commits the update, and fails as it must. The lane is
-signed off, and the top ends SIGNOFF OPEN on its mutation bar alone. Detection power is still
-over its target.
+signed off, and the top ends SIGNOFF OPEN on its mutation bar alone. In release 1.4.2 the ECO
+stage also takes the spine's clock leaf drivers from `sg13g2_buf_16` to `sg13g2_buf_8` where
+their registers' clocks allow it, which brings detection power within its target
+(`runs/2026-12-28-detection-power.rst`), and times its routed result again for hold.
 **The block is not signed off** (see Closed and open).
 
-![routed top level of release 1.4.1](runs/masthead_cir_routed.png)
+![routed top level of release 1.4.2](runs/masthead_cir_routed.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`), the RTL in `rtl/`, the reference model in `model/`, the testbench in
@@ -50,7 +52,8 @@ fault of review R7, the mutation check, the lane from synthesis through placemen
 floorplan and scan check, and the top placed on an abstract of the placed lane, with
 `signoff run --early` on both placed levels. `.ci/run` installs what it needs and calls it.
 Rehearsals on clean clones with an empty HOME passed for each release, the last of ae48e6b in
-32 minutes, beside other runs; the commits after it change documents and records only. An
+32 minutes, beside other runs; the commits after it change documents, records and the top's ECO
+stage, which CI does not run. No rehearsal of release 1.4.2 was made. An
 earlier rehearsal of 2574f17 failed the planted fault, which a97953c fixed
 (`runs/2026-12-26-metal-eco.rst`).
 
@@ -69,16 +72,18 @@ checkout with its build folder restored redoes only the stages whose sources cha
 `make -n` writes those stamps too. The whole runs write their figures to `runs/signoff.csv`
 (`--record`).
 
-Release 1.4.1's figures come from one build folder that started empty on this machine, with 8
-threads a run: `make lane-views`, then `make -j2 top-scan lane-eco-views lane-eco-gds`, then
-`make -j2 top-route lane-pin-antenna` and `make -j2 signoff`, all on cf12a0d's flow. The lane's
-whole run ended SIGNOFF PASS (30 passed), the top's SIGNOFF OPEN on the mutation bar alone (31
-passed, 24 of 30 mutants caught), and every own check passed (`VERDICTS PASS`, exit 0). No
-release run of cf12a0d on a clean clone has been made, so the byte-for-byte repetition that the
-releases up to 1.3.1 showed from empty build folders (`runs/2026-12-27-antenna-margin.rst`) is
-not shown for release 1.4.1.
+Release 1.4.1's build started from an empty build folder on this machine, with 8 threads a run:
+`make lane-views`, then `make -j2 top-scan lane-eco-views lane-eco-gds`, then
+`make -j2 top-route lane-pin-antenna` and `make -j2 signoff`, all on cf12a0d's flow. Release
+1.4.2's figures come from that folder, in which `make -j2 signoff` on 8151881's flow made the
+top's ECO stage and everything after it again (the lane and the top's base are unchanged). The
+lane's whole run is SIGNOFF PASS (30 passed), the top's SIGNOFF OPEN on the mutation bar alone
+(31 passed, 24 of 30 mutants caught), and every own check passed (`VERDICTS PASS`, exit 0). No
+release run of cf12a0d or 8151881 on a clean clone has been made, so the byte-for-byte
+repetition that the releases up to 1.3.1 showed from empty build folders
+(`runs/2026-12-27-antenna-margin.rst`) is not shown for releases 1.4.1 and 1.4.2.
 
-Releases 1.4 (fbb7f31), 1.3.1 (99e1d4d), 1.3 (1a4ea5c), 1.2.2 (12d9ae2), 1.2.1 (9fe3923), 1.2
+Releases 1.4.1 (cf12a0d), 1.4 (fbb7f31), 1.3.1 (99e1d4d), 1.3 (1a4ea5c), 1.2.2 (12d9ae2), 1.2.1 (9fe3923), 1.2
 (a3f4a4c) and 1.1 (c55e8f6) stay buildable from their commits: `git checkout 99e1d4d` and
 `make signoff` build release 1.3.1. For release 1.1, `git checkout c55e8f6` and `make signoff`
 build release 1.0's base from its RTL and then the functional ECO of its top
@@ -145,12 +150,12 @@ it, and the patch, made again on the new spine, still adds the latch in metal.
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and uncertainty, hold at the fast corner. The figures come from release 1.4.1's build on
-this machine (`make -j2 signoff NUM_CORES=8` on cf12a0d's flow, above), except where the row
+derates and uncertainty, hold at the fast corner. The figures come from release 1.4.2's build on
+this machine (`make -j2 signoff NUM_CORES=8` on 8151881's flow, above), except where the row
 names another run. "Own" means the project's own check, run by that `make signoff` unless the
 row says otherwise.
 
-| target | limit | release 1.4.1 (cf12a0d) | run |
+| target | limit | release 1.4.2 (8151881) | run |
 |---|---|---|---|
 | bench, 12 runs on the RTL | pass, 40 s each | pass | sign-off `bench`, both levels |
 | ring reset checker bound into the bench | pass | pass | own `ring-checks` (CI) |
@@ -162,32 +167,32 @@ row says otherwise.
 | equivalence, final netlist against synthesis | pass | pass, the top against the fixed RTL's synthesis | sign-off `equiv` |
 | frozen base layers, pins and outline against the base | unchanged | 0 changes at both levels | sign-off `frozen` |
 | reset assertions reaching other domains' registers | none unreviewed | none at either level (4,536 reviewed at the top, 571 in the lane); the spine of 2ae8782 fails with 218 | own `reset-crossings` |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner, no rise of the lanes' ring reset while the synchronized one was low; D6 margin 10,996 and 8,861 ps | own `ring-reset-timing`, run after the build |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | release 1.4.1's netlist: pass, 541 steps at each corner, no rise of the lanes' ring reset while the synchronized one was low, D6 margin 10,996 and 8,861 ps; release 1.4.2's netlist: the first run timed out (simulator, 1800 s) beside other runs, and its second run has no result here yet | own `ring-reset-timing`, run after the build |
 | sample reset across a frame's last group, core reset across a status load, timed netlist | record or abandon; whole snapshot | pass at both corners: 981 steps each, every frame completed or abandoned as E_s decides, no mixed snapshot in 1,152 steps; both bad inputs fail | own `sample-reset-timing`, run after the build |
 | ring reset bad input, lane 2 keeping its old bits | fails | fails in 4 of 4 steps (slow corner) | own `ring-reset-timing-bad-input`, run after the build |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,942 of its own | sign-off `size` |
 | lane die area (RTL freeze goal) | 1,121,000 to 1,166,000 um² | 1,122,860 um² (931.2 x 1,205.82 um) | sign-off `goals` |
 | block die area (RTL freeze goal) | at most 5,900,000 um² | 5,689,236 um² (2,283 x 2,492 um) | sign-off `goals` |
-| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 163.98 mW | sign-off `goals`, top run |
-| setup, all modes | 0 ns | lane +0.138 ns, top +0.155 ns | both runs |
-| hold, all modes | 0 ns | lane +0.075 ns, top +0.001 ns (scan data into `u_spine.u_frame.lane_smp_q[14]`, fast corner; release 1.4 +0.037 ns) | both runs |
-| flat timing across the hierarchy, every mode, setup at slow and hold at slow and fast | 0 ns | setup +0.138 ns, hold +0.212 ns (slow) and +0.001 ns (fast), pass | own `flat-timing` |
-| clock slew | 150 ps | lane 98.8 ps, top 78.4 ps | sign-off `clocks` |
-| data transition at every corner | 1.0 ns | top 0.942 ns worst | sign-off `electrical` |
+| full-load power of the top run, SRAMs and lanes included | at most 168.4 mW | 162.66 mW | sign-off `goals`, top run |
+| setup, all modes | 0 ns | lane +0.138 ns, top +0.081 ns (release 1.4.1 +0.155 ns, design review E12) | both runs |
+| hold, all modes | 0 ns | lane +0.075 ns, top +0.016 ns (fast corner; release 1.4.1 +0.001 ns) | both runs |
+| flat timing across the hierarchy, every mode, setup at slow and hold at slow and fast | 0 ns | setup +0.080 ns, hold +0.195 ns (slow) and +0.016 ns (fast), pass | own `flat-timing` |
+| clock slew | 150 ps | lane 98.8 ps, top 92.8 ps | sign-off `clocks` |
+| data transition at every corner | 1.0 ns | top 0.944 ns worst | sign-off `electrical` |
 | slew, capacitance, port buffers | kit limits | met at both levels | sign-off `electrical` |
 | port budgets, constraints, crossings | pass | pass at both levels | sign-off `sdc`, `crossings` |
 | core insertion inside a lane | 2.7 ns | 2.458 ns (a spare flop) | own `insertion-lane` |
 | SRAM clocks before the lane registers | 0.7 ns within 0.2 (plan) | 0.637 to 0.641 ns | same check |
-| core insertion from the block pin | 5.1 ns | 3.674 ns (spine), 3.765 to 3.830 ns (through the lanes) | own `insertion-top` |
-| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.156 ns below (`lane_smp_q[14]`; the next spine register 0.300 ns below) | same check |
-| sample insertion | 2.7 ns | 2.240 ns | same check |
+| core insertion from the block pin | 5.1 ns | 3.687 ns (spine), 3.770 to 3.842 ns (through the lanes) | own `insertion-top` |
+| spine's latest core register against the lanes' latest | 0 to 0.3 ns below (plan) | 0.154 ns below (`u_fifo.count[1]`) | same check |
+| sample insertion | 2.7 ns | 2.493 ns (release 1.4.1 2.240 ns, design review E12) | same check |
 | flops behind clock gates | 90% | spine 93.3%, block 96.4% | own `insertion-*` |
 | lane utilization, routed, no fill or decap, spares counted | 54% within 1 | 54.48% | own `utilization-lane` |
 | plain channels between lanes | at most 60 um | 59.64 um | own `utilization-top` |
 | spare cells in use | on the ECO's list | top 7 (the latch's two cells and five diodes), lane none | own `spares-*` |
-| static IR drop at full load | lane 0.4%, top 1.2% | lane 0.068%; top 0.768% (lanes' current counted) | sign-off `ir` |
-| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.995%, VSS 1.013% | own `ir-split` |
-| idle and detection standard-cell power against full load | 15% and 35% | idle 12.76%, detection 33.94% | own `power-ratios` |
+| static IR drop at full load | lane 0.4%, top 1.2% | lane 0.068%; top 0.723% (lanes' current counted) | sign-off `ir` |
+| IR drop of both levels at 1.25 times full load | 2% per rail | VDD 0.989%, VSS 0.939% | own `ir-split` |
+| idle and detection standard-cell power against full load | 15% and 35% | idle 12.24%, detection 32.09% | own `power-ratios` |
 | scan shift through every chain, and the test-mode exit order | pass | pass on both final netlists | own `scan-shift-*` |
 | no control output unknown after reset | pass | pass (Icarus, four-state) | own `reset-x` |
 | memory BIST from the ring, all 16 macros, on the final netlists | pass | pass | own `bist-netlist` |
@@ -196,32 +201,39 @@ row says otherwise.
 
 Power at the typical corner, from sign-off's power check on each workload of the bench (each lane
 counted with its own run on the same workload; `runs/power_table.rst`, by `make power-table` on
-release 1.4.1's runs):
+release 1.4.2's runs):
 
-| workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.3.1 (mW) | 16 SRAMs (mW) | against full load |
+| workload | top cells (mW) | 4 lanes' cells (mW) | all cells (mW) | release 1.4.1 (mW) | 16 SRAMs (mW) | against full load |
 |---|---|---|---|---|---|---|
-| full load (`workload`) | 24.13 | 127.73 | 151.86 | 150.89 | 12.12 | 100% |
-| idle (`idle`) | 13.82 | 5.56 | 19.38 | 18.48 | 0.00 | 12.76% |
-| detection (`detection`) | 35.00 | 16.54 | 51.54 | 50.28 | 3.46 | 33.94% |
+| full load (`workload`) | 22.80 | 127.73 | 150.53 | 151.86 | 12.12 | 100% |
+| idle (`idle`) | 12.87 | 5.56 | 18.43 | 19.38 | 0.00 | 12.24% |
+| detection (`detection`) | 31.77 | 16.54 | 48.31 | 51.54 | 3.46 | 32.09% |
 
 The targets of release 1.3 hold the power of release 1.2: a full load of at most 156.3 mW and
-idle and detection no higher than 19.47 and 50.69 mW. Release 1.4.1 holds the first two, and its
-detection power is **0.85 mW over** its target (see Closed and open). The lanes are unchanged,
-and the top's own cells draw 0.90 to 1.27 mW more than release 1.3.1's, most of it in the
-top's clock tree. The SRAM figures rest on the kit's SRAM Liberty at the typical corner and are
-estimates.
+idle and detection no higher than 19.47 and 50.69 mW. Release 1.4.2 holds all three. The lanes
+are unchanged, and the top's own cells draw 0.95 to 3.23 mW less than release 1.4.1's, all of
+it in the smaller clock leaves. The SRAM figures rest on the kit's SRAM Liberty at the typical
+corner and are estimates.
 
 ## Closed and open
 
-**The block is not signed off.** The lane partition is: in release 1.4.1's build its whole run
-ends SIGNOFF PASS (30 passed), as in releases 1.3 to 1.4, and release 1.3.1's
+**The block is not signed off.** The lane partition is: in release 1.4.2's build its whole run
+ends SIGNOFF PASS (30 passed), as in releases 1.3 to 1.4.1, and release 1.3.1's
 `signoff run --release` passed as well (not run since). The top's whole run ends SIGNOFF OPEN
 on its mutation bar alone, with timing in every mode, DRC, LVS, antennas, crossings, power,
 `levels`, `frozen` and `equiv` against the fixed RTL passing. `make signoff` passes every own
 check, and `make release` would fail at the top for the mutation bar (not run for release
-1.4.1). Release 1.4.1 is commit cf12a0d, release 1.4 commit fbb7f31, release 1.3.1 commit
+1.4.2). Release 1.4.2 is commit 8151881, release 1.4.1 commit cf12a0d, release 1.4 commit fbb7f31, release 1.3.1 commit
 99e1d4d and release 1.3 commit 1a4ea5c; release 1.2.2 is commit 12d9ae2, release 1.2.1 commit
 9fe3923, release 1.2 commit a3f4a4c, release 1.1 commit c55e8f6 and release 1.0 commit 89b525f.
+
+Closed in release 1.4.2 (`runs/2026-12-28-detection-power.rst`): detection power, 48.31 mW
+against at most 50.69 mW, with idle at 18.43 mW and full load at 150.53 mW, by the top's ECO
+stage taking 580 of the spine's 803 clock leaf drivers from `sg13g2_buf_16` to `sg13g2_buf_8`
+(FLW-0179); the top's hold of +0.001 ns (design review E10), by a second hold round of the same
+stage on its own extraction of the routed result, which found one scan input at -0.054 ns and
+gave it and four others a delay cell (FLW-0187), so the top's hold is +0.016 ns; the review of
+both (design review E12 to E14).
 
 Closed in release 1.4.1 (`runs/2026-12-28-top-figures.rst`): `insertion-top`, with the four
 lanes' clock pins at 1.307 to 1.372 ns and the spine's latest core register 0.156 ns below the
@@ -305,7 +317,7 @@ clean, the hand-off views and the static drop maps.
 
 Open (the first stands in `signoff/pending` with its figure, the rest in `runs/` and `doc/`):
 
-- The top's mutation bar over all modules: 24 of 30 against 26 in releases 1.4 and 1.4.1, 23 of
+- The top's mutation bar over all modules: 24 of 30 against 26 in releases 1.4 to 1.4.2, 23 of
   30 in release 1.3.1 and 25 of 30 in release 1.3. The six survivors are six of release
   1.3.1's seven, which a comparison with release 1.3.1's unmutated RTL over random frames,
   resets and BIST runs found to change no port: five change power or a buffer that is reloaded
@@ -313,32 +325,25 @@ Open (the first stands in `signoff/pending` with its figure, the rest in `runs/`
   tell apart (`runs/2026-12-27-antenna-margin.rst`). That comparison was not made again on
   release 1.4's RTL. The seventh, a FIFO synchronizer bit without its reset, is proved
   equivalent again. The testbench is locked for these releases.
-- Detection power: 51.54 mW against release 1.2's 50.69 mW, which releases 1.3 and 1.3.1 held
-  (50.28 mW), and 0.03 mW over release 1.4's 51.51 mW from the lane pin's new clock buffer. The
-  top's clock tree on release 1.4's placement has more and deeper branches than release 1.3.1's
-  (114 delay buffers against 102, every one an ungated `sg13g2_buf_16`): all its clock cells
-  draw 1.07 mW more in detection. Resizing the delay buffers in the ECO stage saved 1.117 mW on
-  fixed wires, but rerouting their nets spread the lanes' clock pins over 0.365 ns, and the step
-  was taken out. Idle (19.38 mW against 19.47) and full load hold, and so do the requirements'
-  ratios (12.76% and 33.94%).
+- The smaller leaf drivers' nets and their parent nets are routed again in the ECO stage, and
+  some came back longer, so the step's bound of 0.03 ns on each register's clock holds only on
+  the wires from before the stage. On the routed result 1,023 of 3,519 register clocks moved by
+  more than that, up to 0.348 ns (design review E12). The top's setup went from +0.155 to
+  +0.081 ns and the sample insertion from 2.240 to 2.493 ns (limit 2.7 ns). Two smaller drivers
+  were moved by legalization after the check (E13), and about 1 mW more could be saved (E14).
 - The leaf driver's move that closes `insertion-top` puts the long wire ahead of the moved
   buffer: `clock_leaf_73`'s input, 570 um from its feed, slews 465 ps at the slow corner, and
   the four other buffers on that net 290 ps (design review E11). Sign-off's clock slew limit
-  counts register pins only (78.4 ps worst), so no check reads these. The 0.156 ns figure rests
-  on that slow wire, and the spine's next register lies 0.300 ns below the lanes' latest.
-- The top's worst hold, +0.001 ns at the fast corner on scan data into
-  `u_spine.u_frame.lane_smp_q[14]`, whose clock the same move made 0.13 ns later after the
-  stage's hold repair had timed it on the old parasitics (design review E10). Release 1.4's was
-  +0.037 ns.
+  counts register pins only (92.8 ps worst), so no check reads these.
 - The base flow repairs antennas with its 30% margin only on the global route, since
   `check_antennas` after detailed routing takes no margin; the metal-only stage gives spare
-  diodes to the nets within 5% of the limit (five in release 1.4.1's top, one of them counted
+  diodes to the nets within 5% of the limit (five in release 1.4.2's top, one of them counted
   with the lane's own wires behind its pin). Release 1.3's strict
   probe found one net at 200.35 against 200. A margin on the detailed routes needs a new base.
 - The timed ring reset run shows no rise of the lanes' ring reset, but the
   latch leaves a window of about 0.17 ns (slow) where the lanes' reset can carry a runt pulse or
   the latch can go metastable (design review L5); the simulator cannot show it.
-- The top's thinnest setup path, now +0.155 ns, and the lane's read-modify-write path, which
+- The top's thinnest setup path, now +0.081 ns, and the lane's read-modify-write path, which
   release 1.3.1's ECO took from +0.053 to +0.173 ns, have no margin fix in the base.
 - The macros' clock gates hang on the root gate's first buffer, the earliest net the stage
   takes, so the aim of the clock tree stage is 0.10 to 0.15 ns out of reach (FLW-0071, design
