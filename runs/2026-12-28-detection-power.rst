@@ -94,9 +94,9 @@ smaller drivers and is reached 0.359 ns after the frame control's gate, and ends
 The timed bad inputs fail as they must: the ring reset's in 4 of 4 steps, the sample view's and
 the snapshot's in their sweeps, and ``make sample-reset-timing`` passes. The first
 ``make ring-reset-timing`` beside the other runs stopped on a simulator time-out
-(``vvp timed out after 1800 s``) and was started again alone. That second run had given no
-result when this record was written, so the timed ring reset run is not shown on release
-1.4.2's netlist.
+(``vvp timed out after 1800 s``) and was started again alone. It passed at both corners, 541
+steps each, with no rise of the lanes' ring reset while the synchronized one was low, and D6
+margins of 11,061 and 8,881 ps (10,996 and 8,861 ps in release 1.4.1).
 
 Left open: the clock arrivals that the routing moved (E12), the two smaller leaves that
 legalization moved (E13), and about 1 mW that a better choice of leaves would save (E14).

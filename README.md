@@ -167,7 +167,7 @@ row says otherwise.
 | equivalence, final netlist against synthesis | pass | pass, the top against the fixed RTL's synthesis | sign-off `equiv` |
 | frozen base layers, pins and outline against the base | unchanged | 0 changes at both levels | sign-off `frozen` |
 | reset assertions reaching other domains' registers | none unreviewed | none at either level (4,536 reviewed at the top, 571 in the lane); the spine of 2ae8782 fails with 218 | own `reset-crossings` |
-| ring reset across a ring update, timed netlist, slow and fast | whole image | release 1.4.1's netlist: pass, 541 steps at each corner, no rise of the lanes' ring reset while the synchronized one was low, D6 margin 10,996 and 8,861 ps; release 1.4.2's netlist: the first run timed out (simulator, 1800 s) beside other runs, and its second run has no result here yet | own `ring-reset-timing`, run after the build |
+| ring reset across a ring update, timed netlist, slow and fast | whole image | pass, 541 steps at each corner, no rise of the lanes' ring reset while the synchronized one was low; D6 margin 11,061 and 8,881 ps (the first run timed out beside other runs and was run again alone) | own `ring-reset-timing`, run after the build |
 | sample reset across a frame's last group, core reset across a status load, timed netlist | record or abandon; whole snapshot | pass at both corners: 981 steps each, every frame completed or abandoned as E_s decides, no mixed snapshot in 1,152 steps; both bad inputs fail | own `sample-reset-timing`, run after the build |
 | ring reset bad input, lane 2 keeping its old bits | fails | fails in 4 of 4 steps (slow corner) | own `ring-reset-timing-bad-input`, run after the build |
 | cells at synthesis | lane about 16,000 | lane 16,966 and 4 SRAMs; top 16,942 of its own | sign-off `size` |
